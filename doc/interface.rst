@@ -1,0 +1,488 @@
+Damselfish-EAG interface
+========================
+
+Damselfish-EAG accumulates edge messages into per-node feature rows. Each beat on the ingress carries one
+feature row of one edge, and each of the block's lanes multiplies one BF16 message component by its BF16
+radial weight and adds the product into the FP32 accumulator of that node, row and channel. A beat with the
+last flag ends the pass: the block then streams the 256 nodes out on the egress, four rows each, and clears
+them. This document gives everything that is seen at the ports and registers, and is the reference for the
+testbench and the reference model.
+
+Ports
+-----
+
+All ports are synchronous to ``clk`` unless the table says otherwise.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Function
+   * - ``clk``
+     - in
+     - 1
+     - Core clock, 900 MHz (1.111 ns)
+   * - ``rst_n``
+     - in
+     - 1
+     - Core reset, asynchronous, active low
+   * - ``ingress_valid``
+     - in
+     - 1
+     - A beat is offered
+   * - ``ingress_ready``
+     - out
+     - 1
+     - The block takes the beat at this edge
+   * - ``ingress_message``
+     - in
+     - 128
+     - Eight BF16 message components, channel c at bits [16c+15:16c]
+   * - ``ingress_weight``
+     - in
+     - 128
+     - Eight BF16 radial weights, channel c at bits [16c+15:16c]
+   * - ``ingress_node``
+     - in
+     - 8
+     - Destination node
+   * - ``ingress_row``
+     - in
+     - 2
+     - Feature row (0 holds the l=0 scalars, 1 to 3 the l=1 components)
+   * - ``ingress_last``
+     - in
+     - 1
+     - This beat ends the pass
+   * - ``egress_valid``
+     - out
+     - 1
+     - An accumulated row is offered
+   * - ``egress_ready``
+     - in
+     - 1
+     - The node-update unit takes the row at this edge
+   * - ``egress_data``
+     - out
+     - 256
+     - Eight FP32 accumulators, channel c at bits [32c+31:32c]
+   * - ``egress_node``
+     - out
+     - 8
+     - Node of the row
+   * - ``egress_row``
+     - out
+     - 2
+     - Row number
+   * - ``egress_last``
+     - out
+     - 1
+     - Marks node 255 row 3, the pass's final beat
+   * - ``pclk``
+     - in
+     - 1
+     - APB clock, 100 MHz, asynchronous to ``clk``
+   * - ``presetn``
+     - in
+     - 1
+     - APB reset, asynchronous, active low
+   * - ``psel``, ``penable``, ``pwrite``
+     - in
+     - 1 each
+     - APB control (AMBA APB3)
+   * - ``paddr``
+     - in
+     - 12
+     - Byte address; bits [1:0] are ignored
+   * - ``pwdata``
+     - in
+     - 32
+     - Write data
+   * - ``prdata``
+     - out
+     - 32
+     - Read data, valid while ``pready`` is high in the access phase
+   * - ``pready``
+     - out
+     - 1
+     - Transfer complete
+   * - ``pslverr``
+     - out
+     - 1
+     - Transfer error, valid with ``pready``
+   * - ``test_mode``
+     - in
+     - 1
+     - Static test mode; bypasses the reset synchronizers
+   * - ``scan_en``
+     - in
+     - 1
+     - Scan shift enable; also the clock gates' test enable
+   * - ``scan_in``
+     - in
+     - 16
+     - Scan chain inputs
+   * - ``scan_out``
+     - out
+     - 16
+     - Scan chain outputs, held low in the RTL until the chains are stitched
+   * - ``bist_enable``
+     - in
+     - 1
+     - Memory test request, a level, asynchronous to ``clk``
+   * - ``bist_done``
+     - out
+     - 1
+     - Memory test finished
+   * - ``bist_fail``
+     - out
+     - 1
+     - At least one macro failed, valid with ``bist_done``
+
+``ingress_ready``, ``egress_valid`` and ``pready`` are forced low asynchronously while their domain's reset
+is asserted, so that no transfer is taken or offered by logic in reset.
+
+Ingress
+-------
+
+A beat is taken at a rising edge of ``clk`` where ``ingress_valid`` and ``ingress_ready`` are both high. The
+block never depends on the source holding a beat, but a source must keep ``ingress_valid`` and the beat
+stable until it is taken, as usual for valid/ready. ``ingress_ready`` comes straight from a register and never
+depends on ``ingress_valid`` in the same cycle.
+
+``ingress_ready`` is low
+
+- while the core is in reset, and for the 256-cycle clear that follows every core reset;
+- from the edge that takes a beat with ``ingress_last`` set until the drain of that pass has ended;
+- while the APB clear runs;
+- from two to four cycles after ``bist_enable`` rises until the clear that follows the memory test has ended;
+- when the two-entry input buffer is full, which ordered traffic never causes.
+
+Accumulation
+------------
+
+Every taken beat adds, for each channel c, the product of ``ingress_message`` and ``ingress_weight`` channel c
+into the accumulator of (``ingress_node``, ``ingress_row``, c). Updates to one accumulator are applied in the
+order in which their beats were taken. Rows of an edge may arrive in any order, and any (node, row) may repeat
+at any distance, including in consecutive beats. Idle cycles may appear anywhere. The sums do not depend on the
+timing of the traffic, only on its order.
+
+The block is planned for rows in order 0 to 3 within each edge, destinations sorted within each batch of 64
+edges. Such traffic is taken at one beat per cycle. Other orders can stall the ingress for a few cycles: a
+beat whose (node, row) was taken one or two cycles earlier waits, and so does a beat whose bank is written in
+the cycle it would read.
+
+Arithmetic
+----------
+
+The arithmetic is bit exact, and the reference model implements it.
+
+- A BF16 input with exponent field 0 is a zero of its sign (subnormal inputs are flushed). Exponent 255 with
+  fraction 0 is an infinity, any other fraction a NaN.
+- The product of a message and a weight is first formed as an FP32 value. The 8-bit by 8-bit significand
+  product always fits in FP32's 24 bits, so an in-range product is exact. When the product's unbounded
+  exponent is above 127 the product is an infinity of the product's sign and the overflow flag is set. When
+  it is below -126 the product is a zero of the product's sign. Zero times a finite value is a signed zero,
+  infinity times a finite non-zero value is an infinity with no overflow flag, infinity times zero is NaN, and
+  any NaN input gives NaN.
+- The product is then added to the accumulator. The exact sum is rounded to 24 significant bits, to nearest
+  with ties to even, as if the exponent range were unbounded. A rounded result whose exponent is below -126 is
+  then replaced by a zero of the exact sum's sign, and one above 127 by an infinity of its sign, which sets the
+  overflow flag. An exact zero sum of operands of opposite sign is +0, and (-0) + (-0) is -0.
+- Infinity plus an infinity of the other sign is NaN. Infinity plus a finite value is that infinity. A NaN
+  operand gives NaN. Every NaN result is the canonical quiet NaN 0x7FC00000 and sets the invalid flag, also
+  when a NaN only propagated from the accumulator.
+- Accumulators start at +0 after every clear and drain.
+
+Worked cases at the exponent limits:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Message
+     - Weight
+     - Accumulator
+     - Result
+     - Flags
+   * - 0x7F00 (2^127)
+     - 0x4000 (2.0)
+     - 0x00000000
+     - 0x7F800000 (+infinity)
+     - overflow
+   * - 0x2000 (2^-63)
+     - 0x9F80 (-2^-64)
+     - 0x00000000
+     - 0x00000000 (+0, because +0 + -0 is +0)
+     - none
+   * - 0x2000 (2^-63)
+     - 0x9F80 (-2^-64)
+     - 0x3F800000 (1.0)
+     - 0x3F800000 (1.0, the product is -0)
+     - none
+   * - 0x7F00 (2^127)
+     - 0x3F80 (1.0)
+     - 0x7F000000 (2^127)
+     - 0x7F800000 (the sum 2^128 overflows)
+     - overflow
+
+The testbench reads further cases from the generated files under ``tests/cases``.
+
+Flags
+-----
+
+The overflow and invalid flags are sticky. They are set by any lane in any beat and are read in the STATUS
+register. They are cleared by a core reset and by the CLEAR_FLAGS command.
+
+Drain
+-----
+
+The beat with ``ingress_last`` set ends the pass. Its own update is applied, like any other beat's. When every
+update of the pass has been written, the block sends 1,024 egress beats in the order node 0 row 0, node 0 row
+1, node 0 row 2, node 0 row 3, node 1 row 0 and so on to node 255 row 3. Beat k carries ``egress_node`` =
+k / 4 and ``egress_row`` = k mod 4, and ``egress_last`` is high on beat 1,023 only. Every accumulator is +0
+after the drain, so the next pass starts from zero. With ``egress_ready`` held high, the drain sends one beat
+per cycle. The first egress beat is offered at most 40 cycles after the last beat was taken.
+
+An egress beat is taken at a rising edge of ``clk`` where ``egress_valid`` and ``egress_ready`` are both high.
+Once ``egress_valid`` is high it stays high, with the beat unchanged, until the beat is taken, unless the core
+is reset. ``egress_ready`` may change in any cycle.
+
+A pass is open from the first beat taken after a reset, a drain or a clear until its last beat is taken. A
+pass with no beats is not possible: a beat with ``ingress_last`` always carries an update.
+
+Memory test
+-----------
+
+``bist_enable`` is a level. It is synchronized into the core, which takes two to three ``clk`` cycles.
+
+When it rises:
+
+1. ``ingress_ready`` falls. Beats already taken are still applied.
+2. If the last beat of the pass has been taken, the pass is complete and its drain runs to the end, including
+   ``egress_last``, however long ``egress_ready`` stays low.
+3. If a pass is open without its last beat, it is abandoned. The ABANDONED flag in STATUS is set, and its sums
+   are never sent.
+4. When the pipeline and the drain are empty, the controller runs March C- on all eight macros at once, first
+   with a solid background and then with a checkerboard. The elements are: write 0 in any order; ascending
+   read 0 then write 1; ascending read 1 then write 0; descending read 0 then write 1; descending read 1 then
+   write 0; read 0 in any order. "0" is the background and "1" its complement.
+5. ``bist_done`` then rises and stays high while ``bist_enable`` stays high. ``bist_fail`` is high with it when
+   any macro failed. BIST_MASK gives one bit per macro.
+
+When ``bist_enable`` falls, ``bist_done`` and ``bist_fail`` fall, and the block clears all accumulators (256
+cycles) before ``ingress_ready`` rises again. If ``bist_enable`` falls before the test has finished, the
+controller stops at the end of the current March element, ``bist_done`` never rises, and the clear follows.
+BIST_MASK holds the failures found by the last test, and is zero after a core reset. The test takes 5,120
+macro accesses, about 5,200 cycles.
+
+When the BIST_INVERT control bit is set, the controller inverts bit 0 of the expected word of every read, so
+that every macro fails and BIST_MASK reads 0xFF.
+
+Clear
+-----
+
+Every core reset is followed by a clear, which writes +0 into all accumulators in 256 cycles. ``ingress_ready``
+rises only after it.
+
+The CLEAR_BANKS command asks for the same clear over APB. The core accepts it only when the block is idle:
+no pass is open, and no clear, drain or memory test is running or waiting. Otherwise the command is refused,
+and STATUS reports CLEAR_REFUSED. An idle block's accumulators are already zero, so the command is there to
+recover after a fault. A beat taken in the same cycle as the clear starts waits in the input buffer and is
+applied after the clear, as the first beat of a new pass.
+
+Registers
+---------
+
+The registers are in the ``pclk`` domain and are the only architectural copy of every control. Addresses are
+byte addresses. An access completes with no wait states except after an APB reset (see Resets). An access to an
+address not in the table completes with ``pslverr`` high, reads 0 and writes nothing. A write to a read-only
+register completes with ``pslverr`` high and changes nothing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Contents
+   * - 0x000
+     - CONFIG
+     - RO
+     - see contents
+     - [7:0] LANES (8 or 4), [11:8] banks (4), [31:16] nodes (256)
+   * - 0x004
+     - CONTROL
+     - RW
+     - 0x0
+     - [0] BIST_INVERT; other bits read 0 and ignore writes
+   * - 0x008
+     - COMMAND
+     - WO
+     - 0x0
+     - [0] CLEAR_BANKS, [1] CLEAR_FLAGS; a write of 1 starts the command; reads 0
+   * - 0x00C
+     - STATUS
+     - RO
+     - see contents
+     - see the table below
+   * - 0x010
+     - BIST_MASK
+     - RO
+     - 0x0
+     - [7:0] per macro, bit 2r for bank r's low macro (channels 0 to 3), bit 2r+1 for its high macro
+   * - 0x014
+     - PASS_COUNT
+     - RO
+     - 0x0
+     - [15:0] passes drained since the last core reset, wrapping
+
+STATUS fields:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bit
+     - Name
+     - Meaning
+   * - 0
+     - CORE_RESET
+     - The core is in reset or has not yet answered since it left reset
+   * - 1
+     - COMMAND_BUSY
+     - A COMMAND write has not yet been acknowledged by the core
+   * - 2
+     - CLEAR_REFUSED
+     - The last CLEAR_BANKS command was refused
+   * - 3
+     - PASS_OPEN
+     - A pass is open
+   * - 4
+     - DRAINING
+     - A drain is running
+   * - 5
+     - CLEARING
+     - A clear is running
+   * - 6
+     - BIST_ACTIVE
+     - The memory test owns the banks
+   * - 7
+     - BIST_DONE
+     - As the ``bist_done`` port
+   * - 8
+     - BIST_FAIL
+     - As the ``bist_fail`` port
+   * - 16
+     - OVERFLOW
+     - Sticky overflow flag
+   * - 17
+     - INVALID
+     - Sticky NaN flag
+   * - 18
+     - ABANDONED
+     - Sticky: a pass was abandoned for the memory test
+
+Bits 3 to 18, BIST_MASK and PASS_COUNT are a copy of the core's state, refreshed continuously. A change in the
+core appears there within 8 ``pclk`` cycles. While CORE_RESET is set they read 0.
+
+Commands
+~~~~~~~~
+
+A write to COMMAND with bit 0 or 1 set sends that command to the core and sets COMMAND_BUSY. The core carries it
+out, or refuses CLEAR_BANKS, and acknowledges. COMMAND_BUSY then falls, and CLEAR_REFUSED gives the outcome
+(for a CLEAR_BANKS that was accepted, the clear has started when COMMAND_BUSY falls). A write to COMMAND while
+COMMAND_BUSY is set completes with ``pslverr`` high and is ignored. Both bits may be set in one write. A write
+to COMMAND while CORE_RESET is set completes without error and is dropped, because the core reset already
+clears the accumulators and the flags.
+
+A write to CONTROL takes effect in the APB register at once and reaches the core within 8 ``pclk`` cycles.
+Writes that follow each other faster reach the core in order, and the core ends with the last value.
+
+Resets
+------
+
+Each reset is asynchronous in assertion and synchronous in release, through its own synchronizer. While
+``test_mode`` is high the synchronizers are bypassed and the reset ports act directly.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum low time
+     - What it resets
+   * - ``rst_n``
+     - 40 ns (four ``pclk`` periods)
+     - The whole core: input buffer, pipeline, drain, memory test and its mask, flags, PASS_COUNT, the
+       core side of both crossings. Then the clear runs. The APB registers keep their values.
+   * - ``presetn``
+     - 40 ns (four ``pclk`` periods)
+     - The APB registers (to their reset values), COMMAND_BUSY, CLEAR_REFUSED, the APB side of both
+       crossings. The core keeps running: an open pass, a drain or a memory test continue.
+
+The minimum low time covers the synchronizer of the reset's own domain and the two-stage synchronizer through
+which the other domain learns of it, so that both ends of each crossing restart together.
+
+Core reset alone:
+
+- ``ingress_ready`` and ``egress_valid`` fall at once, with no clock. A beat offered in the cycle ``rst_n``
+  falls is not taken. A drain in progress stops without ``egress_last``, and its pass is lost.
+- Within four ``pclk`` cycles STATUS reads CORE_RESET = 1 and the core fields read 0. APB accesses go on. A
+  write to CONTROL while the core is in reset updates the register. A COMMAND write is dropped (see Commands).
+- After ``rst_n`` rises, the core takes two ``clk`` cycles to leave reset, then the APB side sends the whole
+  CONTROL register to the core once, and the core sends its status once. CORE_RESET falls when that status
+  arrives. The clear then ends and ``ingress_ready`` rises about 260 cycles after ``rst_n`` rises.
+
+APB reset alone:
+
+- ``pready`` falls at once, with no clock. An access in progress when ``presetn`` falls is abandoned.
+- CONTROL returns to 0, and the core receives that value after the reset ends. A command that was in flight may
+  or may not be carried out by the core, and its outcome is not reported.
+- After ``presetn`` rises, ``pready`` stays low for up to three ``pclk`` cycles while the synchronizer releases.
+  An access started in the first cycle after ``presetn`` rises waits with ``pready`` low and then completes
+  normally.
+- Traffic on the ingress and egress is not affected.
+
+Both resets together act as each alone. An APB read in the first cycle after both have ended waits as above
+and then returns CORE_RESET = 1 until the core's first status arrives.
+
+Throughput
+----------
+
+On the sustained workload (sorted destinations, rows 0 to 3 in order, a beat offered every cycle,
+``egress_ready`` high) the block takes one beat per cycle. The only stall cycles are the drain of each pass
+(1,024 cycles), the pipeline fill before it, and the clear after a reset. Over one pass of 8,192 edges
+(32,768 beats) the stall share is about 3%, within the specification's 10%.
+
+Test modes
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``test_mode``
+     - ``scan_en``
+     - ``bist_enable``
+     - Clocks
+   * - func
+     - 0
+     - 0
+     - 0
+     - ``clk`` 1.111 ns, ``pclk`` 10 ns
+   * - shift
+     - 1
+     - 1
+     - don't care
+     - ``clk`` and ``pclk`` 10 ns
+   * - bist
+     - 0
+     - 0
+     - 1
+     - ``clk`` 1.111 ns, ``pclk`` 10 ns
+
+There are 16 scan chains, 15 on ``clk`` and one on ``pclk``. Chain i runs from ``scan_in[i]`` to
+``scan_out[i]``. The reset synchronizers' stages are not in any chain. Scan cells hold their complement on
+their output, so a chain may invert; the chain table in the integration notes gives each chain's length and
+polarity.
