@@ -1,0 +1,16 @@
+// Clock gate built on one ASAP7 integrated clock gating cell.
+module eag_clock_gate (
+  input  clk,
+  input  enable,
+  input  test_enable,
+  output gated_clk
+);
+
+  ICGx2_ASAP7_75t_R u_icg (
+    .GCLK (gated_clk),
+    .ENA  (enable),
+    .SE   (test_enable),
+    .CLK  (clk)
+  );
+
+endmodule
