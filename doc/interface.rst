@@ -233,7 +233,8 @@ Flags
 -----
 
 The overflow and invalid flags are sticky. They are set by any lane in any beat and are read in the STATUS
-register. They are cleared by a core reset and by the CLEAR_FLAGS command.
+register. They are cleared by a core reset and by the CLEAR_FLAGS command, which also clears the ABANDONED flag
+of the memory test. A drain leaves them as they are.
 
 Drain
 -----
