@@ -65,6 +65,25 @@ module eag #(
     .reset_n    (preset_n)
   );
 
+  // The handshake outputs fall with their reset at once. Each gets a synchronizer of its own, so that
+  // the ready paths do not pass through the reset trees of the whole domain.
+  wire port_reset_n;
+  wire apb_port_reset_n;
+
+  eag_reset_sync u_core_port_reset (
+    .clk        (clk),
+    .reset_in_n (rst_n),
+    .test_mode  (test_mode),
+    .reset_n    (port_reset_n)
+  );
+
+  eag_reset_sync u_apb_port_reset (
+    .clk        (pclk),
+    .reset_in_n (presetn),
+    .test_mode  (test_mode),
+    .reset_n    (apb_port_reset_n)
+  );
+
   // BIST REQUEST
   wire bist_enable_sync;
 
@@ -89,6 +108,7 @@ module eag #(
   eag_ingress u_ingress (
     .clk             (clk),
     .reset_n         (reset_n),
+    .port_reset_n    (port_reset_n),
     .scan_en         (scan_en),
     .ingress_valid   (ingress_valid),
     .ingress_message (ingress_message),
@@ -355,6 +375,7 @@ module eag #(
   eag_egress #(.DEPTH(EGRESS_DEPTH)) u_egress (
     .clk          (clk),
     .reset_n      (reset_n),
+    .port_reset_n (port_reset_n),
     .scan_en      (scan_en),
     .push_valid   (push_valid),
     .push_data    (push_data),
@@ -448,6 +469,7 @@ module eag #(
   eag_apb #(.LANES(LANES)) u_apb (
     .pclk                (pclk),
     .preset_n            (preset_n),
+    .port_reset_n        (apb_port_reset_n),
     .psel                (psel),
     .penable             (penable),
     .pwrite              (pwrite),

@@ -4,6 +4,7 @@ module eag_apb #(
 ) (
   input         pclk,
   input         preset_n,
+  input         port_reset_n,     // released reset of the pready gating alone
   input         psel,
   input         penable,
   input         pwrite,
@@ -120,7 +121,7 @@ module eag_apb #(
       read_reg <= pwrite ? 32'd0 : read_value;
   end
 
-  assign pready = ready_reg & preset_n;
+  assign pready = ready_reg & port_reset_n;
   assign prdata = read_reg;
   assign pslverr = error_reg;
 

@@ -4,6 +4,7 @@ module eag_egress #(
 ) (
   input          clk,
   input          reset_n,
+  input          port_reset_n,     // released reset of the port gating alone
   input          scan_en,
   input          push_valid,
   input  [255:0] push_data,
@@ -29,7 +30,7 @@ module eag_egress #(
   wire [2:0] fill_next;
 
   // The port sees the valid register only while the core reset is released
-  assign egress_valid = head_valid & reset_n;
+  assign egress_valid = head_valid & port_reset_n;
   assign pop = egress_valid & egress_ready;
   assign fill_next = fill - {2'b00, pop} + {2'b00, push_valid};
 

@@ -2,6 +2,7 @@
 module eag_ingress (
   input          clk,
   input          reset_n,
+  input          port_reset_n,     // released reset of the port gating alone
   input          scan_en,
   input          ingress_valid,
   input  [127:0] ingress_message,
@@ -29,7 +30,7 @@ module eag_ingress (
   reg       read_slot;
 
   // The port sees the ready register only while the core reset is released, so ready falls with rst_n at once.
-  assign ingress_ready = ready_reg & reset_n;
+  assign ingress_ready = ready_reg & port_reset_n;
   assign take = ingress_valid & ingress_ready;
   assign take_last = take & ingress_last;
 
