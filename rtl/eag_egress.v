@@ -1,4 +1,4 @@
-// Egress buffer at the east edge whose first entry drives the egress ports.
+// Egress buffer at the east edge whose head register drives the egress ports.
 module eag_egress #(
   parameter DEPTH = 5
 ) (
@@ -22,68 +22,95 @@ module eag_egress #(
 );
 
   localparam WIDTH = 267;
+  localparam SLOTS = DEPTH - 1;     // the two-bit pointers hold four slots
 
   // OCCUPANCY
-  reg  [2:0] fill;
+  // The store holds every row that the head has not taken yet. A push is always written into the store,
+  // and a head that takes it in the same cycle consumes it at once, so no store enable depends on
+  // egress_ready. Only the head's clock gate and the pointers see that late input.
+  reg  [2:0] store_count;
+  reg  [1:0] write_pointer;
+  reg  [1:0] read_pointer;
   reg        head_valid;
   wire       pop;
-  wire [2:0] fill_next;
+  wire       store_empty;
+  wire       head_open;
+  wire       head_load;
 
-  // The port sees the valid register only while the core reset is released
   assign egress_valid = head_valid & port_reset_n;
   assign pop = egress_valid & egress_ready;
-  assign fill_next = fill - {2'b00, pop} + {2'b00, push_valid};
+  assign store_empty = store_count == 3'd0;
+  assign head_open = pop | ~head_valid;
+  assign head_load = head_open & (push_valid | ~store_empty);
 
   always @(posedge clk) begin
     if (!reset_n) begin
-      fill <= 3'd0;
+      store_count <= 3'd0;
+      write_pointer <= 2'd0;
+      read_pointer <= 2'd0;
       head_valid <= 1'b0;
     end else begin
-      fill <= fill_next;
-      head_valid <= fill_next != 3'd0;
+      store_count <= store_count + {2'b00, push_valid} - {2'b00, head_load};
+      if (push_valid)
+        write_pointer <= write_pointer + 2'd1;
+      if (head_load)
+        read_pointer <= read_pointer + 2'd1;
+      if (head_open)
+        head_valid <= push_valid | ~store_empty;
     end
   end
 
-  // ENTRIES
-  // Entries move towards entry 0 on every pop, so the port is driven straight from registers.
+  // STORE
   wire [WIDTH-1:0] push_entry;
-  wire [WIDTH-1:0] entry [0:DEPTH];
+  wire [WIDTH-1:0] slot [0:SLOTS-1];
 
   assign push_entry = {push_last, push_row, push_node, push_data};
-  assign entry[DEPTH] = {WIDTH{1'b0}};
 
   genvar index;
   generate
-    for (index = 0; index < DEPTH; index = index + 1) begin : g_entry
-      wire             take_push;
-      wire             take_next;
-      wire             entry_clk;
+    for (index = 0; index < SLOTS; index = index + 1) begin : g_slot
+      wire             slot_clk;
       reg  [WIDTH-1:0] value;
-
-      assign take_push = push_valid & (pop ? (fill == index + 1) : (fill == index));
-      assign take_next = pop & (fill > index + 1);
 
       eag_clock_gate u_gate (
         .clk         (clk),
-        .enable      (take_push | take_next),
+        .enable      (push_valid & (write_pointer == index)),
         .test_enable (scan_en),
-        .gated_clk   (entry_clk)
+        .gated_clk   (slot_clk)
       );
 
-      always @(posedge entry_clk) begin
-        value <= take_push ? push_entry : entry[index + 1];
+      always @(posedge slot_clk) begin
+        value <= push_entry;
       end
 
-      assign entry[index] = value;
+      assign slot[index] = value;
     end
   endgenerate
 
+  // HEAD
+  wire             head_clk;
+  wire [WIDTH-1:0] head_next;
+  reg  [WIDTH-1:0] head;
+
+  assign head_next = store_empty ? push_entry : slot[read_pointer];
+
+  eag_clock_gate u_head_gate (
+    .clk         (clk),
+    .enable      (head_load),
+    .test_enable (scan_en),
+    .gated_clk   (head_clk)
+  );
+
+  always @(posedge head_clk) begin
+    head <= head_next;
+  end
+
   // PORTS
-  assign count = fill;
-  assign egress_data = entry[0][255:0];
-  assign egress_node = entry[0][263:256];
-  assign egress_row = entry[0][265:264];
-  assign egress_last = entry[0][266];
+  assign count = store_count + {2'b00, head_valid};
+  assign egress_data = head[255:0];
+  assign egress_node = head[263:256];
+  assign egress_row = head[265:264];
+  assign egress_last = head[266];
   assign last_taken = pop & egress_last;
 
 endmodule
