@@ -67,14 +67,23 @@ module eag #(
 
   // The handshake outputs fall with their reset at once. Each gets a synchronizer of its own, so that
   // the ready paths do not pass through the reset trees of the whole domain.
-  wire port_reset_n;
+  // The ingress and egress ones sit at opposite edges of the die.
+  wire ingress_port_reset_n;
+  wire egress_port_reset_n;
   wire apb_port_reset_n;
 
-  eag_reset_sync u_core_port_reset (
+  eag_reset_sync u_ingress_port_reset (
     .clk        (clk),
     .reset_in_n (rst_n),
     .test_mode  (test_mode),
-    .reset_n    (port_reset_n)
+    .reset_n    (ingress_port_reset_n)
+  );
+
+  eag_reset_sync u_egress_port_reset (
+    .clk        (clk),
+    .reset_in_n (rst_n),
+    .test_mode  (test_mode),
+    .reset_n    (egress_port_reset_n)
   );
 
   eag_reset_sync u_apb_port_reset (
@@ -108,7 +117,7 @@ module eag #(
   eag_ingress u_ingress (
     .clk             (clk),
     .reset_n         (reset_n),
-    .port_reset_n    (port_reset_n),
+    .port_reset_n    (ingress_port_reset_n),
     .scan_en         (scan_en),
     .ingress_valid   (ingress_valid),
     .ingress_message (ingress_message),
@@ -375,7 +384,7 @@ module eag #(
   eag_egress #(.DEPTH(EGRESS_DEPTH)) u_egress (
     .clk          (clk),
     .reset_n      (reset_n),
-    .port_reset_n (port_reset_n),
+    .port_reset_n (egress_port_reset_n),
     .scan_en      (scan_en),
     .push_valid   (push_valid),
     .push_data    (push_data),
