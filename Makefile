@@ -1,0 +1,116 @@
+.DEFAULT_GOAL := all
+.DELETE_ON_ERROR:
+.PHONY: all layout floorplan pdn place check-floorplan picture clean-layout FORCE
+
+BUILD ?= build
+LAYOUT_DIR ?= $(BUILD)/layout
+RESULTS = $(LAYOUT_DIR)/results
+REPORTS = $(LAYOUT_DIR)/reports
+LOGS = $(LAYOUT_DIR)/logs
+STAMPS = $(LAYOUT_DIR)/stamps
+FLOW = flow
+
+-include tools/synth.mk
+include tools/layout.mk
+
+# DESIGN
+export DESIGN_NAME = eag
+export PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
+export SYNTH_NETLIST_FILES ?= $(SYNTH_NETLIST)
+export SDC_FILE ?= constraints/eag.sdc
+export REPORTS_DIR = $(REPORTS)
+
+# FLOORPLAN
+export CORE_UTILIZATION = 54
+export DIE_ASPECT_RATIO = 1.5
+export CORE_MARGIN = 1.08
+export MACRO_CHANNEL = 15
+export MACRO_ROWS_HALO_X = 0.5
+export MACRO_ROWS_HALO_Y = 1.08
+export PLACE_SITE = asap7sc7p5t
+export TAP_CELL_NAME = TAPCELL_ASAP7_75t_R
+export TAP_DISTANCE = 20
+export MACRO_GROUPS = *.u_low.* *.u_high.*
+export SCAN_EXCLUDE = u_*_reset.stage*
+export WEST_EDGE_CELLS = u_ingress*
+export EAST_EDGE_CELLS = u_egress*
+export EDGE_REGION_DENSITY = 0.35
+FLOORPLAN_SETTINGS = $(CORE_UTILIZATION) $(DIE_ASPECT_RATIO) $(CORE_MARGIN) $(MACRO_CHANNEL) \
+  $(MACRO_ROWS_HALO_X) $(MACRO_ROWS_HALO_Y) $(PLACE_SITE) $(TAP_CELL_NAME) $(TAP_DISTANCE) $(MACRO_GROUPS) \
+  $(SCAN_EXCLUDE) $(WEST_EDGE_CELLS) $(EAST_EDGE_CELLS) $(EDGE_REGION_DENSITY)
+
+# ROUTING LAYERS
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export MIN_CLK_ROUTING_LAYER = M4
+LAYER_SETTINGS = $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(MIN_CLK_ROUTING_LAYER)
+
+# POWER GRID
+export BUMP_PITCH = 50
+PDN_SETTINGS = $(BUMP_PITCH)
+
+# PLACEMENT
+export PLACE_DENSITY = 0.62
+export SCAN_CHAINS = clk 15 pclk 1
+export SCAN_SYNC_FIRST_STAGES = *sync.stage1*
+PLACE_SETTINGS = $(PLACE_DENSITY) $(SCAN_CHAINS) $(SCAN_SYNC_FIRST_STAGES) $(SCAN_EXCLUDE)
+
+# CONTENT STAMPS
+# A stamp is rewritten only when the hashes of its inputs or its settings
+# change, so a stage reruns on new content and not on a new file time.
+define stamp
+	@mkdir -p $(@D)
+	@$(HASH) $(1) > $@.new
+	@echo '$(2)' >> $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F): inputs changed"; fi
+endef
+
+SETUP_INPUTS = $(FLOW)/setup.tcl $(SDC_FILE) $(filter-out $(SDC_FILE),$(wildcard $(dir $(SDC_FILE))*.sdc))
+
+$(STAMPS)/floorplan: $(SYNTH_NETLIST_FILES) $(SETUP_INPUTS) $(FLOW)/floorplan.tcl $(FLOW)/scan.tcl FORCE
+	$(call stamp,$(filter-out FORCE,$^),$(FLOORPLAN_SETTINGS) $(LAYER_SETTINGS))
+
+$(STAMPS)/pdn: $(RESULTS)/1_floorplan.odb $(SETUP_INPUTS) $(FLOW)/pdn.tcl FORCE
+	$(call stamp,$(filter-out FORCE,$^),$(PDN_SETTINGS))
+
+$(STAMPS)/place: $(RESULTS)/2_pdn.odb $(SETUP_INPUTS) $(FLOW)/place.tcl $(FLOW)/scan.tcl FORCE
+	$(call stamp,$(filter-out FORCE,$^),$(PLACE_SETTINGS))
+
+# STAGES
+$(RESULTS)/1_floorplan.odb: $(STAMPS)/floorplan
+	@mkdir -p $(RESULTS) $(REPORTS) $(LOGS)
+	OUTPUT_DB=$@ $(ROUTER) -log $(LOGS)/1_floorplan.log $(FLOW)/floorplan.tcl
+
+$(RESULTS)/2_pdn.odb: $(STAMPS)/pdn
+	START_DB=$(RESULTS)/1_floorplan.odb OUTPUT_DB=$@ $(ROUTER) -log $(LOGS)/2_pdn.log $(FLOW)/pdn.tcl
+
+$(RESULTS)/3_place.odb: $(STAMPS)/place
+	START_DB=$(RESULTS)/2_pdn.odb OUTPUT_DB=$@ $(ROUTER) -log $(LOGS)/3_place.log $(FLOW)/place.tcl
+
+$(RESULTS)/%.def: $(RESULTS)/%.odb ;
+
+floorplan: $(RESULTS)/1_floorplan.odb
+pdn: $(RESULTS)/2_pdn.odb
+place: $(RESULTS)/3_place.odb
+
+# CHECKS AND PICTURE
+check-floorplan: $(RESULTS)/3_place.def
+	$(PYTHON) scripts/check_floorplan.py --def $< --netlist $(SYNTH_NETLIST_FILES) --lef-dir $(PLATFORM_DIR)/lef \
+	  --utilization $(CORE_UTILIZATION) --aspect $(DIE_ASPECT_RATIO) --channel $(MACRO_CHANNEL) \
+	  --halo $(MACRO_ROWS_HALO_X) $(MACRO_ROWS_HALO_Y) --layers $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) \
+	  --chains $(SCAN_CHAINS)
+
+$(REPORTS)/layout.png: $(RESULTS)/3_place.def scripts/layout_picture.tcl
+	LAYOUT_DEF=$< LAYOUT_PNG=$@ $(VIEWER) scripts/layout_picture.tcl
+
+picture: $(REPORTS)/layout.png
+
+# TARGETS
+layout: place check-floorplan picture
+
+all: layout
+
+clean-layout:
+	rm -rf $(RESULTS) $(REPORTS) $(LOGS) $(STAMPS)
+
+FORCE:

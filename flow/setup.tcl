@@ -1,0 +1,51 @@
+set platform $::env(PLATFORM_DIR)
+set macro_master fakeram_256x128
+
+# LIBRARIES
+# Standard cells come first, since the first library sets the units of the SDC (ps, fF).
+define_corners SS FF
+foreach corner {SS FF} {
+  foreach vt {RVT LVT SLVT} {
+    foreach file [list \
+        asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz \
+        asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz \
+        asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz \
+        asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib.gz \
+        asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib] {
+      read_liberty -corner $corner $platform/lib/NLDM/$file
+    }
+  }
+  # The SRAM has a typical view only, so both corners take it.
+  read_liberty -corner $corner $platform/lib/NLDM/$macro_master.lib
+}
+
+# DESIGN
+if {[info exists ::env(START_DB)]} {
+  read_db $::env(START_DB)
+} else {
+  read_lef $platform/lef/asap7_tech_1x_201209.lef
+  foreach vt {R L SL} {
+    read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+  }
+  read_lef $platform/lef/$macro_master.lef
+  read_verilog $::env(SYNTH_NETLIST_FILES)
+  link_design $::env(DESIGN_NAME)
+}
+
+# CONSTRAINTS
+read_sdc $::env(SDC_FILE)
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*}
+
+# PARASITICS
+source $platform/setRC.tcl
+set_wire_rc -clock -layer M5
+
+# ROUTING LAYERS
+# The floorplan sets them once its tracks exist.
+proc set_layout_routing_layers {} {
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+    -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+}
+if {[info exists ::env(START_DB)]} {
+  set_layout_routing_layers
+}

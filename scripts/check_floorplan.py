@@ -1,0 +1,470 @@
+#!/usr/bin/env python3
+import argparse
+import glob
+import os
+import re
+import sys
+
+APB_PORTS = {"pclk", "presetn", "psel", "penable", "pwrite", "paddr", "pwdata", "prdata", "pready",
+             "pslverr"}
+TEST_PORTS = {"test_mode", "scan_en", "scan_in", "scan_out", "bist_enable", "bist_done", "bist_fail"}
+LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9"]
+SIGNAL_TOP = "M7"
+ORIENTATIONS = {"N": "R0", "FN": "MY"}
+
+
+class CheckError(Exception):
+    pass
+
+
+# LEF
+def read_lef(paths):
+    masters = {}
+    sites = {}
+    name = None
+    pin = None
+    site = None
+    for path in paths:
+        with open(path) as lef:
+            for line in lef:
+                words = line.split()
+                if not words:
+                    continue
+                if name is None and words[0] == "SITE":
+                    site = words[1]
+                elif site is not None and words[0] == "SIZE":
+                    sites[site] = (float(words[1]), float(words[3]))
+                    site = None
+                elif words[0] == "MACRO":
+                    name = words[1]
+                    masters[name] = {"size": None, "class": None, "pins": {}}
+                elif name is None:
+                    continue
+                elif words[0] == "END" and len(words) > 1 and words[1] == name:
+                    name = None
+                elif words[0] == "CLASS" and pin is None:
+                    masters[name]["class"] = words[1]
+                elif words[0] == "SIZE":
+                    masters[name]["size"] = (float(words[1]), float(words[3]))
+                elif words[0] == "PIN":
+                    pin = words[1]
+                elif words[0] == "DIRECTION" and pin is not None:
+                    masters[name]["pins"][pin] = words[1]
+                elif words[0] == "END" and len(words) > 1 and words[1] == pin:
+                    pin = None
+    return masters, sites
+
+
+# DEF
+def statements(lines):
+    text = []
+    for line in lines:
+        text.append(line)
+        if line.rstrip().endswith(";"):
+            yield " ".join(text).split()
+            text = []
+    if text:
+        raise CheckError("unterminated DEF statement: " + " ".join(text)[:80])
+
+
+def read_def(path):
+    design = {"components": {}, "pins": {}, "nets": {}, "routed": {}, "special": {}, "rows": []}
+    with open(path) as handle:
+        lines = handle.read().splitlines()
+    section = None
+    body = []
+    for line in lines:
+        words = line.split()
+        if not words:
+            continue
+        if section is None:
+            if words[0] == "UNITS":
+                design["dbu"] = int(words[3])
+            elif words[0] == "DIEAREA":
+                numbers = [int(word) for word in words if re.fullmatch(r"-?\d+", word)]
+                design["die"] = tuple(numbers[:4])
+            elif words[0] == "ROW":
+                design["rows"].append((words[2], int(words[3]), int(words[4]), int(words[7]),
+                                       int(words[11])))
+            elif words[0] in ("COMPONENTS", "PINS", "NETS", "SPECIALNETS"):
+                section = words[0]
+                body = []
+        elif words[0] == "END" and len(words) > 1 and words[1] == section:
+            parse_section(design, section, body)
+            section = None
+        else:
+            body.append(line)
+    for key in ("dbu", "die"):
+        if key not in design:
+            raise CheckError(f"DEF has no {key.upper()}")
+    if not design["rows"] or not design["components"] or not design["nets"]:
+        raise CheckError("DEF lacks rows, components or nets")
+    return design
+
+
+def parse_section(design, section, body):
+    for words in statements(body):
+        if words[0] != "-":
+            raise CheckError(f"unread {section} line: {' '.join(words)[:80]}")
+        name = words[1]
+        if section == "COMPONENTS":
+            status = next((word for word in words if word in ("PLACED", "FIXED", "FIRM")), None)
+            if status is None:
+                raise CheckError(f"component {name} is not placed")
+            at = words.index(status)
+            design["components"][name] = {"master": words[2], "x": int(words[at + 2]),
+                                          "y": int(words[at + 3]), "orient": words[at + 5]}
+        elif section == "PINS":
+            pin = {"net": words[words.index("NET") + 1], "special": "SPECIAL" in words}
+            if "DIRECTION" in words:
+                pin["direction"] = words[words.index("DIRECTION") + 1]
+            if "LAYER" in words:
+                at = words.index("LAYER")
+                pin["layer"] = words[at + 1]
+                pin["shape"] = [int(words[at + 3]), int(words[at + 4]), int(words[at + 7]),
+                                int(words[at + 8])]
+            for status in ("PLACED", "FIXED"):
+                if status in words:
+                    at = words.index(status)
+                    pin["x"] = int(words[at + 2])
+                    pin["y"] = int(words[at + 3])
+                    pin["orient"] = words[at + 5]
+            design["pins"][name] = pin
+        else:
+            layers = set(re.findall(r"\b(?:ROUTED|NEW|FIXED|COVER)\s+(M\d)\b", " ".join(words)))
+            if section == "NETS":
+                design["nets"][name] = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", " ".join(words))
+                design["routed"][name] = layers
+            else:
+                use = words[words.index("USE") + 1] if "USE" in words else None
+                design["special"][name] = (use, layers)
+
+
+# GEOMETRY
+def box_of(component, masters, dbu):
+    width, height = masters[component["master"]]["size"]
+    if component["orient"] in ("E", "W", "FE", "FW"):
+        width, height = height, width
+    x = component["x"] / dbu
+    y = component["y"] / dbu
+    return (x, y, x + width, y + height)
+
+
+def pin_box(pin, dbu):
+    x0, y0, x1, y1 = pin["shape"]
+    if pin["orient"] in ("E", "W", "FE", "FW"):
+        x0, y0, x1, y1 = y0, x0, y1, x1
+    return ((pin["x"] + min(x0, x1)) / dbu, (pin["y"] + min(y0, y1)) / dbu,
+            (pin["x"] + max(x0, x1)) / dbu, (pin["y"] + max(y0, y1)) / dbu)
+
+
+def overlap(a, b):
+    return a[0] < b[2] - 1e-6 and b[0] < a[2] - 1e-6 and a[1] < b[3] - 1e-6 and b[1] < a[3] - 1e-6
+
+
+# CHECKS
+def check_outline(design, masters, sites, netlist, args, report):
+    dbu = design["dbu"]
+    x0, y0, x1, y1 = (value / dbu for value in design["die"])
+    aspect = (x1 - x0) / (y1 - y0)
+    report("outline", abs(aspect - args.aspect) <= 0.002 * args.aspect,
+           f"die {x1 - x0:.3f} x {y1 - y0:.3f} um, aspect {aspect:.4f} for {args.aspect}")
+
+    row_boxes = []
+    for site, x, y, count, step in design["rows"]:
+        if site not in sites:
+            raise CheckError(f"no LEF for site {site}")
+        row_boxes.append((x / dbu, y / dbu, (x + count * step) / dbu, y / dbu + sites[site][1]))
+    core = (min(b[0] for b in row_boxes), min(b[1] for b in row_boxes),
+            max(b[2] for b in row_boxes), max(b[3] for b in row_boxes))
+    core_area = (core[2] - core[0]) * (core[3] - core[1])
+
+    macro_area = 0.0
+    placed_area = 0.0
+    for component in design["components"].values():
+        master = masters.get(component["master"])
+        if master is None:
+            raise CheckError(f"no LEF for {component['master']}")
+        width, height = master["size"]
+        if master["class"] == "BLOCK":
+            macro_area += width * height
+        placed_area += width * height
+    synthesized = 0.0
+    for cell in netlist:
+        width, height = masters[cell]["size"]
+        if masters[cell]["class"] != "BLOCK":
+            synthesized += width * height
+    start = 100.0 * (synthesized + macro_area) / core_area
+    placed = 100.0 * placed_area / core_area
+    report("utilization", abs(start - args.utilization) <= 1.0,
+           f"core {core[2] - core[0]:.3f} x {core[3] - core[1]:.3f} um, {start:.1f}% from the "
+           f"synthesized netlist for {args.utilization}%, {placed:.1f}% placed")
+    return core
+
+
+def check_macros(design, masters, sites, core, args, report):
+    dbu = design["dbu"]
+    macros = {name: c for name, c in design["components"].items()
+              if masters[c["master"]]["class"] == "BLOCK"}
+    wrong = [f"{name} {c['orient']}" for name, c in macros.items() if c["orient"] not in ORIENTATIONS]
+    report("macro orientation", macros and not wrong,
+           f"{len(macros)} macros, " + (", ".join(wrong) if wrong else "all R0 or MY"))
+
+    boxes = sorted((box_of(c, masters, dbu), name, c["orient"]) for name, c in macros.items())
+    faults = []
+    row_height = max(height for width, height in sites.values())
+    for (box, name, orient) in boxes:
+        if abs(box[3] - core[3]) > row_height:
+            faults.append(f"{name} not flush with the core top")
+    for (left, left_name, left_orient), (right, right_name, right_orient) in zip(boxes, boxes[1:]):
+        gap = right[0] - left[2]
+        facing = left_orient == "FN" and right_orient == "N"
+        if facing and gap < args.channel - 0.001:
+            faults.append(f"channel {gap:.3f} um between {left_name} and {right_name}")
+        if not facing and gap < -0.001:
+            faults.append(f"{left_name} overlaps {right_name}")
+    halo_x, halo_y = args.halo
+    keep_outs = [(b[0] - halo_x, b[1] - halo_y, b[2] + halo_x, b[3] + halo_y) for b, _, _ in boxes]
+    intruders = 0
+    for name, component in design["components"].items():
+        if name in macros:
+            continue
+        box = box_of(component, masters, dbu)
+        if any(overlap(box, keep_out) for keep_out in keep_outs):
+            intruders += 1
+    if intruders:
+        faults.append(f"{intruders} cells inside the macro keep-outs")
+    report("keep-outs", not faults,
+           "; ".join(faults) if faults else
+           f"macros flush north, channels >= {args.channel} um, no cell within "
+           f"{halo_x} x {halo_y} um of a macro")
+
+
+def planned_edge(port):
+    base = re.sub(r"\[\d+\]$", "", port)
+    if base.startswith("ingress_"):
+        return "west"
+    if base.startswith("egress_"):
+        return "east"
+    if base in ("clk", "rst_n") or base in APB_PORTS or base in TEST_PORTS:
+        return "south"
+    return None
+
+
+def check_pins(design, args, report):
+    dbu = design["dbu"]
+    x0, y0, x1, y1 = (value / dbu for value in design["die"])
+    middle = (x0 + x1) / 2
+    faults = []
+    count = 0
+    for name, pin in design["pins"].items():
+        if pin["special"]:
+            continue
+        count += 1
+        if "x" not in pin or "shape" not in pin:
+            faults.append(f"{name} unplaced")
+            continue
+        box = pin_box(pin, dbu)
+        edges = [edge for edge, hit in (("west", box[0] <= x0 + 1e-3), ("east", box[2] >= x1 - 1e-3),
+                                        ("south", box[1] <= y0 + 1e-3), ("north", box[3] >= y1 - 1e-3))
+                 if hit]
+        want = planned_edge(name)
+        if want is None:
+            faults.append(f"{name} has no planned edge")
+        elif want not in edges:
+            faults.append(f"{name} on {'/'.join(edges) or 'no edge'}, planned {want}")
+        elif name in ("clk", "rst_n") and abs((box[0] + box[2]) / 2 - middle) > 0.05 * (x1 - x0):
+            faults.append(f"{name} at x {(box[0] + box[2]) / 2:.1f}, off the middle {middle:.1f}")
+    report("pin sides", count and not faults,
+           "; ".join(faults[:10]) + (f" and {len(faults) - 10} more" if len(faults) > 10 else "")
+           if faults else f"{count} signal pins on their planned edges")
+
+
+def check_layers(design, args, report):
+    faults = []
+    low, high = args.layers
+    for layer in (low, high):
+        if layer not in LAYERS:
+            faults.append(f"unknown layer {layer}")
+    if not faults and LAYERS.index(high) > LAYERS.index(SIGNAL_TOP):
+        faults.append(f"signal routing up to {high}")
+    for name, pin in design["pins"].items():
+        if not pin["special"] and LAYERS.index(pin.get("layer", "M1")) > LAYERS.index(SIGNAL_TOP):
+            faults.append(f"pin {name} on {pin['layer']}")
+    for name, layers in design["routed"].items():
+        above = [layer for layer in layers if LAYERS.index(layer) > LAYERS.index(SIGNAL_TOP)]
+        if above:
+            faults.append(f"net {name} on {'/'.join(sorted(above))}")
+    for name, (use, layers) in design["special"].items():
+        if use not in ("POWER", "GROUND"):
+            faults.append(f"special net {name} ({use}) on {'/'.join(sorted(layers))}")
+    report("routing layers", not faults,
+           "; ".join(faults[:10]) if faults else
+           f"signals on {low} to {high}, M8 and M9 carry power alone")
+
+
+def check_chains(design, masters, args, report):
+    components = design["components"]
+    driver = {}
+    loads = {}
+    net_of = {}
+    for net, connections in design["nets"].items():
+        for inst, pin in connections:
+            net_of[(inst, pin)] = net
+            if inst == "PIN":
+                if design["pins"].get(pin, {}).get("direction") == "INPUT":
+                    driver[net] = ("PIN", pin)
+                continue
+            direction = masters[components[inst]["master"]]["pins"].get(pin)
+            if direction == "OUTPUT":
+                driver[net] = (inst, pin)
+            else:
+                loads.setdefault(net, []).append((inst, pin))
+
+    def single_input(inst):
+        pins = masters[components[inst]["master"]]["pins"]
+        inputs = [pin for pin, direction in pins.items()
+                  if direction == "INPUT" and (inst, pin) in net_of]
+        if "CLK" in inputs:
+            return "CLK"
+        return inputs[0] if len(inputs) == 1 else None
+
+    def source_port(net):
+        for _ in range(64):
+            source = driver.get(net)
+            if source is None:
+                return None
+            inst, pin = source
+            if inst == "PIN":
+                return pin
+            through = single_input(inst)
+            if through is None:
+                return None
+            net = net_of[(inst, through)]
+        return None
+
+    def next_flop(net):
+        frontier = [net]
+        seen = set()
+        found = []
+        while frontier:
+            net = frontier.pop()
+            if net in seen:
+                continue
+            seen.add(net)
+            for inst, pin in loads.get(net, []):
+                master = components[inst]["master"]
+                if pin == "SI" and master.startswith("SDFH"):
+                    found.append(inst)
+                elif single_input(inst) == pin and len(masters[master]["pins"]) <= 4:
+                    for out_pin, direction in masters[master]["pins"].items():
+                        if direction == "OUTPUT" and (inst, out_pin) in net_of:
+                            frontier.append(net_of[(inst, out_pin)])
+        return found, seen
+
+    plan = args.chains
+    if len(plan) % 2:
+        raise CheckError("--chains takes clock and count pairs")
+    expected = []
+    for clock, count in zip(plan[0::2], plan[1::2]):
+        expected += [clock] * int(count)
+    faults = []
+    stitched = set()
+    lengths = []
+    for index, clock in enumerate(expected):
+        start = design["pins"].get(f"scan_in[{index}]", {}).get("net")
+        end = design["pins"].get(f"scan_out[{index}]", {}).get("net")
+        if start is None or end is None:
+            faults.append(f"chain {index} has no scan ports")
+            continue
+        net = start
+        length = 0
+        while True:
+            flops, reached = next_flop(net)
+            if end in reached and not flops:
+                if length == 0:
+                    faults.append(f"chain {index} is empty")
+                lengths.append(length)
+                break
+            if len(flops) != 1:
+                faults.append(f"chain {index} breaks after {length} flops")
+                break
+            flop = flops[0]
+            if flop in stitched:
+                faults.append(f"chain {index} meets {flop} twice")
+                break
+            stitched.add(flop)
+            length += 1
+            flop_clock = source_port(net_of.get((flop, "CLK")))
+            if flop_clock != clock:
+                faults.append(f"chain {index} holds {flop} on {flop_clock}, planned {clock}")
+            net = net_of.get((flop, "QN"))
+            if net is None:
+                faults.append(f"chain {index} ends open at {flop}")
+                break
+    scan_flops = {name for name, c in components.items() if c["master"].startswith("SDFH")}
+    loose = scan_flops - stitched
+    if loose:
+        faults.append(f"{len(loose)} scan flops in no chain")
+    unenabled = [name for name in scan_flops if source_port(net_of.get((name, "SE"))) != "scan_en"]
+    if unenabled:
+        faults.append(f"{len(unenabled)} scan flops with SE off scan_en")
+    report("scan chains", not faults and len(lengths) == len(expected),
+           "; ".join(faults[:10]) if faults else
+           f"{len(lengths)} chains ({', '.join(f'{n} on {c}' for c, n in zip(plan[0::2], plan[1::2]))}), "
+           f"{min(lengths)} to {max(lengths)} flops, {len(stitched)} scan flops in all")
+
+
+def read_netlist(path, masters):
+    cells = []
+    pattern = re.compile(r"^\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$\[\].]*)\s*\(")
+    with open(path) as netlist:
+        for line in netlist:
+            match = pattern.match(line)
+            if match and match.group(1) in masters:
+                cells.append(match.group(1))
+    if not cells:
+        raise CheckError(f"no cell instances read from {path}")
+    return cells
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Holds a placed DEF and the flow's settings to the "
+                                                 "floorplan and scan targets.")
+    parser.add_argument("--def", dest="def_file", required=True, help="placed DEF")
+    parser.add_argument("--netlist", required=True, help="synthesized netlist")
+    parser.add_argument("--lef-dir", required=True, help="folder of the kit's LEF files")
+    parser.add_argument("--utilization", type=float, required=True, help="starting utilization, %%")
+    parser.add_argument("--aspect", type=float, required=True, help="die width over height")
+    parser.add_argument("--channel", type=float, required=True, help="least channel between facing "
+                                                                      "macros, um")
+    parser.add_argument("--halo", type=float, nargs=2, required=True, help="macro keep-out x y, um")
+    parser.add_argument("--layers", nargs=2, required=True, help="lowest and highest signal layer")
+    parser.add_argument("--chains", nargs="+", required=True, help="clock and chain count pairs")
+    args = parser.parse_args()
+
+    results = []
+
+    def report(name, passed, text):
+        results.append(bool(passed))
+        print(f"{'PASS' if passed else 'FAIL'} {name}: {text}")
+
+    try:
+        masters, sites = read_lef(sorted(glob.glob(os.path.join(args.lef_dir, "*.lef"))))
+        design = read_def(args.def_file)
+        netlist = read_netlist(args.netlist, masters)
+        core = check_outline(design, masters, sites, netlist, args, report)
+        check_macros(design, masters, sites, core, args, report)
+        check_pins(design, args, report)
+        check_layers(design, args, report)
+        check_chains(design, masters, args, report)
+    except (CheckError, OSError, KeyError, ValueError, IndexError) as error:
+        print(f"FAIL check could not run: {error!r}")
+        return 1
+    passed = sum(results)
+    print(f"{passed} passed, {len(results) - passed} failed")
+    return 0 if passed == len(results) else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())

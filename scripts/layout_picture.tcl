@@ -1,0 +1,19 @@
+set platform $::env(PLATFORM_DIR)
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {R L SL} {
+  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+read_lef $platform/lef/fakeram_256x128.lef
+read_def $::env(LAYOUT_DEF)
+
+# VIEW
+# Cells and macros without the wiring and the taps: at this scale the power
+# grid would hide the placement.
+gui::set_display_controls "Layers/*" visible false
+gui::set_display_controls "Instances/Physical/*" visible false
+
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set dbu [$block getDbUnitsPerMicron]
+save_image -width 1800 -area [list [expr {[$die xMin] / double($dbu)}] [expr {[$die yMin] / double($dbu)}] \
+  [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]] $::env(LAYOUT_PNG)
