@@ -113,4 +113,22 @@ all: layout
 clean-layout:
 	rm -rf $(RESULTS) $(REPORTS) $(LOGS) $(STAMPS)
 
+# ORDERING MODELS
+# Run outside CI. Each model must finish within five minutes, and a time-out fails.
+MODEL_DIR = $(BUILD)/murphi
+MODEL_THREADS ?= 8
+MODELS = ordering handshake
+
+model:
+	@command -v rumur >/dev/null || (apt-get update && apt-get install -y rumur)
+	@mkdir -p $(MODEL_DIR)
+	set -e; for name in $(MODELS); do \
+	  rumur --threads $(MODEL_THREADS) --colour off model/murphi/$$name.m -o $(MODEL_DIR)/$$name.c; \
+	  cc -O2 -mcx16 -o $(MODEL_DIR)/$$name $(MODEL_DIR)/$$name.c -lpthread; \
+	  timeout 300 $(MODEL_DIR)/$$name > $(MODEL_DIR)/$$name.log 2>&1 || { tail -60 $(MODEL_DIR)/$$name.log; exit 1; }; \
+	  grep -A2 'State Space Explored' $(MODEL_DIR)/$$name.log; \
+	done
+
+.PHONY: model
+
 FORCE:
