@@ -20,6 +20,20 @@ module eag_reset_sync (
     end
   end
 
-  assign reset_n = test_mode ? reset_in_n : stage2;
+  // Test-mode bypass as kit cells, so that holding test_mode at 0 cuts the raw reset off structurally
+  wire functional_mode;
+
+  INVx1_ASAP7_75t_R u_mode_inverter (
+    .Y (functional_mode),
+    .A (test_mode)
+  );
+
+  AO22x1_ASAP7_75t_R u_bypass (
+    .Y  (reset_n),
+    .A1 (test_mode),
+    .A2 (reset_in_n),
+    .B1 (functional_mode),
+    .B2 (stage2)
+  );
 
 endmodule
