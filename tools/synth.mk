@@ -1,0 +1,55 @@
+BUILD ?= build
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+DESIGN_JSON ?= design.json
+
+# SOURCES
+RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
+RTL_INCLUDES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)")).get("inc") or []))')
+
+# LIBRARIES
+# Slow corner of the three Vt flavors; the SRAM's view goes last, since the first file sets the units.
+LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
+CELL_LIBS = $(foreach vt,LVT RVT SLVT,$(foreach family,AO INVBUF OA SEQ SIMPLE,\
+  $(wildcard $(LIB_DIR)/asap7sc7p5t_$(family)_$(vt)_SS_nldm_*.lib*)))
+SRAM_LIB = $(LIB_DIR)/fakeram_256x128.lib
+
+# SYNTHESIS
+SYNTH_DIR ?= $(BUILD)/synth
+SYNTH_NETLIST = $(SYNTH_DIR)/eag.v
+SYNTH_THREADS ?= 8
+GATESYN = nice -n 10 gatesyn
+
+$(SYNTH_NETLIST): tools/synth.tcl $(DESIGN_JSON) $(RTL_FILES) $(wildcard constraints/*.sdc)
+	@mkdir -p $(SYNTH_DIR)
+	rm -rf $(SYNTH_DIR)/stages
+	SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_INCLUDES="$(RTL_INCLUDES)" PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(GATESYN) --run-record $(SYNTH_DIR)/run.json tools/synth.tcl $(SYNTH_DIR) $(RTL_FILES) \
+	  > $(SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(SYNTH_DIR)/synth.log; exit 1)
+	@grep -h "FLOW-04[0-6]\|PROOF-001" $(SYNTH_DIR)/synth.log
+
+synth: $(SYNTH_NETLIST)
+	python3 scripts/slvt_share.py $(SYNTH_NETLIST)
+
+# EQUIVALENCE
+# The checker refuses paths through links and inputs in its working folder, so it runs in the real folder
+# with its inputs one level below. The scan outputs leave both designs, and scan_en is held at 0.
+EQ_DIR ?= $(BUILD)/eqcheck
+EQ_NETLIST ?= $(SYNTH_NETLIST)
+EQ_THREADS ?= 8
+EQ_WALL_S ?= 3600
+
+eqcheck: $(EQ_NETLIST)
+	rm -rf $(EQ_DIR)
+	mkdir -p $(EQ_DIR)/in
+	$(GATESYN) ref --top eag --threads $(EQ_THREADS) $(addprefix --lib ,$(CELL_LIBS) $(SRAM_LIB)) \
+	  $(addprefix -I ,$(RTL_INCLUDES)) --remove-port scan_out --findings $(EQ_DIR)/in/ref.findings \
+	  -o $(EQ_DIR)/in/ref.v $(RTL_FILES)
+	sed -E -e '/^module eag *\(/,/\);/ s/\<scan_out, */ /' -e 's/^( *)output( \[15:0\])? scan_out;/\1wire\2 scan_out;/' \
+	  $(EQ_NETLIST) > $(EQ_DIR)/in/net.v
+	cp -r $(SYNTH_DIR)/stages $(EQ_DIR)/in/stages
+	sed -e "s|@LIBERTY_FILES@|$(foreach lib,$(CELL_LIBS) $(SRAM_LIB),'$(lib)',)|" -e "s|,\]|]|" \
+	  -e "s|@THREADS@|$(EQ_THREADS)|" -e "s|@WALL_S@|$(EQ_WALL_S)|" tools/eqcheck.yaml > $(EQ_DIR)/job.yaml
+	cd $$(realpath $(EQ_DIR)) && nice -n 10 eqcheck --config job.yaml > run.txt 2>&1; \
+	  status=$$?; tail -3 run.txt; exit $$status
+
+.PHONY: synth eqcheck
