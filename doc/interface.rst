@@ -242,7 +242,7 @@ Drain
 The beat with ``ingress_last`` set ends the pass. Its own update is applied, like any other beat's. When every
 update of the pass has been written, the block sends 1,024 egress beats in the order node 0 row 0, node 0 row
 1, node 0 row 2, node 0 row 3, node 1 row 0 and so on to node 255 row 3. Beat k carries ``egress_node`` =
-k / 4 and ``egress_row`` = k mod 4, and ``egress_last`` is high on beat 1,023 only. Every accumulator is +0
+k / 4 and ``egress_row`` = k mod 4, and ``egress_last`` is high on beat 1,023 only, and low whenever ``egress_valid`` is low. Every accumulator is +0
 after the drain, so the next pass starts from zero. With ``egress_ready`` held high, the drain sends one beat
 per cycle. The first egress beat is offered at most 40 cycles after the last beat was taken.
 
@@ -483,7 +483,8 @@ Test modes
      - 1
      - ``clk`` 1.111 ns, ``pclk`` 10 ns
 
-There are 16 scan chains, 15 on ``clk`` and one on ``pclk``. Chain i runs from ``scan_in[i]`` to
+``scan_out`` is defined only in shift mode; in the other modes it carries the state of the chains' last
+cells. There are 16 scan chains, 15 on ``clk`` and one on ``pclk``. Chain i runs from ``scan_in[i]`` to
 ``scan_out[i]``. The reset synchronizers' stages are not in any chain. Scan cells hold their complement on
 their output, so a chain may invert; the chain table in the integration notes gives each chain's length and
 polarity.

@@ -67,26 +67,28 @@ module eag #(
 
   // The handshake outputs fall with their reset at once. Each gets a synchronizer of its own, so that
   // the ready paths do not pass through the reset trees of the whole domain.
-  // The ingress and egress ones sit at opposite edges of the die.
+  // The ingress and egress ones sit at opposite edges of the die. They need no test bypass: in test mode
+  // the gates they feed are still released two clock edges after the reset port, and the handshake
+  // registers behind them are scan cells.
   wire ingress_port_reset_n;
   wire egress_port_reset_n;
   wire apb_port_reset_n;
 
-  eag_reset_sync u_ingress_port_reset (
+  eag_reset_sync #(.TEST_BYPASS(0)) u_ingress_port_reset (
     .clk        (clk),
     .reset_in_n (rst_n),
     .test_mode  (test_mode),
     .reset_n    (ingress_port_reset_n)
   );
 
-  eag_reset_sync u_egress_port_reset (
+  eag_reset_sync #(.TEST_BYPASS(0)) u_egress_port_reset (
     .clk        (clk),
     .reset_in_n (rst_n),
     .test_mode  (test_mode),
     .reset_n    (egress_port_reset_n)
   );
 
-  eag_reset_sync u_apb_port_reset (
+  eag_reset_sync #(.TEST_BYPASS(0)) u_apb_port_reset (
     .clk        (pclk),
     .reset_in_n (presetn),
     .test_mode  (test_mode),

@@ -110,7 +110,7 @@ module eag_egress #(
   assign egress_data = head[255:0];
   assign egress_node = head[263:256];
   assign egress_row = head[265:264];
-  assign egress_last = head[266];
+  assign egress_last = head_valid & head[266];
   assign last_taken = pop & egress_last;
 
 endmodule
