@@ -12,6 +12,7 @@ FLOW = flow
 
 -include tools/synth.mk
 include tools/layout.mk
+-include tools/sim.mk
 
 # DESIGN
 export DESIGN_NAME = eag

@@ -33,7 +33,9 @@ if {[info exists ::env(START_DB)]} {
 }
 
 # CONSTRAINTS
-read_sdc $::env(SDC_FILE)
+# Messages are kept for the constraint gate in checks.tcl.
+with_output_to_variable sdc_messages {read_sdc $::env(SDC_FILE)}
+puts -nonewline $sdc_messages
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*}
 
 # PARASITICS
