@@ -1,0 +1,41 @@
+# SIMULATOR
+# Four-state runs, from X. Cells run without their specify blocks.
+SIM_CPUS ?= 8-11
+SIM_THREADS = 4
+SIM = nice -n 10 taskset -c $(SIM_CPUS) poppy sim --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) --seed 1
+SIM_GATES = $(SIM) -nospecify
+
+# CELL MODELS
+# The kit's models are read in place. The project's models, the corrected SRAM among them, come after
+# them and replace the kit's modules of the same name.
+CELL_MODEL_DIR = $(PLATFORM_DIR)/verilog/stdcell
+CELL_MODELS = $(sort $(wildcard $(CELL_MODEL_DIR)/asap7sc7p5t_*.v)) $(CELL_MODEL_DIR)/empty.v
+PROJECT_MODELS = $(sort $(wildcard tb/models/*.v))
+
+# NETLIST
+# Written from the final database once there is one, else from the placed one.
+SIM_DIR ?= $(BUILD)/scan
+SIM_DB ?= $(firstword $(wildcard $(BUILD)/backend/results/7_final.odb) $(RESULTS)/3_place.odb)
+SIM_NETLIST = $(SIM_DIR)/eag.v
+SIM_NETLIST_RVT = $(SIM_DIR)/eag_rvt.v
+NETLIST_WRITER = nice -n 10 taskset -c $(SIM_CPUS) laypnr -threads $(SIM_THREADS) -no_init -no_splash -exit
+
+$(SIM_NETLIST): $(SIM_DB)
+	@mkdir -p $(SIM_DIR)
+	printf 'read_db %s\nwrite_verilog %s\n' $(abspath $<) $(abspath $@) > $(SIM_DIR)/write_netlist.tcl
+	$(NETLIST_WRITER) -log $(SIM_DIR)/write_netlist.log $(SIM_DIR)/write_netlist.tcl > /dev/null
+
+# The kit has models of its RVT cells alone, and the LVT and SLVT cells have the same functions.
+$(SIM_NETLIST_RVT): $(SIM_NETLIST)
+	sed -E 's/(_ASAP7_75t)_(L|SL)\>/\1_R/g' $< > $@
+
+# RUNS
+scan-shift: $(SIM_NETLIST_RVT)
+	$(PYTHON) scripts/scan_shift.py --netlist $< --cells $(CELL_MODELS) --models $(PROJECT_MODELS) \
+	  --bench tests/scan_shift_tb.sv --chains $(SCAN_CHAINS) --work $(SIM_DIR)/scan_shift --sim '$(SIM_GATES)'
+
+xcheck: $(SIM_NETLIST_RVT)
+	scripts/xcheck.sh --work $(SIM_DIR)/xcheck --sim '$(SIM)' --sim-gates '$(SIM_GATES)' \
+	  --rtl '$(RTL_FILES)' --netlist $< --cells '$(CELL_MODELS)' --models '$(PROJECT_MODELS)'
+
+.PHONY: scan-shift xcheck
