@@ -1,6 +1,6 @@
 .DEFAULT_GOAL := all
 .DELETE_ON_ERROR:
-.PHONY: all layout floorplan pdn place check-floorplan picture clean-layout FORCE
+.PHONY: all layout floorplan pdn place check-floorplan picture clean-layout gates model-check bench mutants early test ci eqcheck-placed FORCE
 
 BUILD ?= build
 LAYOUT_DIR ?= $(BUILD)/layout
@@ -105,6 +105,43 @@ $(REPORTS)/layout.png: $(RESULTS)/3_place.def scripts/layout_picture.tcl
 	LAYOUT_DEF=$< LAYOUT_PNG=$@ $(VIEWER) scripts/layout_picture.tcl
 
 picture: $(REPORTS)/layout.png
+
+# PLACEMENT GATES
+# Run in CI on the placed design: constraints that match nothing, endpoints without a bound, macros and supplies.
+gates: $(RESULTS)/3_place.odb
+	START_DB=$< $(ROUTER) -log $(LOGS)/gates.log $(FLOW)/checks.tcl
+
+# PLACED NETLIST
+# The equivalence proof in CI takes the last netlist of the flow, with its scan chains.
+$(RESULTS)/3_place.v: $(RESULTS)/3_place.odb $(FLOW)/write_netlist.tcl
+	START_DB=$< OUTPUT_NETLIST=$@ $(ROUTER) -log $(LOGS)/write_netlist.log $(FLOW)/write_netlist.tcl
+
+eqcheck-placed: $(RESULTS)/3_place.v
+	$(MAKE) eqcheck EQ_NETLIST=$< EQ_DIR=$(BUILD)/eqcheck-placed
+
+# VERIFICATION
+SIGNOFF_CONFIG = signoff/eag.toml
+SIGNOFF_CORES ?= 8
+SIGNOFF_DIR = $(BUILD)/signoff
+
+model-check:
+	$(PYTHON) model/gen_cases.py --check
+	$(PYTHON) model/test_model.py --pairs 20000
+
+bench:
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench --out $(SIGNOFF_DIR)/bench
+
+mutants:
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only mutants --out $(SIGNOFF_DIR)/mutants
+
+early: $(RESULTS)/3_place.def
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --early $< --out $(SIGNOFF_DIR)/early
+
+test: model-check bench
+
+# The landing checks: the bench and its mutants, the flow through placement with its gates, the
+# equivalence of the placed netlist and the early sign-off run on it.
+ci: test mutants place gates check-floorplan eqcheck-placed early
 
 # TARGETS
 layout: place check-floorplan picture
