@@ -44,8 +44,7 @@ eqcheck: $(EQ_NETLIST)
 	$(GATESYN) ref --top eag --threads $(EQ_THREADS) $(addprefix --lib ,$(CELL_LIBS) $(SRAM_LIB)) \
 	  $(addprefix -I ,$(RTL_INCLUDES)) --remove-port scan_out --findings $(EQ_DIR)/in/ref.findings \
 	  -o $(EQ_DIR)/in/ref.v $(RTL_FILES)
-	sed -E -e '/^module eag *\(/,/\);/ s/\<scan_out, */ /' -e 's/^( *)output( \[15:0\])? scan_out;/\1wire\2 scan_out;/' \
-	  $(EQ_NETLIST) > $(EQ_DIR)/in/net.v
+	$(PYTHON) scripts/strip_port.py --top eag --port scan_out $(EQ_NETLIST) $(EQ_DIR)/in/net.v
 	cp -r $(SYNTH_DIR)/stages $(EQ_DIR)/in/stages
 	sed -e "s|@LIBERTY_FILES@|$(foreach lib,$(CELL_LIBS) $(SRAM_LIB),'$(lib)',)|" -e "s|,\]|]|" \
 	  -e "s|@THREADS@|$(EQ_THREADS)|" -e "s|@WALL_S@|$(EQ_WALL_S)|" tools/eqcheck.yaml > $(EQ_DIR)/job.yaml
