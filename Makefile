@@ -1,6 +1,6 @@
 .DEFAULT_GOAL := all
 .DELETE_ON_ERROR:
-.PHONY: all layout floorplan pdn place check-floorplan picture clean-layout gates model-check bench mutants early test ci eqcheck-placed FORCE
+.PHONY: all layout floorplan pdn place check-floorplan picture clean-layout gates model-check lanes-check bench mutants early test ci eqcheck-placed FORCE
 
 BUILD ?= build
 LAYOUT_DIR ?= $(BUILD)/layout
@@ -137,7 +137,14 @@ mutants:
 early: $(RESULTS)/3_place.def
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --early $< --out $(SIGNOFF_DIR)/early
 
-test: model-check bench
+# Only 4 and 8 lanes are legal; every other count must stop elaboration.
+LINT = verilator --lint-only -Wno-fatal -Wno-LATCH --top-module eag
+lanes-check:
+	@for lanes in 4 8; do $(LINT) -GLANES=$$lanes $(RTL_FILES) tb/models/*.v > /dev/null || { echo "FAIL LANES=$$lanes does not elaborate"; exit 1; }; done
+	@for lanes in 5 6 7; do if $(LINT) -GLANES=$$lanes $(RTL_FILES) tb/models/*.v > /dev/null 2>&1; then echo "FAIL LANES=$$lanes elaborates"; exit 1; fi; done
+	@echo "PASS LANES 4 and 8 elaborate, 5 to 7 stop"
+
+test: model-check lanes-check bench
 
 # The landing checks: the bench and its mutants, the flow through placement with its gates, the
 # equivalence of the placed netlist and the early sign-off run on it.

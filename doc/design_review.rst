@@ -1,0 +1,131 @@
+Design review
+=============
+
+The plan was reviewed against the requirements alone before the RTL was written, in three passes: ordinary
+operation; limits, errors and mode changes; and the budgets. A later review of the plan added the two cases at
+the end (R-1 and R-2). Each row gives the failing case, its severity, the fix now in the design, and the test or
+run that covers it. Bench runs are named by their plusargs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - Two edges to one node with an idle cycle between them. A forward history that shifts only on valid sums
+       has not moved in the bubble, so row 2 adds onto row 1's sum.
+     - Serious
+     - The lane history shifts every cycle, takes an empty entry in a bubble and is never gated.
+     - ``+test=hazards``; the Murphi ordering model with idle cycles
+   * - DR-2
+     - ``ingress_ready`` must leave its register inside 389 ps counted from the clock pin; insertion of a stock
+       tree (260 to 300 ps) leaves no room.
+     - Serious
+     - SLVT ready register and port buffer at the west pins, ungated, on an early branch of a low-insertion tree.
+     - The ``ingress_ready`` path report after every placement and tree, in runs/
+   * - DR-3
+     - The macro Liberty charges both clock edges whatever the access (2.55 mW idle), against 0.3 mW in the IR
+       model.
+     - Serious
+     - The SRAM wrapper gates the macro clock on the access; sign-off adds the remainder per macro.
+     - The power run's instance report for the eight macros
+   * - DR-4
+     - A beat taken in the cycle the core reset falls is lost, because the ready register resets only at the next
+       edge. The same holds for ``pready`` at an APB reset.
+     - Serious
+     - ``ingress_ready``, ``egress_valid`` and ``pready`` are ANDed with their domain's released reset.
+     - ``+test=core_reset``, ``+test=apb_reset``, ``+test=reset_min``
+   * - DR-5
+     - 2^127 x 2.0 overflows FP32 and 2^-63 x -2^-64 falls below its range, so a fused add and a multiply then add
+       differ.
+     - Serious
+     - The multiply gives an FP32 value (infinity with the overflow flag above range, signed zero below); the add
+       rounds once.
+     - ``+test=cases`` with the worked cases in tests/cases
+   * - DR-6
+     - A reset of one domain left the two copies of a control disagreeing.
+     - Serious
+     - The APB register is the only copy; the whole control word is resent after either reset; writes during a
+       core reset complete locally.
+     - ``+test=core_reset``, ``+test=apb_reset``, ``+test=reset_min``
+   * - DR-7
+     - A clear that starts in the cycle a beat is taken meets that beat's read and write.
+     - Serious
+     - Issue itself is held while the clear, the drain or the memory test owns the banks; the beat waits in the
+       input buffer.
+     - ``+test=clear``
+   * - DR-8
+     - ``bist_enable`` rising during a drain returns March data under valid labels, or the drain never ends.
+     - Serious
+     - A started drain finishes first; an open pass is abandoned with a sticky flag; a fall during the test stops
+       at the end of an element, then the clear runs.
+     - ``+test=bist_drain``, ``+test=bist_pass``
+   * - DR-9
+     - The forward select named five sources with two bits.
+     - Minor
+     - Three bits.
+     - ``+test=hazards``
+   * - DR-10
+     - With rows out of order, a beat at distance 7 that stalls once can land on another beat's write slot.
+     - Minor
+     - The bank slot check is repeated in every stall cycle.
+     - ``+test=hazards``; the Murphi ordering model
+   * - DR-11
+     - Clock-gated ``ce_in`` and ``we_in`` registers would hold an access for ever.
+     - Minor
+     - Those port registers are never gated.
+     - The power run's macro access count
+   * - DR-12
+     - At ``LANES`` = 4 the stall figure read 51%.
+     - Minor
+     - The figure is scaled by ``LANES``/8, read from CONFIG.
+     - ``+test=sustained``
+   * - DR-13
+     - Lane counts of 5 to 7 were thought to contradict "accepted 4 to 8".
+     - Minor
+     - None needed: without a write mask such counts give the throughput of 4, so only 4 and 8 are legal and
+       other values stop elaboration.
+     - Elaboration at ``LANES`` = 4, 8 and 6 (the last must fail)
+   * - DR-14
+     - Reset synchronizer stages need asynchronous clears that ASAP7 scan flops lack.
+     - Minor
+     - Both stages stay outside the chains and are bypassed in test mode.
+     - Scan shift simulation through every chain
+   * - DR-15
+     - Macro groups overlapped by 0.08 um and the outline was off the row grid.
+     - Minor
+     - Coordinates corrected; the outline is snapped to the row and M4 grids.
+     - Floorplan check script in CI
+   * - DR-16
+     - 1,104 macro inputs with 50 ps hold may need thousands of hold buffers.
+     - Minor
+     - Macro clock gates hang on their port registers' leaf nets.
+     - Hold report at FF and the cell count after repair, in runs/
+   * - DR-17
+     - ICGx1 breaks the 60 ps clock slew limit beyond about ten registers.
+     - Minor
+     - ICGx2, with buffers behind it where needed.
+     - Sign-off clocks check
+   * - DR-18
+     - An ordering model with two banks did not reproduce the slot pattern.
+     - Minor
+     - Four banks, the real offsets and arbitrary idle cycles.
+     - ``make model``
+   * - R-1
+     - Beats already taken when ``bist_enable`` rises sit in the input buffer, survive the memory test and the
+       clear, and enter the next pass, so a restarted pass counts them twice; if one is a last beat, a nearly
+       empty pass is drained.
+     - Serious
+     - Beats already taken are issued before the memory test takes the banks. A pass whose last beat was taken
+       drains in full; an open one is abandoned and the clear after the test removes its sums.
+     - ``+test=bist_drain``, ``+test=bist_pass``
+   * - R-2
+     - "Idle" for the APB clear was undefined, so a clear during a pause in a pass could erase it without an error.
+     - Serious
+     - Idle means no pass open and no owner of the banks, decided in the core; otherwise the command is refused and
+       STATUS reports CLEAR_REFUSED.
+     - ``+test=clear``

@@ -1,0 +1,284 @@
+Damselfish-EAG implementation plan
+==================================
+
+Damselfish-EAG is the edge-to-node scatter aggregator of one spatial-domain tile. It takes one feature row of
+one edge per cycle, multiplies eight BF16 message components by their radial weights and adds the products
+into FP32 accumulators held in four node banks of SRAM. At the end of a pass it streams all 256 nodes to the
+node-update unit and clears them. The block is one flat level, ``eag``, in ASAP7 at 900 MHz. What is seen at
+the ports and registers is specified in the interface document; this plan covers how the block is built.
+
+Data flow
+---------
+
+A beat enters a two-entry input buffer at the west edge, is checked against the beats in flight by the issue
+stage, and then goes two ways at once: its message and weight to the lanes, and a read of its (node, row) to
+the bank that holds that row. The read data and the product meet in the lane, which adds them and writes the
+sum back to the same bank seven cycles after the read.
+
+Bank r holds row r of every node, at the address equal to the node number. A bank is two
+``fakeram_256x128`` macros: the low macro holds channels 0 to 3 and the high macro channels 4 to 7, 32 bits
+each. The eight macros hold exactly 256 nodes x 4 rows x 8 channels x 32 bits.
+
+Pipeline
+--------
+
+Edges count from the edge that takes the beat at the port. Nothing after issue ever stalls.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Stage
+     - Work
+   * - 0
+     - capture
+     - Port registers and the input buffer at the west edge
+   * - 1
+     - issue
+     - Hazard compare, bank slot check, stall decision, forward select
+   * - 2
+     - dispatch
+     - Message and weight at the lane inputs; read address in the bank's port register
+   * - 3
+     - read, multiply 1
+     - The macro samples the read; significand product
+   * - 4
+     - read data, multiply 2
+     - Read register at the macro; product exponent and special cases
+   * - 5
+     - operand
+     - Row select of the read data (read crossbar) into the lane
+   * - 6
+     - align
+     - Forward select, exponent compare, swap, shift
+   * - 7
+     - add
+     - Add or subtract, leading-zero count
+   * - 8
+     - normalize
+     - Shift, round, flush and saturate into the sum register
+   * - 9
+     - write data
+     - Sum broadcast to the four banks' write registers
+   * - 10
+     - write
+     - The macro samples the write
+
+A beat reaches its bank write ten cycles after it is taken, one inside the specification's eleven. Counted from
+issue, a bank is read two edges later and written nine edges later.
+
+Hazards and forwarding
+----------------------
+
+Let d be the number of issue cycles between a beat and the youngest older beat to the same node and row. The
+older sum reaches the bank only at the older beat's issue plus 9, while the new beat reads at its own issue plus
+2, so the bank copy is stale for d up to 7. The lane therefore takes the older sum straight from its sum
+register for d = 3, and from a three-deep history of its own sums for d = 4, 5 and 6. The history shifts every
+cycle and is never clock-gated, so an entry's age counts cycles and not beats (a bubble between two edges to
+one node would otherwise shift the rows by one). For d of 1 or 2 the older sum does not exist yet, and issue
+stalls. At d = 7 the read would meet the older beat's write in the same cycle on the single port, so issue
+stalls one more cycle and then reads the bank.
+
+Separately, any beat issued exactly seven cycles earlier to the same bank writes in the cycle the new beat
+would read it. Issue stalls then too, and checks again in every cycle of a stall. In ordered traffic the beat
+seven cycles back always holds another row, so neither stall occurs and a beat issues every cycle.
+
+Issue keeps a seven-entry history of (valid, node, row) and compares the 10-bit key of the waiting beat with
+all seven in one cycle. The forward select (bank, sum register, history 1 to 3) travels down the pipeline in
+three bits. The lane's recurrence, from the align multiplexer through add and normalize back to the sum
+register, is three stages, so the four-cycle reuse that ordered traffic needs has one cycle to spare.
+
+Issue is held, not only the ready output, while the clear, the drain or the memory test owns the banks. A beat
+taken in the cycle an owner takes the banks waits in the input buffer.
+
+Ordering model
+--------------
+
+We checked this ordering in a Murphi model before the hazard logic was written (``make model``). It holds the
+two-entry input buffer, the issue history, the real read and write offsets of four single-port banks, the sum
+register and the three history entries, the drain with its egress buffer, the clear and an abstract memory
+test, for two nodes, any row order, repeats and idle cycles, with a core reset possible in any cycle. Each bank
+word and each sum in flight carries how many updates of its pass it lacks, so the model checks that every
+update is applied exactly once and in arrival order, that no port sees two accesses in a cycle, that a clear
+or memory test never overwrites undrained updates, and that a waiting beat issues within four cycles.
+
+The model passes with 3.5 million states. To stay within five minutes it lets the source keep at most four
+beats in the input buffer and the pipeline, so long bursts at one beat per cycle are not covered by it, and
+with two nodes it sees at most two consecutive beats to one bank. It models one lane and no arithmetic, and
+not ``LANES`` = 4.
+
+Writing the model settled these points, which the RTL follows:
+
+- The bank slot check is made in every cycle at issue, whatever caused a stall, and it also covers an older beat
+  to the same node and row.
+- The hazard compare takes the youngest matching beat.
+- A memory-test request drops ``ingress_ready`` only; issue goes on until the beats already taken have issued,
+  since holding issue at the request deadlocks against the test's wait for an empty pipeline. Whether a pass is
+  abandoned is decided when the test takes the banks, counting every beat taken until then.
+- The drain starts only after the pass's last write, and the egress buffer sends while the drain still reads.
+- The clear command is refused while a pass is open.
+
+Each wrong variant that the model rejected (a history that shifts only on valid sums, a slot check made only in
+the first stall cycle, no stall at distance 2, matching the oldest beat, issue not held during the clear) is a
+case in the testbench's hazard and clear runs.
+
+Drain, clear and memory test
+----------------------------
+
+The drain reads node 0 row 0, node 0 row 1 and so on, one row a cycle. Consecutive reads go to different
+banks, and each row is written to +0 two cycles after its read, so a bank's reads and writes never meet. The
+read data go to the egress buffer at the east edge, and the drain only issues a read when the buffer has room
+for every read still in flight, which keeps egress backpressure from losing data.
+
+The clear writes +0 into all eight macros at once, one address a cycle, in 256 cycles. It runs after every core
+reset, after every memory test, and on an accepted CLEAR_BANKS command.
+
+The memory test runs March C- on the eight macros in parallel at the core clock, through a multiplexer in each
+macro's wrapper. It takes 10 accesses per word and background, 5,120 cycles for two backgrounds.
+
+SRAM wrapper and clock gating
+-----------------------------
+
+Each macro sits behind a wrapper that holds the memory-test multiplexer, the port registers and a clock gate
+enabled by the access. The macro's Liberty view charges 1.345 pJ on every clock edge whatever the access, so an
+ungated macro would draw 2.55 mW idle. With the gate an idle macro gets no edge. The port registers that drive
+``ce_in`` and ``we_in`` are never gated, so that they return to 0 after each access.
+
+The kit's simulation model of the macro ORs every write into the old word and drives X on a read with
+``ce_in`` low. Our own simulations use a corrected model under ``tb/models``.
+
+Clock gates are instantiated only through one wrapper around an ASAP7 integrated clock gate (x2), whose test
+enable is tied to ``scan_en``. We gate the lane pipeline stages, the drain and the memory-test controller on
+their valid or enable. The input buffer's ready register, the port registers that drive ``ce_in`` and
+``we_in``, and the lanes' sum history are never gated.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Domain
+   * - ``clk``
+     - 1.111 ns (900 MHz)
+     - Everything but the APB registers
+   * - ``pclk``
+     - 10 ns (100 MHz)
+     - APB registers and the APB end of the crossings
+
+The two clocks are asynchronous. Controls cross into the core by a request and acknowledge handshake with the
+data held, and status crosses back the same way. Single levels (``bist_enable``, each side's "in reset") pass
+through two-flop synchronizers, instantiated through one wrapper.
+
+Each reset enters through its own synchronizer (asynchronous assertion, synchronous release, both stages with
+an asynchronous clear and outside the scan chains). The logic behind it uses a synchronous reset, because
+ASAP7's scan flops have no asynchronous one. Since a synchronous reset acts only at the next edge,
+``ingress_ready``, ``egress_valid`` and ``pready`` are ANDed with their domain's released reset and fall with
+the reset at once. In test mode the synchronizers are bypassed.
+
+The three modes are set by case analysis: func (``test_mode`` 0, ``scan_en`` 0, ``bist_enable`` 0), shift
+(``test_mode`` 1, ``scan_en`` 1, both clocks at 10 ns) and bist (``bist_enable`` 1).
+
+Port budgets
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port group
+     - Budget outside
+     - Window inside
+     - Counted from
+   * - Ingress inputs
+     - 722 ps (65%)
+     - 389 ps
+     - Mean clock arrival at the registers
+   * - ``ingress_ready``
+     - 722 ps
+     - 389 ps
+     - The ``clk`` pin, so insertion counts
+   * - Egress outputs, ``egress_ready``
+     - 500 ps (45%)
+     - 611 ps
+     - Mean clock arrival
+   * - APB
+     - 4 ns of 10 ns
+     - 6 ns
+     - Mean ``pclk`` arrival
+
+The ingress window is tight. After 33 ps of setup uncertainty the inside has 356 ps, so the 267 inputs are
+captured by registers within a few microns of their pins and nothing else sits on that path. The
+``ingress_ready`` path is harder, because it counts from the clock pin: with 5% late derate, insertion,
+clock-to-output and the port buffer together may take 339 ps at the slow corner. An SLVT register and an SLVT
+port buffer take about 80 ps, which leaves about 250 ps of insertion at the ready register. We therefore keep
+that register ungated, near the west pins, and on an early branch of a low-insertion tree.
+
+Floorplan
+---------
+
+The outline follows from the first synthesis at 54% starting utilization with a 3:2 aspect ratio, and is fixed
+at RTL freeze. The eight macros (16.72 x 84.0 um each, 11,236 um2 together) form one row along the north edge,
+flush with it and upright (R0 or MY, because their pins are on M4 along one long edge). Each lane's 32-bit slice
+lives in one macro of every bank, so the macros are grouped by slice rather than by bank: the four low macros
+in a west group and the four high macros in an east group. Within a group two pairs face each other across a
+15 um channel, wide enough for tapped rows, and pairs meet back to back.
+
+The south band carries the data flow from west to east: capture and issue at the west edge, lanes 0 to 3 under
+the low group and lanes 4 to 7 under the high group, the drain and egress buffer at the east edge. APB, BIST
+and test logic sit along the south edge in the middle. Ingress pins are on the west edge, egress on the east,
+and APB, test, BIST, ``clk`` and ``rst_n`` on the south. Signals route on M1 to M7; M8 and M9 carry power only.
+
+Power grid
+----------
+
+Cells take power on M1 and M2 rails. Straps run on M3 to M7 in alternate directions, and M8 and M9 carry power
+only, M9 topmost. Bumps lie on a 50 um grid centred on the die, VDD and VSS alternating in both directions, and
+each feeds its rail's M9 straps under a 16 um pad. These are the only sources given to sign-off. The limit is 3%
+static drop at 1.25 times the power-virus power; drop scales with current, so the limit at the workload's own
+power is 2.4%.
+
+For IR each SRAM draws 0.3 mW plus 3.7 mW times its accesses per cycle. In the power virus every beat reads and
+writes its bank, so each macro is accessed in half the cycles and draws 2.15 mW. The macro Liberty with the
+gated clock gives about 1.56 mW, and the sign-off configuration adds the difference for each macro. Figures that
+rest on this model, or on the typical-only SRAM timing view, are estimates.
+
+Size
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cells (estimate before synthesis)
+   * - Ingress capture and input buffer
+     - 1,500
+   * - Issue, hazard and forward control
+     - 1,500
+   * - Eight lanes
+     - 24,000
+   * - Bank ports, read crossbar, write broadcast
+     - 8,000
+   * - Drain, clear and egress buffer
+     - 4,000
+   * - Memory test
+     - 2,500
+   * - APB, synchronizers, resets, clock gates
+     - 2,500
+   * - Hold buffers at the 1,104 macro inputs and on shift paths
+     - up to 7,000
+
+``LANES`` takes 4 or 8. At 4, each lane serves both halves of a row in two cycles, and throughput halves. A
+row is two 128-bit words with no write mask, so 5 to 7 lanes would give the throughput of 4; those values stop
+elaboration.
+
+Verification
+------------
+
+- A Python reference model, bit exact and in arrival order, generates the arithmetic cases under
+  ``tests/cases``.
+- The self-checking testbench is written from the interface document. It checks every egress beat and APB read
+  against its own model of the specification. ``+test=sustained`` measures the throughput, and ``+test=virus``
+  gives the activity for power and IR.
+- Murphi models of the ordering and of the crossing protocol run under ``make model``.
