@@ -140,7 +140,7 @@ early: $(RESULTS)/3_place.def
 # Only 4 and 8 lanes are legal; every other count must stop elaboration.
 LINT = verilator --lint-only -Wno-fatal -Wno-LATCH --top-module eag
 lanes-check:
-	@for lanes in 4 8; do $(LINT) -GLANES=$$lanes $(RTL_FILES) tb/models/*.v > /dev/null || { echo "FAIL LANES=$$lanes does not elaborate"; exit 1; }; done
+	@for lanes in 4 8; do $(LINT) -GLANES=$$lanes $(RTL_FILES) tb/models/*.v > /dev/null 2>&1 || { echo "FAIL LANES=$$lanes does not elaborate"; exit 1; }; done
 	@for lanes in 5 6 7; do if $(LINT) -GLANES=$$lanes $(RTL_FILES) tb/models/*.v > /dev/null 2>&1; then echo "FAIL LANES=$$lanes elaborates"; exit 1; fi; done
 	@echo "PASS LANES 4 and 8 elaborate, 5 to 7 stop"
 
