@@ -15,5 +15,9 @@ gui::set_display_controls "Instances/Physical/*" visible false
 set block [ord::get_db_block]
 set die [$block getDieArea]
 set dbu [$block getDbUnitsPerMicron]
-save_image -width 1800 -area [list [expr {[$die xMin] / double($dbu)}] [expr {[$die yMin] / double($dbu)}] \
+set width 900
+if {[info exists ::env(LAYOUT_WIDTH)]} {
+  set width $::env(LAYOUT_WIDTH)
+}
+save_image -width $width -area [list [expr {[$die xMin] / double($dbu)}] [expr {[$die yMin] / double($dbu)}] \
   [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]] $::env(LAYOUT_PNG)
