@@ -1,0 +1,365 @@
+source [file join [file dirname [info script]] setup.tcl]
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set reports $::env(REPORTS_DIR)
+
+# CLOCK PATHS
+# Walks from a clock pin back through the tree's buffers and returns {net
+# driver} pairs, the pin's own net first, up to a net that a port (driver
+# NULL) or a cell other than a buffer drives.
+proc clock_path {iterm} {
+  set path {}
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    lappend path [list $net $driver]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      break
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return $path
+}
+
+# The clock gate's input for a pin behind a gate, else the pin itself
+proc clock_entry {iterm} {
+  set driver [lindex [clock_path $iterm] end 1]
+  if {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+    return [[$driver getInst] findITerm CLK]
+  }
+  return $iterm
+}
+
+# The register behind a data pin, through repair buffers
+proc driving_register {iterm} {
+  set inst [[[$iterm getNet] getFirstOutput] getInst]
+  while {[$inst findITerm CLK] eq "NULL"} {
+    set inst [[[[$inst findITerm A] getNet] getFirstOutput] getInst]
+  }
+  return $inst
+}
+
+# The mean place of the pins' cells, in microns
+proc centroid {iterms} {
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $iterms {
+    lassign [[$iterm getInst] getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set scale [expr {[llength $iterms] * double([[ord::get_db_block] getDbUnitsPerMicron])}]
+  return [list [expr {$sum_x / $scale}] [expr {$sum_y / $scale}]]
+}
+
+# Drives the load pins from a tree net through a chain of new buffers. A
+# source within feed_reach drives the last buffer, placed where given, right
+# away; a farther one gets a small feed beside its driver, so that the tree's
+# net takes little load, and repeaters every feed_reach microns. Returns the
+# new buffers.
+proc feed_chain {source loads location last_cell name} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set last [insert_buffer -buffer_cell $last_cell -load_pins [lmap pin $loads {get_pins [pin_name $pin]}] \
+    -location $location -load_pins_on_diff_nets -buffer_name clkbuf_$name -net_name clknet_$name]
+  set chain [list [$block findInst [get_full_name $last]]]
+  set input [[lindex $chain 0] findITerm A]
+  lassign [[[$source getFirstOutput] getInst] getLocation] source_x source_y
+  set source_x [expr {$source_x / double($dbu)}]
+  set source_y [expr {$source_y / double($dbu)}]
+  lassign $location last_x last_y
+  set span [expr {abs($last_x - $source_x) + abs($last_y - $source_y)}]
+  set stages [expr {int(ceil($span / $::feed_reach)) - 1}]
+  for {set stage [expr {$stages - 1}]} {$stage >= 0} {incr stage -1} {
+    set share [expr {double($stage) / $stages}]
+    set feed [insert_buffer -buffer_cell [expr {$stage ? "BUFx12f_ASAP7_75t_SL" : "BUFx4f_ASAP7_75t_SL"}] \
+      -load_pins [get_pins [pin_name $input]] -buffer_name clkbuf_${name}_feed -net_name clknet_${name}_feed \
+      -location [list [expr {$source_x + $share * ($last_x - $source_x)}] [expr {$source_y + $share * ($last_y - $source_y)}]]]
+    lappend chain [$block findInst [get_full_name $feed]]
+    set input [[lindex $chain end] findITerm A]
+  }
+  $input disconnect
+  $input connect $source
+  return $chain
+}
+
+# Takes a feed chain out again and puts its loads back on their nets.
+proc remove_chain {chain loads nets} {
+  foreach inst $chain {
+    set net [[$inst findITerm Y] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+  }
+  foreach load $loads net $nets {
+    $load disconnect
+    $load connect $net
+  }
+}
+
+# Manhattan distance between two pins' cells, in microns
+proc distance {first second} {
+  lassign [[$first getInst] getLocation] x1 y1
+  lassign [[$second getInst] getLocation] x2 y2
+  return [expr {(abs($x1 - $x2) + abs($y1 - $y2)) / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+proc pin_name {iterm} {
+  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+proc late_arrival {iterm} {
+  return [get_property [get_pins [pin_name $iterm]] arrival_max_rise]
+}
+
+# CLOCK GATES
+# The wrappers' gates take the SLVT flavour of the same cell. Their delay then
+# scales with the SLVT tree from SS to FF, which keeps gated and free branches
+# together at the fast corner, and the insertion drops by about 20 ps.
+# Placement, with the clock still ideal, left many gates beside their enable
+# logic, up to 100 um from what they clock: each moves to the mean place of
+# its clock pins before the tree is built.
+set gates 0
+set moved_gates 0
+foreach inst [$block getInsts] {
+  if {![regexp {^(ICGx\w+)_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] -> cell]} {
+    continue
+  }
+  $inst swapMaster [[ord::get_db] findMaster ${cell}_ASAP7_75t_SL]
+  incr gates
+  set sum_x 0
+  set sum_y 0
+  set sinks 0
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      incr sum_x $x
+      incr sum_y $y
+      incr sinks
+    }
+  }
+  if {$sinks > 0} {
+    $inst setLocation [expr {$sum_x / $sinks}] [expr {$sum_y / $sinks}]
+    incr moved_gates
+  }
+}
+detailed_placement
+puts "cts: $gates clock gates on SLVT, $moved_gates moved to their clock pins"
+
+# CLOCK TREE
+# Strong SLVT buffers keep the insertion low, since the ingress_ready window
+# counts from the clock pin. Leaf clusters span 25 um at most: the egress
+# buffer along the east edge is packed so tight that its leaf buffers stand
+# outside it, and wider clusters broke the clock slew limit there. The
+# router's own bounds on slew and skew come with CTS_ARGS.
+estimate_parasitics -placement
+clock_tree_synthesis -root_buf BUFx24_ASAP7_75t_SL -sink_clustering_max_diameter 25 \
+  -buf_list {BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL} \
+  {*}$::env(CTS_ARGS)
+estimate_parasitics -placement
+
+# MACRO LEAVES
+# Each macro gets a leaf net of its own, driven by a buffer among its port
+# registers: the chip and write enable registers, and the gates of the macro
+# clock, the address registers and the data registers hang on it. Launch and
+# capture at the macro pins then share the tree down to that leaf. The leaf
+# takes its clock two levels above the data gate's place in the tree, through
+# a feed chain, so that the data registers stay near the tree's arrival and,
+# a buffer level behind their gate, launch after the macro clock. A gate or
+# register placed beyond leaf_reach of the macro's clock gate keeps its leaf
+# from the tree, since a leaf net that long would break the clock slew limit.
+set leaf_reach 40
+set feed_reach 50
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros $inst
+  }
+}
+foreach macro $macros {
+  set enable [[driving_register [$macro findITerm ce_in]] findITerm CLK]
+  set data_gate [clock_entry [[driving_register [$macro findITerm wd_in[0]]] findITerm CLK]]
+  set macro_gate [clock_entry [$macro findITerm clk]]
+  set loads [list $enable $macro_gate $data_gate]
+  foreach pin {we_in addr_in[0]} {
+    lappend loads [clock_entry [[driving_register [$macro findITerm $pin]] findITerm CLK]]
+  }
+  set near {}
+  foreach load $loads {
+    if {[distance $load $macro_gate] <= $leaf_reach} {
+      lappend near $load
+    } else {
+      puts "cts: [pin_name $load] stays on its own leaf, [format %.0f [distance $load $macro_gate]] um from [pin_name $macro_gate]"
+    }
+  }
+  set loads $near
+  set path [clock_path $data_gate]
+  set source [lindex $path [expr {min(2, [llength $path] - 1)}] 0]
+  feed_chain $source $loads [centroid $loads] BUFx6f_ASAP7_75t_SL macro_leaf
+}
+estimate_parasitics -placement
+foreach macro $macros {
+  puts [format "cts: %s clock %.1f ps, chip enable %.1f, address %.1f, data %.1f" [$macro getName] \
+    [late_arrival [$macro findITerm clk]] \
+    [late_arrival [[driving_register [$macro findITerm ce_in]] findITerm CLK]] \
+    [late_arrival [[driving_register [$macro findITerm addr_in[0]]] findITerm CLK]] \
+    [late_arrival [[driving_register [$macro findITerm wd_in[0]]] findITerm CLK]]]
+}
+
+# PORT BUFFERS
+# Each port that meets logic, the clocks aside, gets a buffer of its own at
+# its pin, held through the repairs: sign-off wants a buffer or pad at every
+# port that switches, and the repairs had rebuilt some of the placement's.
+set clock_ports [lmap port [get_ports {clk pclk}] {get_full_name $port}]
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net isSpecial] || [$bterm getName] in $clock_ports} {
+    continue
+  }
+  set logic 0
+  foreach iterm [$net getITerms] {
+    if {![regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} {
+      set logic 1
+    }
+  }
+  if {$logic} {
+    set box [$bterm getBBox]
+    set buffer [insert_buffer -buffer_cell BUFx4f_ASAP7_75t_SL -net [get_nets -of_objects [get_ports [$bterm getName]]] \
+      -location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]] \
+      -buffer_name port_buffer -net_name port_net]
+    set_dont_touch $buffer
+    incr port_buffers
+  }
+}
+puts "cts: $port_buffers port buffers"
+estimate_parasitics -placement
+
+# BUDGETS AFTER THE TREE
+# The port budgets now count from the registers' mean clock arrival.
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+estimate_parasitics -placement
+report_worst_slack -max -digits 1
+report_tns -max -digits 1
+report_worst_slack -min -digits 1
+
+# REPAIR
+repair_timing -setup
+
+# INGRESS READY TAP
+# After a first repair of setup, each register that launches ingress_ready
+# and lacks ready_margin of slack to it takes a feed chain off a higher level
+# of the tree: the window counts from the clock pin, so the tree's insertion
+# is spent in it. Of the places tried up its path, and four sizes of the
+# chain's last buffer, it takes the latest that makes up the slack. A register
+# more than 5% of the period ahead of the mean arrival stands outside
+# sign-off's port-register window, which the log tells.
+set ready_margin 20
+set arrivals {}
+foreach pin [all_registers -clock clk -clock_pins -edge_triggered] {
+  set cell [get_cells -of_objects $pin]
+  if {![get_property $cell is_macro]} {
+    lappend arrivals [get_property $pin arrival_max_rise]
+  }
+}
+set mean_arrival [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+set ready_pins {}
+foreach cell [get_fanin -to [get_ports ingress_ready] -startpoints_only -only_cells -flat] {
+  set inst [$block findInst [get_full_name $cell]]
+  if {$inst ne "NULL" && [$inst findITerm CLK] ne "NULL"} {
+    lappend ready_pins [$inst findITerm CLK]
+  }
+}
+foreach pin $ready_pins {
+  set path [lindex [find_timing_paths -from [get_pins [pin_name $pin]] -to [get_ports ingress_ready] \
+    -path_delay max] 0]
+  set slack [get_property $path slack]
+  set leaf_arrival [late_arrival $pin]
+  if {$slack >= $ready_margin} {
+    puts [format "cts: %s stays on its leaf at %.1f ps, %.1f ps of slack to ingress_ready" [pin_name $pin] \
+      $leaf_arrival $slack]
+    continue
+  }
+  set target [expr {$leaf_arrival - ($ready_margin - $slack)}]
+  set leaf_net [$pin getNet]
+  set tried {}
+  foreach step [lrange [clock_path $pin] 1 end] {
+    lassign $step net driver
+    if {$driver eq "NULL"} {
+      break
+    }
+    foreach cell {BUFx6f_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx2_ASAP7_75t_SL} {
+      set chain [feed_chain $net [list $pin] [centroid [list $pin]] $cell ready_tap]
+      estimate_parasitics -placement
+      lappend tried [list [late_arrival $pin] $net $cell]
+      remove_chain $chain [list $pin] [list $leaf_net]
+    }
+  }
+  set best [lindex [lsort -real -index 0 $tried] 0]
+  foreach trial [lsort -real -decreasing -index 0 $tried] {
+    if {[lindex $trial 0] <= $target} {
+      set best $trial
+      break
+    }
+  }
+  lassign $best arrival source cell
+  feed_chain $source [list $pin] [centroid [list $pin]] $cell ready_tap
+  estimate_parasitics -placement
+  puts [format "cts: %s on a tap off %s through %s at %.1f ps for %.1f, its leaf at %.1f ps, the mean at %.1f ps" \
+    [pin_name $pin] [$source getName] $cell [late_arrival $pin] $target $leaf_arrival $mean_arrival]
+  if {$mean_arrival - [late_arrival $pin] > 0.05 * [get_property [get_clocks clk] period]} {
+    puts [format "cts: %s runs %.1f ps ahead of the mean, outside the port-register window" [pin_name $pin] \
+      [expr {$mean_arrival - [late_arrival $pin]}]]
+  }
+}
+
+# The hold margin covers the change from estimated to extracted wires; the
+# macros' 50 ps hold is the largest check it guards.
+set hold_margin 10
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+
+# REPORTS
+estimate_parasitics -placement
+report_design_area
+report_cell_usage
+report_clock_latency -scenes SS -digits 1
+report_clock_latency -scenes FF -digits 1
+report_clock_skew -scenes SS -digits 1
+report_clock_skew -scenes FF -digits 1
+report_worst_slack -max -digits 1
+report_tns -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -min -digits 1
+
+set slowest 0.0
+set slowest_pin ""
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      set slew [get_property [get_pins [pin_name $iterm]] slew_max]
+      if {$slew > $slowest} {
+        set slowest $slew
+        set slowest_pin [pin_name $iterm]
+      }
+    }
+  }
+}
+puts [format "cts: largest slew in the clock network %.1f ps at %s (SS)" $slowest $slowest_pin]
+
+report_checks -path_delay max -scenes SS -from [lmap pin $ready_pins {get_pins [pin_name $pin]}] \
+  -to [get_ports ingress_ready] -endpoint_path_count [llength $ready_pins] -unique_paths_to_endpoint \
+  -format full_clock_expanded -fields {slew capacitance fanout} -digits 1 > $reports/4_cts_ingress_ready.rpt
+report_checks -path_delay max -scenes SS -group_path_count 20 -endpoint_path_count 1 \
+  -fields {slew capacitance fanout} -digits 1 > $reports/4_cts_worst.rpt
+report_checks -path_delay min -scenes FF -group_path_count 20 -endpoint_path_count 1 -digits 1 > $reports/4_cts_hold.rpt
+report_cts -out_file $reports/4_cts_tree.rpt
+
+write_db $::env(OUTPUT_DB)
+write_def [file rootname $::env(OUTPUT_DB)].def

@@ -1,0 +1,93 @@
+#!/usr/bin/env python3
+import argparse
+import math
+import re
+import sys
+from pathlib import Path
+
+
+def read_def(path):
+    text = Path(path).read_text()
+    units = int(re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", text, re.M).group(1))
+    die = re.search(r"^DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \) ;", text, re.M)
+    if not die:
+        raise SystemExit(f"power_sources: no rectangular DIEAREA in {path}")
+    die = [int(value) / units for value in die.groups()]
+    section = re.search(r"^SPECIALNETS \d+ ;(.*?)^END SPECIALNETS", text, re.M | re.S)
+    if not section:
+        raise SystemExit(f"power_sources: no SPECIALNETS in {path}")
+    straps = {}
+    for net in re.split(r"^\s*-\s+", section.group(1), flags=re.M)[1:]:
+        name = net.split()[0]
+        for layer, width, points in re.findall(r"(?:ROUTED|NEW)\s+(\S+)\s+(\d+)\s+\+\s+SHAPE\s+STRIPE\s+((?:\(\s*[-\d*]+\s+[-\d*]+\s*\)\s*){2})",
+                                               net):
+            (x1, y1), (x2, y2) = re.findall(r"\(\s*([-\d*]+)\s+([-\d*]+)\s*\)", points)
+            x2 = x1 if x2 == "*" else x2
+            y2 = y1 if y2 == "*" else y2
+            straps.setdefault((name, layer), []).append(
+                (int(x1) / units, int(y1) / units, int(x2) / units, int(y2) / units, int(width) / units))
+    return die, straps
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Print the bump feed points of the supplies as sign-off's power sources.")
+    parser.add_argument("--def", dest="def_file", required=True, help="DEF with the die and the supply straps")
+    parser.add_argument("--pitch", type=float, default=50.0, help="bump pitch, um")
+    parser.add_argument("--pad", type=float, default=16.0, help="side of a bump's square pad, um")
+    parser.add_argument("--step", type=float, default=2.0, help="spacing of the feed points along a strap, um")
+    parser.add_argument("--layer", default="M9", help="layer of the straps that the bumps feed")
+    parser.add_argument("--nets", nargs=2, default=["VDD", "VSS"], help="the rail at the die's centre, then the other")
+    args = parser.parse_args()
+
+    (x_min, y_min, x_max, y_max), straps = read_def(args.def_file)
+    centre_x = (x_min + x_max) / 2
+    centre_y = (y_min + y_max) / 2
+
+    # BUMP GRID
+    # Sites on the pitch about the die's centre, with the rails alternating
+    # along both axes, so that each bump's four neighbours are of the other rail.
+    columns = range(math.ceil((x_min - centre_x) / args.pitch), math.floor((x_max - centre_x) / args.pitch) + 1)
+    rows = range(math.ceil((y_min - centre_y) / args.pitch), math.floor((y_max - centre_y) / args.pitch) + 1)
+    sources = {net: [] for net in args.nets}
+    bumps = {net: 0 for net in args.nets}
+    for column in columns:
+        for row in rows:
+            net = args.nets[(column + row) % 2]
+            bump_x = centre_x + column * args.pitch
+            bump_y = centre_y + row * args.pitch
+            left = max(bump_x - args.pad / 2, x_min)
+            right = min(bump_x + args.pad / 2, x_max)
+            bottom = max(bump_y - args.pad / 2, y_min)
+            top = min(bump_y + args.pad / 2, y_max)
+
+            # FEED POINTS
+            # Points along the middle of every strap of the rail under the pad.
+            found = 0
+            for x1, y1, x2, y2, width in straps.get((net, args.layer), []):
+                if x1 == x2 and left <= x1 <= right and min(y1, y2) <= top and max(y1, y2) >= bottom:
+                    low, high = max(bottom, min(y1, y2)), min(top, max(y1, y2))
+                    count = int((high - low) / args.step) + 1
+                    points = [(x1, low + index * (high - low) / max(count - 1, 1)) for index in range(count)]
+                elif y1 == y2 and bottom <= y1 <= top and min(x1, x2) <= right and max(x1, x2) >= left:
+                    low, high = max(left, min(x1, x2)), min(right, max(x1, x2))
+                    count = int((high - low) / args.step) + 1
+                    points = [(low + index * (high - low) / max(count - 1, 1), y1) for index in range(count)]
+                else:
+                    continue
+                sources[net].extend(points)
+                found += 1
+            if not found:
+                raise SystemExit(f"power_sources: the {net} bump at ({bump_x:.3f}, {bump_y:.3f}) has no {args.layer} "
+                                 f"strap of {net} under its pad")
+            bumps[net] += 1
+
+    for net in args.nets:
+        print(f"# {bumps[net]} {net} bumps, {len(sources[net])} feed points on {args.layer}", file=sys.stderr)
+    for net in args.nets:
+        points = ", ".join(f'["{args.layer}", {x:.3f}, {y:.3f}]' for x, y in sources[net])
+        print(f"sources.{net} = [{points}]")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
