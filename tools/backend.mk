@@ -1,0 +1,84 @@
+# BACKEND
+BACKEND_DIR ?= $(BUILD)/backend
+BACKEND_RESULTS = $(BACKEND_DIR)/results
+BACKEND_REPORTS = $(BACKEND_DIR)/reports
+BACKEND_LOGS = $(BACKEND_DIR)/logs
+PLACED_DB ?= $(RESULTS)/3_place.odb
+
+# ROUTER
+BACKEND_CPUS ?= 0-7
+BACKEND_THREADS = 8
+BACKEND_ROUTER = nice -n 10 taskset -c $(BACKEND_CPUS) laypnr -threads $(BACKEND_THREADS) -no_init -no_splash -exit
+BACKEND_VIEWER = QT_QPA_PLATFORM=offscreen nice -n 10 taskset -c $(BACKEND_CPUS) openroad -gui \
+  -threads $(BACKEND_THREADS) -no_init -no_splash -exit
+KLAYOUT_PYTHON ?= $(PYTHON_EXE)
+
+# The router's own options
+# The layout scripts keep to OpenROAD's commands and take these through the
+# flow's variables: the tree builder's slew and skew bounds, and any options
+# of the global and detailed routers.
+export CTS_ARGS ?= -max_slew 40 -max_skew 40
+export GLOBAL_ROUTE_ARGS ?=
+export DETAILED_ROUTE_ARGS ?=
+
+# Parasitics for the ECO, as CORNER:FILE: the router's extraction of the routed
+# database, or sign-off's with ECO_PARASITICS=signoff once it has run on this layout.
+ECO_PARASITICS ?= flow
+SIGNOFF_PARASITICS ?= $(BUILD)/signoff/eag/parasitics
+ifeq ($(ECO_PARASITICS),signoff)
+export ECO_SPEF = SS:$(SIGNOFF_PARASITICS)/SS.spef FF:$(SIGNOFF_PARASITICS)/FF.spef
+else
+export ECO_SPEF = SS:$(BACKEND_RESULTS)/5_route.spef FF:$(BACKEND_RESULTS)/5_route.spef
+endif
+
+# GDS
+export GDS_ALLOW_EMPTY ?= fakeram_256x128
+
+BACKEND_INPUTS = $(FLOW)/setup.tcl $(SDC_FILE) $(wildcard constraints/*.sdc)
+
+# STAGES
+define backend_stage
+	@mkdir -p $(BACKEND_RESULTS) $(BACKEND_REPORTS) $(BACKEND_LOGS)
+	START_DB=$(1) OUTPUT_DB=$@ REPORTS_DIR=$(BACKEND_REPORTS) \
+	  $(BACKEND_ROUTER) -log $(BACKEND_LOGS)/$(basename $(@F)).log $(FLOW)/$(2)
+endef
+
+$(BACKEND_RESULTS)/4_cts.odb: $(PLACED_DB) $(FLOW)/cts.tcl $(BACKEND_INPUTS)
+	$(call backend_stage,$<,cts.tcl)
+
+$(BACKEND_RESULTS)/5_route.odb: $(BACKEND_RESULTS)/4_cts.odb $(FLOW)/route.tcl $(BACKEND_INPUTS)
+	$(call backend_stage,$<,route.tcl)
+
+$(BACKEND_RESULTS)/5_route.spef: $(BACKEND_RESULTS)/5_route.odb ;
+
+$(BACKEND_RESULTS)/6_eco.odb: $(BACKEND_RESULTS)/5_route.odb $(foreach spef,$(ECO_SPEF),$(lastword $(subst :, ,$(spef)))) \
+  $(FLOW)/eco.tcl $(BACKEND_INPUTS)
+	$(call backend_stage,$<,eco.tcl)
+
+$(BACKEND_RESULTS)/7_final.odb: $(BACKEND_RESULTS)/6_eco.odb $(FLOW)/finish.tcl $(BACKEND_INPUTS)
+	$(call backend_stage,$<,finish.tcl)
+
+$(BACKEND_RESULTS)/%.def: $(BACKEND_RESULTS)/%.odb ;
+
+$(BACKEND_RESULTS)/7_final.gds: $(BACKEND_RESULTS)/7_final.def scripts/merge_gds.py
+	$(KLAYOUT_PYTHON) scripts/merge_gds.py --def $< --platform $(PLATFORM_DIR) --allow-empty '$(GDS_ALLOW_EMPTY)' \
+	  --output $@ > $(BACKEND_LOGS)/7_final_gds.log 2>&1 || (tail -20 $(BACKEND_LOGS)/7_final_gds.log; exit 1)
+
+# PICTURES AND SOURCES
+$(BACKEND_REPORTS)/%.png: $(BACKEND_RESULTS)/%.def scripts/layout_picture.tcl
+	LAYOUT_DEF=$< LAYOUT_PNG=$@ $(BACKEND_VIEWER) scripts/layout_picture.tcl
+
+power-sources: $(BACKEND_RESULTS)/7_final.def
+	$(PYTHON) scripts/power_sources.py --def $<
+
+cts: $(BACKEND_RESULTS)/4_cts.odb
+route: $(BACKEND_RESULTS)/5_route.odb
+eco: $(BACKEND_RESULTS)/6_eco.odb
+finish: $(BACKEND_RESULTS)/7_final.odb
+gds: $(BACKEND_RESULTS)/7_final.gds
+backend: gds $(BACKEND_REPORTS)/7_final.png
+
+clean-backend:
+	rm -rf $(BACKEND_DIR)
+
+.PHONY: cts route eco finish gds backend power-sources clean-backend
