@@ -1026,25 +1026,17 @@ module eag_tb;
     $display("cases: %0d lane cases read, %0d disagree with the bench arithmetic", arith_count, bad);
   endtask
 
-  // Runs one class of lane cases (0 no flag, 1 overflow alone, 2 invalid) as one pass.
-  task automatic run_arith_pass(input int flag_class, input bit consecutive, input int lane_offset);
-    int members [$];
+  // Runs lane cases as one pass, case s * CHANNELS + c in channel c of node s, each from +0 at the ports.
+  task automatic run_case_pass(input logic [99:0] members [$], input bit consecutive, input int lane_offset,
+                               input string what, output int unreachable);
     int slots;
     int slot_length [$];
     step_t steps_by_slot [$];                      // slot, channel, step
     beat_t beats [$];
     logic pass_overflow;
     logic pass_invalid;
-    int unreachable;
     string order;
 
-    members.delete();
-    for (int i = 0; i < arith_count; i++) begin
-      logic [1:0] flags;
-      flags = file_arith[i][1:0];
-      if ((flag_class == 0 && flags == 2'b00) || (flag_class == 1 && flags == 2'b10) || (flag_class == 2 && flags[0]))
-        members.push_back(i);
-    end
     slots = (members.size() + CHANNELS - 1) / CHANNELS;
     pass_overflow = 1'b0;
     pass_invalid = 1'b0;
@@ -1071,7 +1063,7 @@ module eag_tb;
           logic [31:0] sum;
           logic overflow;
           logic invalid;
-          line = file_arith[members[member]];
+          line = members[member];
           count = setup_steps(line[67:36], steps);
           value = 32'd0;
           for (int k = 0; k < count; k++) begin
@@ -1129,16 +1121,59 @@ module eag_tb;
     end
     beats[beats.size() - 1].last = 1'b1;
 
-    clear_flags("lane cases");
+    clear_flags(what);
     foreach (beats[i]) send(beats[i]);
-    wait_drained(DRAIN_BEATS * 4, "lane cases");
+    wait_drained(DRAIN_BEATS * 4, what);
     if (expected_overflow !== pass_overflow || expected_invalid !== pass_invalid)
-      fail($sformatf("lane cases class %0d: bench flags %b%b, model flags %b%b", flag_class, expected_overflow,
-                     expected_invalid, pass_overflow, pass_invalid));
-    check_flags($sformatf("lane cases class %0d flags", flag_class), pass_overflow, pass_invalid);
+      fail($sformatf("%s: bench flags %b%b, model flags %b%b", what, expected_overflow, expected_invalid, pass_overflow,
+                     pass_invalid));
+    check_flags({what, " flags"}, pass_overflow, pass_invalid);
     order = consecutive ? "back to back" : "interleaved";
-    $display("cases: class %0d, %0d cases in %0d beats (%s), %0d not reachable from +0 at the ports",
-             flag_class, members.size() - unreachable, beats.size(), order, unreachable);
+    $display("cases: %s, %0d cases in %0d beats (%s), %0d not reachable from +0 at the ports",
+             what, members.size() - unreachable, beats.size(), order, unreachable);
+  endtask
+
+  // Runs one class of the generated cases (0 no flag, 1 overflow alone, 2 invalid) as one pass.
+  task automatic run_arith_pass(input int flag_class, input bit consecutive, input int lane_offset);
+    logic [99:0] members [$];
+    int unreachable;
+    for (int i = 0; i < arith_count; i++) begin
+      logic [1:0] flags;
+      flags = file_arith[i][1:0];
+      if ((flag_class == 0 && flags == 2'b00) || (flag_class == 1 && flags == 2'b10) || (flag_class == 2 && flags[0]))
+        members.push_back(file_arith[i]);
+    end
+    run_case_pass(members, consecutive, lane_offset, $sformatf("lane cases class %0d", flag_class), unreachable);
+  endtask
+
+  // CANCELLATION SWEEP
+  // Adding -1 to 1 + 2**-m or to 1 - 2**-m leaves a sum of magnitude 2**-m, so m leading bits cancel and the
+  // leading-zero count of the add takes every value from 2 to 25, with the operands aligned or one place apart.
+  task automatic run_cancellation_pass(input bit consecutive);
+    logic [99:0] sweep [$];
+    logic [99:0] members [$];
+    int unreachable;
+    for (int m = 1; m <= 24; m++) begin
+      for (int sign = 0; sign < 2; sign++) begin
+        logic [15:0] opposite_one;
+        logic [31:0] above;
+        logic [31:0] below;
+        opposite_one = {1'(1 - sign), 15'h3F80};
+        above = {1'(sign), 8'd127, 23'((24'd1 << (23 - m)) & 24'h7F_FFFF)};
+        below = {1'(sign), 8'd126, 23'((24'hFF_FFFF << (24 - m)) & 24'h7F_FFFF)};
+        if (m <= 23) begin
+          if (m % 2 == 0) sweep.push_back({opposite_one, BF16_ONE, above, 36'd0});
+          else sweep.push_back({BF16_ONE, opposite_one, above, 36'd0});
+        end
+        sweep.push_back({opposite_one, BF16_ONE, below, 36'd0});
+      end
+    end
+
+    // Every channel meets every case: channel c of node s takes case s + c.
+    for (int s = 0; s < sweep.size(); s++)
+      for (int c = 0; c < CHANNELS; c++) members.push_back(sweep[(s + c) % sweep.size()]);
+    run_case_pass(members, consecutive, 0, "cancellation sweep", unreachable);
+    if (unreachable != 0) fail($sformatf("cancellation sweep: %0d cases could not be set up", unreachable));
   endtask
 
   // Checks the model's expectation of every case in a pass against the design's egress.
@@ -1147,6 +1182,8 @@ module eag_tb;
     check_bench_arithmetic();
     for (int flag_class = 0; flag_class < 3; flag_class++) run_arith_pass(flag_class, 1'b0, 0);
     for (int flag_class = 0; flag_class < 3; flag_class++) run_arith_pass(flag_class, 1'b1, 3);
+    run_cancellation_pass(1'b0);
+    run_cancellation_pass(1'b1);
     load_run("directed");
     run_file_passes("directed", 1'b1);
     clear_flags("cases end");
