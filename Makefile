@@ -1,6 +1,6 @@
 .DEFAULT_GOAL := all
 .DELETE_ON_ERROR:
-.PHONY: all layout floorplan pdn place check-floorplan picture clean-layout gates model-check lanes-check bench mutants early test ci eqcheck-placed FORCE
+.PHONY: all layout floorplan pdn place check-floorplan picture clean-layout gates model-check lanes-check bench mutants early test ci handoff signoff eqcheck-placed FORCE
 
 BUILD ?= build
 LAYOUT_DIR ?= $(BUILD)/layout
@@ -13,6 +13,7 @@ FLOW = flow
 -include tools/synth.mk
 include tools/layout.mk
 -include tools/sim.mk
+-include tools/backend.mk
 
 # DESIGN
 export DESIGN_NAME = eag
@@ -132,7 +133,7 @@ bench:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench --out $(SIGNOFF_DIR)/bench
 
 mutants:
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only mutants --out $(SIGNOFF_DIR)/mutants
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only coverage,mutants --out $(SIGNOFF_DIR)/mutants
 
 early: $(RESULTS)/3_place.def
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --early $< --out $(SIGNOFF_DIR)/early
@@ -146,9 +147,36 @@ lanes-check:
 
 test: model-check lanes-check bench
 
-# The landing checks: the bench and its mutants, the flow through placement with its gates, the
+# The landing checks: the bench, its coverage and its mutants, the flow through placement with its gates, the
 # equivalence of the placed netlist and the early sign-off run on it.
 ci: test mutants place gates check-floorplan eqcheck-placed early
+
+# HAND-OFF VIEWS
+# GDS, abstract, timing views and parasitics per corner, the final netlist and one flat SDC per mode.
+HANDOFF_DIR = $(BUILD)/handoff
+FINAL_DB = $(BACKEND_RESULTS)/7_final.odb
+
+handoff: $(BACKEND_RESULTS)/7_final.gds
+	@mkdir -p $(HANDOFF_DIR)
+	for corner in SS FF; do \
+	  VIEW_CORNER=$$corner VIEW_DIR=$(HANDOFF_DIR) FINAL_DB=$(FINAL_DB) \
+	    $(ROUTER) -log $(HANDOFF_DIR)/views_$$corner.log $(FLOW)/handoff.tcl || exit 1; \
+	done
+	for mode in func shift bist; do \
+	  VIEW_MODE=$$mode VIEW_DIR=$(HANDOFF_DIR) SDC_FILE=constraints/$$mode.sdc START_DB=$(FINAL_DB) \
+	    $(ROUTER) -log $(HANDOFF_DIR)/sdc_$$mode.log $(FLOW)/write_sdc.tcl || exit 1; \
+	done
+	cp $< $(HANDOFF_DIR)/eag.gds
+
+# SIGN-OFF
+# From a clean checkout this builds every stage to the GDS, ECO included, runs the sign-off command and then
+# the project's own checks on the final layout: scan shift, the four-state reset run, the SLVT share and the
+# ten worst IR instances of each rail.
+signoff: $(BACKEND_RESULTS)/7_final.gds
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES)
+	$(MAKE) scan-shift xcheck
+	$(PYTHON) scripts/slvt_share.py $(BACKEND_RESULTS)/7_final.def
+	$(PYTHON) scripts/ir_worst.py $(SIGNOFF_DIR)/eag/ir
 
 # TARGETS
 layout: place check-floorplan picture
