@@ -171,12 +171,13 @@ handoff: $(BACKEND_RESULTS)/7_final.gds
 # SIGN-OFF
 # From a clean checkout this builds every stage to the GDS, ECO included, runs the sign-off command and then
 # the project's own checks on the final layout: scan shift, the four-state reset run, the SLVT share and the
-# ten worst IR instances of each rail.
+# ten worst IR instances of each rail, and writes the hand-off views.
 signoff: $(BACKEND_RESULTS)/7_final.gds
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES)
 	$(MAKE) scan-shift xcheck
 	$(PYTHON) scripts/slvt_share.py $(BACKEND_RESULTS)/7_final.def
 	$(PYTHON) scripts/ir_worst.py $(SIGNOFF_DIR)/eag/ir
+	$(MAKE) handoff
 
 # TARGETS
 layout: place check-floorplan picture

@@ -3,3 +3,4 @@ synth-1,d3b3f22,synthesis,-58,-744,,,,26073,15118,synth-1.rst
 place-1,e6e4114,detailed placement,38.0,0,-7.2,0,,28656,,place-1.rst
 place-2,2839a4d,detailed placement,60.0,0,-8.9,2,,28545,16238,place-2.rst
 route-1,2839a4d,GDS,21.7,0,8.6,0,0,33038,5301,route-1.rst
+signoff-1,2839a4d,sign-off,25.4,0,8.6,0,0,33038,5301,signoff-1.rst
