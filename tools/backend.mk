@@ -43,25 +43,43 @@ define backend_stage
 	  $(BACKEND_ROUTER) -log $(BACKEND_LOGS)/$(basename $(@F)).log $(FLOW)/$(2)
 endef
 
-$(BACKEND_RESULTS)/4_cts.odb: $(PLACED_DB) $(FLOW)/cts.tcl $(BACKEND_INPUTS)
-	$(call backend_stage,$<,cts.tcl)
+# Each stage is remade when the content of its inputs or settings changes, not their dates.
+BACKEND_STAMPS = $(BACKEND_DIR)/stamps
 
-$(BACKEND_RESULTS)/5_route.odb: $(BACKEND_RESULTS)/4_cts.odb $(FLOW)/route.tcl $(BACKEND_INPUTS)
-	$(call backend_stage,$<,route.tcl)
+$(BACKEND_STAMPS)/cts: $(PLACED_DB) $(FLOW)/cts.tcl $(BACKEND_INPUTS) FORCE
+	$(call stamp,$(filter-out FORCE,$^),$(CTS_ARGS))
+
+$(BACKEND_RESULTS)/4_cts.odb: $(BACKEND_STAMPS)/cts
+	$(call backend_stage,$(PLACED_DB),cts.tcl)
+
+$(BACKEND_STAMPS)/route: $(BACKEND_RESULTS)/4_cts.odb $(FLOW)/route.tcl $(BACKEND_INPUTS) FORCE
+	$(call stamp,$(filter-out FORCE,$^),$(GLOBAL_ROUTE_ARGS) $(DETAILED_ROUTE_ARGS))
+
+$(BACKEND_RESULTS)/5_route.odb: $(BACKEND_STAMPS)/route
+	$(call backend_stage,$(BACKEND_RESULTS)/4_cts.odb,route.tcl)
 
 $(BACKEND_RESULTS)/5_route.spef: $(BACKEND_RESULTS)/5_route.odb ;
 
-$(BACKEND_RESULTS)/6_eco.odb: $(BACKEND_RESULTS)/5_route.odb $(foreach spef,$(ECO_SPEF),$(lastword $(subst :, ,$(spef)))) \
-  $(FLOW)/eco.tcl $(BACKEND_INPUTS)
-	$(call backend_stage,$<,eco.tcl)
+$(BACKEND_STAMPS)/eco: $(BACKEND_RESULTS)/5_route.odb $(foreach spef,$(ECO_SPEF),$(lastword $(subst :, ,$(spef)))) \
+  $(FLOW)/eco.tcl $(BACKEND_INPUTS) FORCE
+	$(call stamp,$(filter-out FORCE,$^),$(ECO_SPEF))
 
-$(BACKEND_RESULTS)/7_final.odb: $(BACKEND_RESULTS)/6_eco.odb $(FLOW)/finish.tcl $(BACKEND_INPUTS)
-	$(call backend_stage,$<,finish.tcl)
+$(BACKEND_RESULTS)/6_eco.odb: $(BACKEND_STAMPS)/eco
+	$(call backend_stage,$(BACKEND_RESULTS)/5_route.odb,eco.tcl)
+
+$(BACKEND_STAMPS)/finish: $(BACKEND_RESULTS)/6_eco.odb $(FLOW)/finish.tcl $(BACKEND_INPUTS) FORCE
+	$(call stamp,$(filter-out FORCE,$^),)
+
+$(BACKEND_RESULTS)/7_final.odb: $(BACKEND_STAMPS)/finish
+	$(call backend_stage,$(BACKEND_RESULTS)/6_eco.odb,finish.tcl)
 
 $(BACKEND_RESULTS)/%.def: $(BACKEND_RESULTS)/%.odb ;
 
-$(BACKEND_RESULTS)/7_final.gds: $(BACKEND_RESULTS)/7_final.def scripts/merge_gds.py
-	$(KLAYOUT_PYTHON) scripts/merge_gds.py --def $< --platform $(PLATFORM_DIR) --allow-empty '$(GDS_ALLOW_EMPTY)' \
+$(BACKEND_STAMPS)/gds: $(BACKEND_RESULTS)/7_final.def scripts/merge_gds.py FORCE
+	$(call stamp,$(filter-out FORCE,$^),$(GDS_ALLOW_EMPTY))
+
+$(BACKEND_RESULTS)/7_final.gds: $(BACKEND_STAMPS)/gds
+	$(KLAYOUT_PYTHON) scripts/merge_gds.py --def $(BACKEND_RESULTS)/7_final.def --platform $(PLATFORM_DIR) --allow-empty '$(GDS_ALLOW_EMPTY)' \
 	  --output $@ > $(BACKEND_LOGS)/7_final_gds.log 2>&1 || (tail -20 $(BACKEND_LOGS)/7_final_gds.log; exit 1)
 
 # PICTURES AND SOURCES

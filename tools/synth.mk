@@ -19,7 +19,11 @@ SYNTH_NETLIST = $(SYNTH_DIR)/eag.v
 SYNTH_THREADS ?= 8
 GATESYN = nice -n 10 gatesyn
 
-$(SYNTH_NETLIST): tools/synth.tcl $(DESIGN_JSON) $(RTL_FILES) $(wildcard constraints/*.sdc)
+# The netlist is remade when the content of its inputs changes, not their dates.
+$(SYNTH_DIR)/inputs.stamp: tools/synth.tcl $(DESIGN_JSON) $(RTL_FILES) $(wildcard constraints/*.sdc) FORCE
+	$(call stamp,$(filter-out FORCE,$^),$(SYNTH_THREADS) $(PLATFORM_DIR))
+
+$(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.stamp
 	@mkdir -p $(SYNTH_DIR)
 	rm -rf $(SYNTH_DIR)/stages
 	SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_INCLUDES="$(RTL_INCLUDES)" PLATFORM_DIR=$(PLATFORM_DIR) \
