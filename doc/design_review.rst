@@ -25,14 +25,15 @@ run that covers it. Bench runs are named by their plusargs.
      - ``ingress_ready`` must leave its register inside 389 ps counted from the clock pin; insertion of a stock
        tree (260 to 300 ps) leaves no room.
      - Serious
-     - SLVT ready register and port buffer at the west pins, ungated, on an early branch of a low-insertion tree.
-     - The ``ingress_ready`` path report after every placement and tree, in runs/
+     - Ready register and an SLVT port buffer at the west pins, ungated, its reset gate on a synchronizer of its
+       own, and a low-insertion tree. Insertion came to 214 ps at that register, so no early tap was needed.
+     - The ``ingress_ready`` path in runs place-1, place-2 and route-1 (+31.7 ps in sign-off)
    * - DR-3
      - The macro Liberty charges both clock edges whatever the access (2.55 mW idle), against 0.3 mW in the IR
        model.
      - Serious
-     - The SRAM wrapper gates the macro clock on the access; sign-off adds the remainder per macro.
-     - The power run's instance report for the eight macros
+     - The SRAM wrapper gates the macro clock on the access; sign-off adds the remainder per macro (0.79 mW).
+     - The power run's instance report for the eight macros, run ir-1
    * - DR-4
      - A beat taken in the cycle the core reset falls is lost, because the ready register resets only at the next
        edge. The same holds for ``pready`` at an APB reset.
@@ -103,8 +104,9 @@ run that covers it. Bench runs are named by their plusargs.
    * - DR-16
      - 1,104 macro inputs with 50 ps hold may need thousands of hold buffers.
      - Minor
-     - Macro clock gates hang on their port registers' leaf nets.
-     - Hold report at FF and the cell count after repair, in runs/
+     - Macro clock gates hang on their port registers' leaf nets where those registers sit at the macro. This
+       holds for 2 of the 8 macros; the others' port registers were placed up to 93 um away, which is open.
+     - Hold at FF and the hold buffers in run route-1 (about 2,700 against 3,600 without shared leaves)
    * - DR-17
      - ICGx1 breaks the 60 ps clock slew limit beyond about ten registers.
      - Minor

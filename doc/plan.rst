@@ -219,16 +219,36 @@ Floorplan
 ---------
 
 The outline follows from the first synthesis at 54% starting utilization with a 3:2 aspect ratio, and is fixed
-at RTL freeze. The eight macros (16.72 x 84.0 um each, 11,236 um2 together) form one row along the north edge,
+at RTL freeze. The synthesized cells take about 4,150 um2 and the macros 11,236 um2, so the core is 28,492 um2
+at 54%. On the row and track grids that gives a core of 206.388 x 136.890 um inside a die of
+208.575 x 139.050 um. The eight macros (16.72 x 84.0 um each, 11,236 um2 together) form one row along the north edge,
 flush with it and upright (R0 or MY, because their pins are on M4 along one long edge). Each lane's 32-bit slice
 lives in one macro of every bank, so the macros are grouped by slice rather than by bank: the four low macros
 in a west group and the four high macros in an east group. Within a group two pairs face each other across a
 15 um channel, wide enough for tapped rows, and pairs meet back to back.
 
+The macros' lower edge is at y = 54.0 um, on the row grid, with their first pins on M4 tracks. From west to
+east the low macros start at x = 7.344, 39.064, 55.784 and 87.504 um and the high macros at 104.224, 135.944,
+152.664 and 184.384 um, oriented MY, R0, MY, R0 in each group, so every pair faces across a 15 um channel.
+
 The south band carries the data flow from west to east: capture and issue at the west edge, lanes 0 to 3 under
 the low group and lanes 4 to 7 under the high group, the drain and egress buffer at the east edge. APB, BIST
 and test logic sit along the south edge in the middle. Ingress pins are on the west edge, egress on the east,
 and APB, test, BIST, ``clk`` and ``rst_n`` on the south. Signals route on M1 to M7; M8 and M9 carry power only.
+
+Clock tree
+----------
+
+The tree is built from the ``clk`` pin at the south edge with strong SLVT buffers and clock wires estimated on
+M5, bounded to 40 ps of skew and 40 ps of slew. Before it is built, each clock gate is moved to the centre of the
+registers it drives and takes the SLVT flavour of the same cell; left where placement put them, up to 100 um away,
+the gates had pushed insertion to 270 ps. The built tree has about 205 ps of mean insertion at the slow corner,
+which leaves the ``ingress_ready`` register 32 ps of slack in its window on an ordinary leaf.
+
+Each macro's clock gate should share a leaf with the macro's port registers, so that the 50 ps hold at the macro
+inputs is met by the gate's own delay rather than by buffers. The leaves are built after the tree for the
+registers that sit near their macro's pins. Port registers that placement left far from their pins stay on the
+tree's own leaves, and hold repair covers them.
 
 Power grid
 ----------
