@@ -6,29 +6,35 @@ weights), multiplies them in eight lanes and adds the products into FP32 accumul
 held in four node banks of two 256x128 SRAMs each. At the end of a pass it streams every node to the
 node-update unit and clears the banks. It is one flat block, `eag`, in ASAP7 at 900 MHz.
 
-![Placed layout: the eight SRAMs along the north edge, lanes below them, ingress at the west edge, egress at the east](doc/layout.png)
+![Final layout, cells only: the eight SRAMs along the north edge, lanes below them, ingress at the west edge, egress at the east](doc/layout.png)
 
-The picture is the placed design of commit 2839a4d (run place-2).
+The picture is the final layout of run route-1 (RTL 2839a4d), with wiring and fill hidden.
 
-**Status: not signed off.** The design is placed; the clock tree, routing and a whole sign-off run are still
-open (see below).
+**Status: signed off.** `signoff run signoff/eag.toml` gave SIGNOFF PASS (28 passed, 5 not applicable) on the
+routed layout of RTL 2839a4d, and the project's own checks passed on it (run signoff-1, configuration at commit
+2814e61). The RTL is frozen at commit 2839a4d.
 
 ## Targets
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Clock | 1.111 ns at SS, 0.63 V, 100 C | +60 ps worst setup slack, ideal clocks, after placement | place-2 |
-| Throughput | at most 10% stall cycles, sustained workload | 3.07% | bench `+test=sustained` |
-| Bank write latency | within 11 cycles | 10 cycles by construction | plan, pipeline table |
-| Forwarding | usable by the next beat to the same node and row 4 cycles later | met from 3 cycles | bench `+test=hazards` |
-| Cells | about 48,000 (an estimate) | 26,073 at synthesis, 28,545 placed | synth-1, place-2 |
-| SLVT share | at most 35% of cells | 1.9% at synthesis | synth-1 |
-| Floorplan | 3:2 at 54% | 208.575 x 139.050 um die, 54.2% | place-2 |
-| Setup and hold at SS and FF, routed | met | not yet measured | open |
-| Static IR drop, power virus | at most 2.4% at its own power | not yet measured | open |
-| DRC, LVS | clean | not yet measured | open |
+| Setup at SS (0.63 V, 100 C) | 1.111 ns, every mode | +25.4 ps worst slack | signoff-1 |
+| Hold at FF | met, every mode | +8.6 ps worst slack | signoff-1 |
+| Static IR drop, power virus | at most 2.4% at its own power (3% at 1.25 times) | VDD 2.06%, VSS 2.15% | signoff-1, ir-1 |
+| Throughput | at most 10% stall cycles, sustained workload | 3.07% | signoff-1, `+test=sustained` |
+| Bank write latency | within 11 cycles | 10 cycles | plan, pipeline table |
+| Forwarding | next beat to the same node and row 4 cycles later | usable from 3 cycles | `+test=hazards` |
+| `ingress_ready` window | 722 ps outside, clock insertion counted | +31.7 ps slack, 214 ps insertion | route-1 |
+| Clock slew | at most 60 ps at the clock pins | 36.6 ps | signoff-1 |
+| SLVT share | at most 35% of cells | 7.70% of 33,038 placed cells | signoff-1 |
+| Floorplan | 3:2 at 54% | die 208.575 x 139.050 um, core 206.388 x 136.890 um, 54.2% | place-2 |
+| Routing layers | signals on M1 to M7 | M2 to M7, M1 for pin access | signoff-1 |
+| DRC, LVS | no class of error beyond a stock block's | 0 violations; LVS clean | signoff-1 |
+| Scan | full scan, 16 chains | 16 chains shift on the final netlist | signoff-1 |
+| Cells | about 48,000 (an estimate) | 26,316 at synthesis, 33,038 placed | signoff-1 |
+| Power, power virus at TT | (no limit) | 36.5 mW, of which SRAMs 17.2 mW (estimate) | ir-1 |
 
-Figures are from commit 2839a4d and the bench at commit 8e63474.
+Figures that rest on the SRAM power model or on its typical-only timing view are estimates.
 
 ## What is closed and open
 
@@ -36,18 +42,19 @@ Closed:
 
 - Specification (`doc/interface.rst`), plan (`doc/plan.rst`), integration notes and review table.
 - Bit-exact reference model and its generated cases; Murphi model of the ordering (`make model`).
-- RTL of every unit at full size, eight lanes (four also builds).
-- Self-checking testbench, eleven runs, passing; mutants pass the bars.
-- Constraints by mode, synthesis, equivalence of the synthesized and placed netlists with the RTL.
-- Floorplan, power grid, scan insertion and stitching, placement; scan shift and four-state reset runs.
+- RTL of every unit at full size, eight lanes (four also builds), frozen at commit 2839a4d.
+- Self-checking testbench, eleven runs; coverage and mutants meet their bars in CI.
+- Constraints by mode, synthesis, equivalence, floorplan, grid, scan, placement, clock tree, routing, ECO and GDS.
+- A whole sign-off run with SIGNOFF PASS, the scan shift and reset runs on the final netlist, the IR record.
 
 Open:
 
-- Clock tree, routing, ECO, GDS and a whole `signoff run` in every mode.
-- Power-virus IR drop and the hot-spot record.
-- Coverage in CI and RTL freeze.
-- The Murphi model of the APB crossing checks a four-phase handshake; the RTL's toggle handshake is being
-  modelled.
+- Each macro's port registers should sit at its pins so that its clock gate shares their leaf; this holds for 2
+  of the 8 macros, and hold repair covers the rest (about 2,700 hold buffers).
+- Three mutants survive; each was shown to change nothing at the ports (`runs/mutants-1.rst`).
+- The Murphi model of the APB crossing is being brought from a four-phase handshake to the RTL's toggle
+  handshake.
+- The outline is to join the locked limits now that the RTL is frozen.
 
 ## Using it
 
@@ -55,10 +62,11 @@ The test command, which CI runs:
 
     make ci
 
-It runs the model checks, the lane-count check, the testbench and its mutants under the sign-off command, the
-flow through placement with its gates, the floorplan check, the equivalence proof of the placed netlist and the
-early sign-off run. Other targets: `make synth`, `make layout`, `make model` (outside CI), `make scan-shift`,
-`make xcheck`.
+It runs the model checks, the lane-count check, the testbench with its coverage and mutants under the sign-off
+command, the flow through placement with its gates, the floorplan check, the equivalence proof of the placed
+netlist and the early sign-off run. `make signoff` builds everything from a clean checkout to the GDS, runs the
+whole sign-off and the project's own checks, and writes the hand-off views (GDS, LEF, Liberty per corner,
+netlist, SPEF per corner, SDC per mode) into `build/handoff`. `make model` runs the Murphi models outside CI.
 
 Needed on the machine: the sign-off command `signoff` (the project's sign-off), the synthesis, layout, simulation
 and equivalence tools named in `tools/README.rst`, OpenROAD, KLayout, Verilator, Python 3 with NumPy, and the
@@ -78,4 +86,4 @@ ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`. `build/` may be a link 
 | `scripts/` | Checks and helpers of the flow |
 | `tools/` | Everything that names the tools |
 | `doc/` | Specification, plan, integration notes, review |
-| `runs/` | Run table and records |
+| `runs/` | Run table (`runs.csv`), records and the sign-off figures |
