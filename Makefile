@@ -159,7 +159,7 @@ FINAL_DB = $(BACKEND_RESULTS)/7_final.odb
 handoff: $(BACKEND_RESULTS)/7_final.gds
 	@mkdir -p $(HANDOFF_DIR)
 	for corner in SS FF; do \
-	  VIEW_CORNER=$$corner VIEW_DIR=$(HANDOFF_DIR) FINAL_DB=$(FINAL_DB) \
+	  VIEW_CORNER=$$corner VIEW_DIR=$(HANDOFF_DIR) START_DB=$(FINAL_DB) SDC_FILE=constraints/func.sdc \
 	    $(ROUTER) -log $(HANDOFF_DIR)/views_$$corner.log $(FLOW)/handoff.tcl || exit 1; \
 	done
 	for mode in func shift bist; do \

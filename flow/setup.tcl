@@ -3,8 +3,13 @@ set macro_master fakeram_256x128
 
 # LIBRARIES
 # Standard cells come first, since the first library sets the units of the SDC (ps, fF).
-define_corners SS FF
-foreach corner {SS FF} {
+# A hand-off view takes one corner a session, named by VIEW_CORNER.
+set corners {SS FF}
+if {[info exists ::env(VIEW_CORNER)]} {
+  set corners $::env(VIEW_CORNER)
+}
+define_corners {*}$corners
+foreach corner $corners {
   foreach vt {RVT LVT SLVT} {
     foreach file [list \
         asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz \
