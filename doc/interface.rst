@@ -275,6 +275,8 @@ When it rises:
 When ``bist_enable`` falls, ``bist_done`` and ``bist_fail`` fall, and the block clears all accumulators (256
 cycles) before ``ingress_ready`` rises again. If ``bist_enable`` falls before the test has finished, the
 controller stops at the end of the current March element, ``bist_done`` never rises, and the clear follows.
+If it falls before the test has started, while the block still waits for the pipeline or a drain, the clear
+follows all the same, and an open pass is abandoned as above.
 BIST_MASK holds the failures found by the last test, and is zero after a core reset. The test takes 5,120
 macro accesses, about 5,200 cycles.
 
