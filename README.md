@@ -10,16 +10,16 @@ node-update unit and clears the banks. It is one flat block, `eag`, in ASAP7 at 
 
 The picture is the final layout of run route-1 (RTL 2839a4d), with wiring and fill hidden.
 
-**Status: signed off.** `signoff run signoff/eag.toml` gave SIGNOFF PASS (28 passed, 5 not applicable) on the
-routed layout of RTL 2839a4d, and the project's own checks passed on it (run signoff-1, configuration at commit
-2814e61). The RTL is frozen at commit 2839a4d.
+**Status: signed off.** `make signoff` on a clean checkout of commit 2de4f1d rebuilt the block to the GDS and
+gave SIGNOFF PASS (29 passed, 5 not applicable), and the project's own checks passed on the same layout (run
+signoff-2). The RTL is frozen at commit 2839a4d.
 
 ## Targets
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Setup at SS (0.63 V, 100 C) | 1.111 ns, every mode | +25.4 ps worst slack | signoff-1 |
-| Hold at FF | met, every mode | +8.6 ps worst slack | signoff-1 |
+| Setup at SS (0.63 V, 100 C) | 1.111 ns, every mode | +25.4 ps worst slack | signoff-2 |
+| Hold at FF | met, every mode | +8.6 ps worst slack | signoff-2 |
 | Static IR drop, power virus | at most 2.4% at its own power (3% at 1.25 times) | VDD 2.06%, VSS 2.15% | signoff-1, ir-1 |
 | Throughput | at most 10% stall cycles, sustained workload | 3.07% | signoff-1, `+test=sustained` |
 | Bank write latency | within 11 cycles | 10 cycles | plan, pipeline table |
@@ -45,7 +45,8 @@ Closed:
 - RTL of every unit at full size, eight lanes (four also builds), frozen at commit 2839a4d.
 - Self-checking testbench, eleven runs; coverage and mutants meet their bars in CI.
 - Constraints by mode, synthesis, equivalence, floorplan, grid, scan, placement, clock tree, routing, ECO and GDS.
-- A whole sign-off run with SIGNOFF PASS, the scan shift and reset runs on the final netlist, the IR record.
+- A clean rebuild to the GDS with SIGNOFF PASS, the scan shift and reset runs on the final netlist, the IR
+  record and the hand-off views.
 
 Open:
 
