@@ -5,3 +5,4 @@ place-2,2839a4d,detailed placement,60.0,0,-8.9,2,,28545,16238,place-2.rst
 route-1,2839a4d,GDS,21.7,0,8.6,0,0,33038,5301,route-1.rst
 signoff-1,2839a4d,sign-off,25.4,0,8.6,0,0,33038,5301,signoff-1.rst
 signoff-2,2839a4d,sign-off (clean rebuild),25.4,0,8.6,0,0,33038,5301,signoff-2.rst
+dr16-1,2839a4d,global route (overflow),18.3,,-2.0,8,,,,dr16-1.rst
