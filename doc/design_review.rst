@@ -106,7 +106,7 @@ run that covers it. Bench runs are named by their plusargs.
      - Minor
      - Macro clock gates hang on their port registers' leaf nets where those registers sit at the macro. This
        holds for 2 of the 8 macros; the others' port registers were placed up to 93 um away, which is open.
-     - Hold at FF and the hold buffers in run route-1 (about 2,700 against 3,600 without shared leaves)
+     - Hold at FF and the hold buffers in runs route-1 and dr16-1 (3,619 in the final layout)
    * - DR-17
      - ICGx1 breaks the 60 ps clock slew limit beyond about ten registers.
      - Minor

@@ -56,4 +56,4 @@ inputs stayed outside it and piled up just south of it, so about 256 wires per c
 y = 93 um, where all eight overflowing edges lie. The control-only attempt overflowed at a spot that was already
 the tightest in route-1. The next step, not tried, is to take each data register's input driver into the data
 region, or to lower the region's density. The signed-off layout keeps its shared leaves on 2 macros and about
-2,700 hold buffers.
+3,619 hold buffers in the final layout.

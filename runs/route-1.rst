@@ -59,9 +59,10 @@ Macro clocks and hold
 Each macro's clock gate was meant to share a leaf with its port registers (DR-16). The tree builder rebuilds
 everything under a buffer, so those leaves are built after the tree. Only 2 of the 8 macros had all five of their
 clock inputs close enough to share a leaf; in the others, nine registers or gates sat 42 to 93 um from the macro
-pins and were left on the tree's own leaves rather than break the 60 ps slew limit. Hold repair took about
-2,700 buffers in place of about 3,600 without the shared leaves. Placing each macro's port registers at its
-pins is still open.
+pins and were left on the tree's own leaves rather than break the 60 ps slew limit. The final layout holds 3,619
+hold buffers, 2,546 from repair after the tree and 1,043 from the ECO. Of the 2,546, 68 drive macro inputs and
+185 feed the macros' data registers (counted in run dr16-1). Placing each macro's port registers at its pins is
+still open.
 
 Hold was first repaired on global-route estimates, which read 5 to 10 ps worse than extraction, added 1,200 to
 1,400 buffers and overflowed the global route. Hold is now repaired once, in the ECO stage, on extracted

@@ -51,7 +51,7 @@ Closed:
 Open:
 
 - Each macro's port registers should sit at its pins so that its clock gate shares their leaf; this holds for 2
-  of the 8 macros, and hold repair covers the rest (about 2,700 hold buffers).
+  of the 8 macros, and hold repair covers the rest (3,619 hold buffers in the final layout).
 - Three mutants survive; each was shown to change nothing at the ports (`runs/mutants-1.rst`).
 - The Murphi model of the APB crossing is being brought from a four-phase handshake to the RTL's toggle
   handshake.
