@@ -210,8 +210,11 @@ foreach macro $macros {
 # Each port that meets logic, the clocks aside, gets a buffer of its own at
 # its pin, held through the repairs: sign-off wants a buffer or pad at every
 # port that switches, and the repairs had rebuilt some of the placement's.
+# Where a port meets only buffers or inverters, those are held the same way:
+# a repair had removed the one on rst_n and tied the reset logic to the port.
 set clock_ports [lmap port [get_ports {clk pclk}] {get_full_name $port}]
 set port_buffers 0
+set held_buffers 0
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
   if {$net eq "NULL" || [$net isSpecial] || [$bterm getName] in $clock_ports} {
@@ -230,9 +233,14 @@ foreach bterm [$block getBTerms] {
       -buffer_name port_buffer -net_name port_net]
     set_dont_touch $buffer
     incr port_buffers
+  } else {
+    foreach iterm [$net getITerms] {
+      set_dont_touch [get_cells [[$iterm getInst] getName]]
+      incr held_buffers
+    }
   }
 }
-puts "cts: $port_buffers port buffers"
+puts "cts: $port_buffers port buffers, $held_buffers buffers at ports held"
 estimate_parasitics -placement
 
 # BUDGETS AFTER THE TREE
