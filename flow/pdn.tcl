@@ -113,5 +113,134 @@ add_pdn_connect -grid sram -layers {M5 M6}
 
 pdngen
 
+# LOCAL STRAPS
+# The north ends of the channels lie beyond the last row of bumps and hold the
+# issue and bank port registers with their clock leaves, fed through a single
+# M5 pair with one M5 to M6 via on each core M6 strap. Over their top north_span
+# microns we add M5 pairs at half the M3 pitch, where they still cross the M4
+# straps of both nets, and M6 pairs midway between the core's, with the core's
+# via at each crossing of one net. M7 and the rest of each channel keep their
+# tracks for the row buses.
+set north_span 36
+set tech [ord::get_db_tech]
+
+# Supply boxes and vias of the core grid
+set grid_boxes {}
+set grid_vias {}
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach sbox [$swire getWires] {
+      if {[$sbox isVia]} {
+        set via [$sbox getBlockVia]
+        lassign [$sbox getViaXY] x y
+        lappend grid_vias [list [[$via getBottomLayer] getName] $via $x $y]
+      } else {
+        lappend grid_boxes [list $net_name [[$sbox getTechLayer] getName] \
+          [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
+      }
+    }
+  }
+}
+
+# Boxes of one net and layer that overlap a window
+proc boxes_in {boxes net_name layer window} {
+  lassign $window x_min y_min x_max y_max
+  set found {}
+  foreach box $boxes {
+    lassign $box net box_layer xl yl xh yh
+    if {$net eq $net_name && $box_layer eq $layer && $xl < $x_max && $xh > $x_min && $yl < $y_max && $yh > $y_min} {
+      lappend found [lrange $box 2 end]
+    }
+  }
+  return $found
+}
+
+set local_wires [dict create]
+foreach net_name {VDD VSS} {
+  dict set local_wires $net_name [odb::dbSWire_create [$block findNet $net_name] ROUTED]
+}
+set macro_top [tcl::mathfunc::max {*}[lmap macro $macros {[$macro getBBox] yMax}]]
+set north [expr {$macro_top - round($north_span * $dbu)}]
+set local_straps 0
+set local_vias 0
+foreach west [lrange $macros 0 end-1] east [lrange $macros 1 end] {
+  if {[$west getOrient] ne "MY" || [$east getOrient] ne "R0"} {
+    continue
+  }
+  set left [[$west getBBox] xMax]
+  set right [[$east getBBox] xMin]
+  set window [list $left $north $right $macro_top]
+  set channel_vias [dict create]
+  foreach entry $grid_vias {
+    lassign $entry bottom via x y
+    if {$x > $left && $x < $right && $y > $north} {
+      dict set channel_vias $bottom $via
+    }
+  }
+  set bottom [tcl::mathfunc::min {*}[lmap box [concat [boxes_in $grid_boxes VDD M6 $window] \
+    [boxes_in $grid_boxes VSS M6 $window]] {lindex $box 1}]]
+  set new_boxes {}
+
+  # M5 pairs stepped out from the channel's own pair
+  set step [expr {round(2.7 * $dbu)}]
+  set own_power [lindex [boxes_in $grid_boxes VDD M5 $window] 0]
+  set own_ground [lindex [boxes_in $grid_boxes VSS M5 $window] 0]
+  set width [expr {[lindex $own_power 2] - [lindex $own_power 0]}]
+  set pair [expr {[lindex $own_ground 2] - [lindex $own_power 0]}]
+  set m4_boxes [concat [boxes_in $grid_boxes VDD M4 $window] [boxes_in $grid_boxes VSS M4 $window]]
+  set reach_left [expr {[tcl::mathfunc::max {*}[lmap box $m4_boxes {lindex $box 0}]] + $width}]
+  set reach_right [expr {[tcl::mathfunc::min {*}[lmap box $m4_boxes {lindex $box 2}]] - $width}]
+  foreach direction {-1 1} {
+    for {set offset $step} {1} {incr offset $step} {
+      set x [expr {[lindex $own_power 0] + $direction * $offset}]
+      if {$x < $reach_left || $x + $pair > $reach_right} {
+        break
+      }
+      lappend new_boxes [list VDD M5 $x $bottom [expr {$x + $width}] [lindex $own_power 3]]
+      lappend new_boxes [list VSS M5 [expr {$x + $pair - $width}] $bottom [expr {$x + $pair}] [lindex $own_ground 3]]
+    }
+  }
+
+  # M6 pairs midway between the core's
+  foreach net_name {VDD VSS} {
+    set rows [lsort -integer -index 1 [boxes_in $grid_boxes $net_name M6 $window]]
+    foreach lower [lrange $rows 0 end-1] upper [lrange $rows 1 end] {
+      set y [expr {([lindex $lower 1] + [lindex $upper 1]) / 2}]
+      lappend new_boxes [list $net_name M6 $left $y $right [expr {$y + [lindex $lower 3] - [lindex $lower 1]}]]
+    }
+  }
+
+  foreach box $new_boxes {
+    lassign $box net_name layer xl yl xh yh
+    odb::dbSBox_create [dict get $local_wires $net_name] [$tech findLayer $layer] $xl $yl $xh $yh STRIPE
+    incr local_straps
+  }
+
+  # Vias where a local strap crosses one of its net on the next layer
+  foreach box $new_boxes {
+    lassign $box net_name layer xl yl xh yh
+    set level [string range $layer 1 end]
+    foreach other [concat $grid_boxes $new_boxes] {
+      lassign $other other_net other_layer oxl oyl oxh oyh
+      set other_level [string range $other_layer 1 end]
+      if {$other_net ne $net_name || abs($other_level - $level) != 1
+          || ($other_level < $level && $other in $new_boxes)} {
+        continue
+      }
+      set x_low [expr {max($xl, $oxl)}]
+      set x_high [expr {min($xh, $oxh)}]
+      set y_low [expr {max($yl, $oyl)}]
+      set y_high [expr {min($yh, $oyh)}]
+      if {$x_low < $x_high && $y_low < $y_high} {
+        odb::dbSBox_create [dict get $local_wires $net_name] \
+          [dict get $channel_vias M[expr {min($level, $other_level)}]] \
+          [expr {($x_low + $x_high) / 2}] [expr {($y_low + $y_high) / 2}] STRIPE
+        incr local_vias
+      }
+    }
+  }
+}
+puts "pdn: $local_straps local straps and $local_vias vias at the north ends of the channels"
+
 write_db $::env(OUTPUT_DB)
 write_def [file rootname $::env(OUTPUT_DB)].def
