@@ -87,6 +87,4 @@ dispatch registers sit there, at the macros' pins, with clock leaf buffers and h
 channel is fed only from the M9 straps above the macros, 15 um from the last row of bumps, and its M5 to M7
 straps are kept sparse for the row buses.
 
-No local straps were added and no clock buffers moved: both rails are 0.25 to 0.35 points inside the limit, and
-a change there would move routing and timing for no required gain. The record is kept so that a later layout can
-be compared.
+This layout had no local straps. Run ir-2 adds them at the north ends of the channels and compares.

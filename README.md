@@ -8,31 +8,30 @@ node-update unit and clears the banks. It is one flat block, `eag`, in ASAP7 at 
 
 ![Final layout, cells only: the eight SRAMs along the north edge, lanes below them, ingress at the west edge, egress at the east](doc/layout.png)
 
-The picture is the final layout of run route-1 (RTL 2839a4d), with wiring and fill hidden.
+The picture is the final layout of run signoff-3 (RTL 2839a4d), with wiring and fill hidden.
 
-**Status: signed off.** `make signoff` on a clean checkout of commit 2de4f1d rebuilt the block to the GDS and
-gave SIGNOFF PASS (29 passed, 5 not applicable), and the project's own checks passed on the same layout (run
-signoff-2). The RTL is frozen at commit 2839a4d.
+**Status: signed off.** The layout with local straps in the macro channels (run signoff-3) gave SIGNOFF PASS
+(28 passed, 6 not applicable), and the project's own checks passed on it. The RTL is frozen at commit 2839a4d.
 
 ## Targets
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Setup at SS (0.63 V, 100 C) | 1.111 ns, every mode | +25.4 ps worst slack | signoff-2 |
-| Hold at FF | met, every mode | +8.6 ps worst slack | signoff-2 |
-| Static IR drop, power virus | at most 2.4% at its own power (3% at 1.25 times) | VDD 2.06%, VSS 2.15% | signoff-1, ir-1 |
-| Throughput | at most 10% stall cycles, sustained workload | 3.07% | signoff-1, `+test=sustained` |
+| Setup at SS (0.63 V, 100 C) | 1.111 ns, every mode | +35.3 ps worst slack | signoff-3 |
+| Hold at FF | met, every mode | +6.6 ps worst slack | signoff-3 |
+| Static IR drop, power virus | at most 2.4% at its own power (3% at 1.25 times) | VDD 1.63%, VSS 1.65% (2.06%, 2.15% before the local straps) | ir-1, ir-2 |
+| Throughput | at most 10% stall cycles, sustained workload | 3.07% | signoff-3, `+test=sustained` |
 | Bank write latency | within 11 cycles | 10 cycles | plan, pipeline table |
 | Forwarding | next beat to the same node and row 4 cycles later | usable from 3 cycles | `+test=hazards` |
-| `ingress_ready` window | 722 ps outside, clock insertion counted | +31.7 ps slack, 214 ps insertion | route-1 |
-| Clock slew | at most 60 ps at the clock pins | 36.6 ps | signoff-1 |
-| SLVT share | at most 35% of cells | 7.70% of 33,038 placed cells | signoff-1 |
+| `ingress_ready` window | 722 ps outside, clock insertion counted | +40.3 ps slack | ir-2 |
+| Clock slew | at most 60 ps at the clock pins | 34.5 ps | signoff-3 |
+| SLVT share | at most 35% of cells | 8.02% of 33,178 placed cells | signoff-3 |
 | Floorplan | 3:2 at 54% | die 208.575 x 139.050 um, core 206.388 x 136.890 um, 54.2% | place-2 |
-| Routing layers | signals on M1 to M7 | M2 to M7, M1 for pin access | signoff-1 |
-| DRC, LVS | no class of error beyond a stock block's | 0 violations; LVS clean | signoff-1 |
-| Scan | full scan, 16 chains | 16 chains shift on the final netlist | signoff-1 |
-| Cells | about 48,000 (an estimate) | 26,316 at synthesis, 33,038 placed | signoff-1 |
-| Power, power virus at TT | (no limit) | 36.5 mW, of which SRAMs 17.2 mW (estimate) | ir-1 |
+| Routing layers | signals on M1 to M7 | M2 to M7, M1 for pin access | signoff-3 |
+| DRC, LVS | no class of error beyond a stock block's | 0 violations; LVS clean | signoff-3 |
+| Scan | full scan, 16 chains | 16 chains shift on the final netlist | signoff-3 |
+| Cells | about 48,000 (an estimate) | 26,316 at synthesis, 33,178 placed | signoff-3 |
+| Power, power virus at TT | (no limit) | 36.5 mW, of which SRAMs 17.2 mW (estimate) | ir-2 |
 
 Figures that rest on the SRAM power model or on its typical-only timing view are estimates.
 
@@ -45,8 +44,8 @@ Closed:
 - RTL of every unit at full size, eight lanes (four also builds), frozen at commit 2839a4d.
 - Self-checking testbench, eleven runs; coverage and mutants meet their bars in CI.
 - Constraints by mode, synthesis, equivalence, floorplan, grid, scan, placement, clock tree, routing, ECO and GDS.
-- A clean rebuild to the GDS with SIGNOFF PASS, the scan shift and reset runs on the final netlist, the IR
-  record and the hand-off views.
+- SIGNOFF PASS on the final layout, the scan shift and reset runs on its netlist, the IR and hot-spot records
+  (local straps cleared the channel hot spot) and the hand-off views.
 
 Open:
 
