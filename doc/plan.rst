@@ -261,8 +261,15 @@ power is 2.4%.
 
 For IR each SRAM draws 0.3 mW plus 3.7 mW times its accesses per cycle. In the power virus every beat reads and
 writes its bank, so each macro is accessed in half the cycles and draws 2.15 mW. The macro Liberty with the
-gated clock gives about 1.56 mW, and the sign-off configuration adds the difference for each macro. Figures that
-rest on this model, or on the typical-only SRAM timing view, are estimates.
+gated clock gives 1.36 mW in the power run, and the sign-off configuration adds the difference (0.79 mW) for each
+macro. Figures that rest on this model, or on the typical-only SRAM timing view, are estimates.
+
+The M5 to M7 straps are kept sparse, with the M5 and M7 pitches chosen so that each macro channel gets one pair
+of each in its middle, because the row buses need those tracks. The M4 straps run between the macros' pin rows.
+The first sign-off showed the hot spot not over the lanes, as expected, but at the north ends of the macro
+channels, which lie beyond the last row of bumps and hold the issue and bank port registers with their clock
+leaves. The grid therefore adds local M5 and M6 pairs with their vias over the top 36 um of each channel, where
+the buses are few, and leaves M7 free. That took the worst drop from 2.15% to 1.65%.
 
 Size
 ----
