@@ -1371,6 +1371,28 @@ module eag_tb;
       wait_core_answer("after reset in the status crossing");
     end
 
+    // A refused CLEAR_BANKS keeps its outcome through a core reset, at five phases of pclk. The crossing
+    // model found both the held outcome and the acknowledge's own reset rewriting CLEAR_REFUSED here.
+    // An extra CONTROL write on every other trial lands the command on either level of the toggle.
+    for (int offset = 0; offset < 10; offset++) begin
+      if (offset % 2 == 1) begin
+        apb_write(CONTROL_ADDRESS, 32'd0);
+        pclk_wait(10);
+      end
+      send(make_beat(offset, 1, 1'b0));
+      clk_wait(20);
+      command(CLEAR_BANKS, $sformatf("CLEAR_BANKS with a pass open, offset %0d", offset), refused);
+      if (refused !== 1'b1)
+        fail($sformatf("CLEAR_BANKS with a pass open was accepted, offset %0d", offset));
+      #((offset / 2) * 2.1 + 0.7);
+      core_reset_assert();
+      #(RESET_MIN_NS + 1.0);
+      core_release_and_read($sformatf("reset %0d after a refused clear", offset));
+      wait_ready(400, "after a reset that follows a refused clear");
+      wait_core_answer("after a reset that follows a refused clear");
+      check_status($sformatf("CLEAR_REFUSED through a core reset, offset %0d", offset), 32'h4, 32'h4);
+    end
+
     send_random_pass(200, 3, 1'b1);
     wait_drained(DRAIN_BEATS * 2, "core reset end");
     check_idle("core reset end");
