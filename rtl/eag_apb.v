@@ -137,7 +137,9 @@ module eag_apb #(
   // A command written while the core is in reset or has not answered yet is dropped without error.
   wire command_write = write_strobe & (index == COMMAND) & ~core_reset & (pwdata[1:0] != 2'b00);
   wire send = end_active & (request_reg == control_acknowledge_sync) & (control_pending | (command_pending != 2'b00));
-  wire transfer_end = end_active & (control_acknowledge_sync != acknowledge_reg);
+  // A core reset forces the acknowledge back to its reset level; that change must not end a transfer, so the
+  // end stops taking acknowledges as soon as it sees the reset.
+  wire transfer_end = end_active & end_reset_n & (control_acknowledge_sync != acknowledge_reg);
 
   always @(posedge pclk) begin
     if (!end_active) begin

@@ -90,10 +90,10 @@ module eag_link_core (
       command_reg <= control_word[2:1];
   end
 
+  // The outcome is held data of the acknowledge, so no reset touches it: a core reset while the APB end is
+  // still taking the acknowledge would otherwise change CLEAR_REFUSED.
   always @(posedge clk) begin
-    if (!reset_n)
-      refused_reg <= 1'b0;
-    else if (command_wait & command_done)
+    if (command_wait & command_done)
       refused_reg <= command_refused;
   end
 
