@@ -309,3 +309,24 @@ Verification
   against its own model of the specification. ``+test=sustained`` measures the throughput, and ``+test=virus``
   gives the activity for power and IR.
 - Murphi models of the ordering and of the crossing protocol run under ``make model``.
+
+Crossing model
+--------------
+
+The second model follows the APB end and the core end of both crossings cycle by cycle: nine ``clk`` edges to a
+``pclk`` period, two-flop synchronizers that pass a change after two or three edges of their clock, both reset
+synchronizers, the two-edge wait of each end after its reset, the resend of the control word, COMMAND_BUSY,
+CLEAR_REFUSED and CORE_RESET, with an APB master that writes CONTROL or COMMAND at any time and one further reset
+of either side at any ``clk`` slot after power-up. The control unit is reduced to answering a command one cycle
+later, with a free choice of refusal, and the status word to whether each copy is fresh. It checks that each
+request is taken once and with the word that was sent, that a command runs at most once and exactly once when
+acknowledged, that CLEAR_REFUSED changes only with a CLEAR_BANKS acknowledge or an APB reset, and that CONTROL,
+status and COMMAND_BUSY each settle within 8 ``pclk`` cycles. It leaves out the status fields themselves, writes
+with both command bits, ``pready`` and more than one reset after power-up (two resets take 122 million states).
+
+The first run of the model on the RTL found two ways for a core reset to rewrite CLEAR_REFUSED: the reset cleared
+the refusal while the APB end was still taking the acknowledge, and the acknowledge's own return to its reset
+level was taken as an acknowledge. The refusal now has no reset, and the APB end stops taking acknowledges as
+soon as it sees the core reset. The model then passes in 19.6 million states. It also shows that the 40 ns
+minimum reset is close to the bound: 35 ``clk`` periods pass and 34 fail, because the core end would resume
+before the APB end's reset has reached it.
