@@ -7,3 +7,4 @@ signoff-1,2839a4d,sign-off,25.4,0,8.6,0,0,33038,5301,signoff-1.rst
 signoff-2,2839a4d,sign-off (clean rebuild),25.4,0,8.6,0,0,33038,5301,signoff-2.rst
 dr16-1,2839a4d,global route (overflow),18.3,,-2.0,8,,,,dr16-1.rst
 signoff-3,2839a4d,sign-off (local straps),35.3,0,6.6,0,0,33178,5288,ir-2.rst
+signoff-4,cd90ca7,sign-off (crossing fix),36.5,0,7.6,0,0,33190,5307,signoff-4.rst

@@ -8,30 +8,31 @@ node-update unit and clears the banks. It is one flat block, `eag`, in ASAP7 at 
 
 ![Final layout, cells only: the eight SRAMs along the north edge, lanes below them, ingress at the west edge, egress at the east](doc/layout.png)
 
-The picture is the final layout of run signoff-3 (RTL 2839a4d), with wiring and fill hidden.
+The picture is the final layout of run signoff-4 (RTL cd90ca7), with wiring and fill hidden.
 
-**Status: signed off.** The layout with local straps in the macro channels (run signoff-3) gave SIGNOFF PASS
-(28 passed, 6 not applicable), and the project's own checks passed on it. The RTL is frozen at commit 2839a4d.
+**Status: signed off.** The final layout of the frozen RTL (run signoff-4, RTL cd90ca7) gave SIGNOFF PASS
+(28 passed, 6 not applicable), and the project's own checks passed on it. The RTL was frozen at commit 2839a4d;
+the one change since, cd90ca7, fixes a crossing fault that the APB crossing model found (run crossing-1).
 
 ## Targets
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Setup at SS (0.63 V, 100 C) | 1.111 ns, every mode | +35.3 ps worst slack | signoff-3 |
-| Hold at FF | met, every mode | +6.6 ps worst slack | signoff-3 |
-| Static IR drop, power virus | at most 2.4% at its own power (3% at 1.25 times) | VDD 1.63%, VSS 1.65% (2.06%, 2.15% before the local straps) | ir-1, ir-2 |
-| Throughput | at most 10% stall cycles, sustained workload | 3.07% | signoff-3, `+test=sustained` |
+| Setup at SS (0.63 V, 100 C) | 1.111 ns, every mode | +36.5 ps worst slack | signoff-4 |
+| Hold at FF | met, every mode | +7.6 ps worst slack | signoff-4 |
+| Static IR drop, power virus | at most 2.4% at its own power (3% at 1.25 times) | VDD 1.86%, VSS 1.77% (2.06%, 2.15% before the local straps) | ir-1, ir-2, signoff-4 |
+| Throughput | at most 10% stall cycles, sustained workload | 3.07% | signoff-4, `+test=sustained` |
 | Bank write latency | within 11 cycles | 10 cycles | plan, pipeline table |
 | Forwarding | next beat to the same node and row 4 cycles later | usable from 3 cycles | `+test=hazards` |
-| `ingress_ready` window | 722 ps outside, clock insertion counted | +40.3 ps slack | ir-2 |
-| Clock slew | at most 60 ps at the clock pins | 34.5 ps | signoff-3 |
-| SLVT share | at most 35% of cells | 8.02% of 33,178 placed cells | signoff-3 |
+| `ingress_ready` window | 722 ps outside, clock insertion counted | +36.5 ps slack (the worst setup path) | signoff-4 |
+| Clock slew | at most 60 ps at the clock pins | 41.2 ps | signoff-4 |
+| SLVT share | at most 35% of cells | 7.00% of 33,190 placed cells | signoff-4 |
 | Floorplan | 3:2 at 54% | die 208.575 x 139.050 um, core 206.388 x 136.890 um, 54.2% | place-2 |
-| Routing layers | signals on M1 to M7 | M2 to M7, M1 for pin access | signoff-3 |
-| DRC, LVS | no class of error beyond a stock block's | 0 violations; LVS clean | signoff-3 |
-| Scan | full scan, 16 chains | 16 chains shift on the final netlist | signoff-3 |
-| Cells | about 48,000 (an estimate) | 26,316 at synthesis, 33,178 placed | signoff-3 |
-| Power, power virus at TT | (no limit) | 36.5 mW, of which SRAMs 17.2 mW (estimate) | ir-2 |
+| Routing layers | signals on M1 to M7 | M2 to M7, M1 for pin access | signoff-4 |
+| DRC, LVS | no class of error beyond a stock block's | 0 violations; LVS clean | signoff-4 |
+| Scan | full scan, 16 chains | 16 chains shift on the final netlist | signoff-4 |
+| Cells | about 48,000 (an estimate) | 26,254 at synthesis, 33,190 placed | signoff-4 |
+| Power, power virus at TT | (no limit) | 36.2 mW, of which SRAMs 17.2 mW (estimate) | signoff-4 |
 
 Figures that rest on the SRAM power model or on its typical-only timing view are estimates.
 
@@ -40,8 +41,9 @@ Figures that rest on the SRAM power model or on its typical-only timing view are
 Closed:
 
 - Specification (`doc/interface.rst`), plan (`doc/plan.rst`), integration notes and review table.
-- Bit-exact reference model and its generated cases; Murphi model of the ordering (`make model`).
-- RTL of every unit at full size, eight lanes (four also builds), frozen at commit 2839a4d.
+- Bit-exact reference model and its generated cases; Murphi models of the ordering and of the APB
+  crossing (`make model`).
+- RTL of every unit at full size, eight lanes (four also builds), frozen (cd90ca7).
 - Self-checking testbench, eleven runs; coverage and mutants meet their bars in CI.
 - Constraints by mode, synthesis, equivalence, floorplan, grid, scan, placement, clock tree, routing, ECO and GDS.
 - SIGNOFF PASS on the final layout, the scan shift and reset runs on its netlist, the IR and hot-spot records
@@ -50,10 +52,9 @@ Closed:
 Open:
 
 - Each macro's port registers should sit at its pins so that its clock gate shares their leaf; this holds for 2
-  of the 8 macros, and hold repair covers the rest (3,619 hold buffers in the final layout).
+  of the 8 macros, and hold repair covers the rest (3,819 hold buffers in the final layout); an attempt with
+  placement regions overflowed the global route (`runs/dr16-1.rst`).
 - Three mutants survive; each was shown to change nothing at the ports (`runs/mutants-1.rst`).
-- The Murphi model of the APB crossing is being brought from a four-phase handshake to the RTL's toggle
-  handshake.
 - The outline is to join the locked limits now that the RTL is frozen.
 
 ## Using it
