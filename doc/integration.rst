@@ -101,11 +101,7 @@ any chain.
      - Clock
      - Length
      - Polarity
-   * - 0, 2, 6, 12
-     - ``clk``
-     - 525
-     - Inverting
-   * - 1, 3 to 5, 7 to 11, 13, 14
+   * - 0 to 14
      - ``clk``
      - 526
      - Non-inverting
@@ -114,7 +110,8 @@ any chain.
      - 88
      - Non-inverting
 
-The table is from the scan shift run on the placed design; ``make scan-shift`` prints it again for any netlist.
+The table is from the scan shift run on the final layout of run signoff-4. The chains are stitched again in every
+placement, so lengths and polarity can change with the layout; ``make scan-shift`` prints them for any netlist.
 With ``scan_en`` high the macro clock gates are open, so the SRAMs see random accesses while shifting and their
 contents are lost.
 
