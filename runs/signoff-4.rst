@@ -77,3 +77,17 @@ Ten worst instances of each rail::
     | rebuffer2354 | 55.2 | 42.1 | 12.2 | 1.75 |
     | g_lane\[6\].u_lane.u_dispatch_gate.u_icg | 55.5 | 41.6 | 12.2 | 1.75 |
     | rebuffer2352 | 55.6 | 42.1 | 12.2 | 1.74 |
+
+Clean rebuild
+-------------
+
+``make signoff`` in a fresh clone of commit 62424ce, with an empty home folder, rebuilt every stage (the final
+DEF was byte for byte the one above), ran the whole sign-off, the project's checks and the hand-off views::
+
+    SIGNOFF PASS eag: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    scan shift: 16 passed, 0 failed
+    rtl: result PASS
+    netlist: result PASS
+    PASS SLVT share 7.00% of 33190 cells, limit 35%
+
+``make ci`` also passed in a fresh clone of the same commit.

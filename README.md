@@ -10,8 +10,9 @@ node-update unit and clears the banks. It is one flat block, `eag`, in ASAP7 at 
 
 The picture is the final layout of run signoff-4 (RTL cd90ca7), with wiring and fill hidden.
 
-**Status: signed off.** The final layout of the frozen RTL (run signoff-4, RTL cd90ca7) gave SIGNOFF PASS
-(28 passed, 6 not applicable), and the project's own checks passed on it. The RTL was frozen at commit 2839a4d;
+**Status: signed off.** `make signoff` on a clean checkout of commit 62424ce rebuilt the frozen RTL (cd90ca7) to
+the GDS and gave SIGNOFF PASS (29 passed, 5 not applicable), and the project's own checks passed on the same
+layout (run signoff-4). The RTL was frozen at commit 2839a4d;
 the one change since, cd90ca7, fixes a crossing fault that the APB crossing model found (run crossing-1).
 
 ## Targets
