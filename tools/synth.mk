@@ -37,12 +37,12 @@ synth: $(SYNTH_NETLIST)
 # EQUIVALENCE
 # The checker refuses paths through links and inputs in its working folder, so it runs in the real folder
 # with its inputs one level below. The scan outputs leave both designs, and scan_en is held at 0.
-EQ_DIR ?= $(BUILD)/eqcheck
+EQ_DIR ?= $(BUILD)/equivalence
 EQ_NETLIST ?= $(SYNTH_NETLIST)
 EQ_THREADS ?= 8
 EQ_WALL_S ?= 3600
 
-eqcheck: $(EQ_NETLIST)
+equivalence: $(EQ_NETLIST)
 	rm -rf $(EQ_DIR)
 	mkdir -p $(EQ_DIR)/in
 	$(GATESYN) ref --top eag --threads $(EQ_THREADS) $(addprefix --lib ,$(CELL_LIBS) $(SRAM_LIB)) \
@@ -55,4 +55,4 @@ eqcheck: $(EQ_NETLIST)
 	cd $$(realpath $(EQ_DIR)) && nice -n 10 eqcheck --config job.yaml > run.txt 2>&1; \
 	  status=$$?; tail -3 run.txt; exit $$status
 
-.PHONY: synth eqcheck
+.PHONY: synth equivalence
