@@ -1,6 +1,6 @@
 .DEFAULT_GOAL := all
 .DELETE_ON_ERROR:
-.PHONY: all layout floorplan pdn place check-floorplan picture clean-layout gates model-check lanes-check bench mutants early test ci handoff signoff eqcheck-placed FORCE
+.PHONY: all layout floorplan pdn place check-floorplan picture clean-layout gates model-check lanes-check bench mutants early test ci handoff signoff equivalence-placed FORCE
 
 BUILD ?= build
 LAYOUT_DIR ?= $(BUILD)/layout
@@ -117,8 +117,8 @@ gates: $(RESULTS)/3_place.odb
 $(RESULTS)/3_place.v: $(RESULTS)/3_place.odb $(FLOW)/write_netlist.tcl
 	START_DB=$< OUTPUT_NETLIST=$@ $(ROUTER) -log $(LOGS)/write_netlist.log $(FLOW)/write_netlist.tcl
 
-eqcheck-placed: $(RESULTS)/3_place.v
-	$(MAKE) eqcheck EQ_NETLIST=$< EQ_DIR=$(BUILD)/eqcheck-placed
+equivalence-placed: $(RESULTS)/3_place.v
+	$(MAKE) equivalence EQ_NETLIST=$< EQ_DIR=$(BUILD)/equivalence-placed
 
 # VERIFICATION
 SIGNOFF_CONFIG = signoff/eag.toml
@@ -149,7 +149,7 @@ test: model-check lanes-check bench
 
 # The landing checks: the bench, its coverage and its mutants, the flow through placement with its gates, the
 # equivalence of the placed netlist and the early sign-off run on it.
-ci: test mutants place gates check-floorplan eqcheck-placed early
+ci: test mutants place gates check-floorplan equivalence-placed early
 
 # HAND-OFF VIEWS
 # GDS, abstract, timing views and parasitics per corner, the final netlist and one flat SDC per mode.
