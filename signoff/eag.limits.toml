@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 96000                       # a ceiling: twice the planned 48,000
+cells = 52500                       # a ceiling: twice the 26,254 cells of the first synthesis at eight lanes
 
 [limits]
 ir_drop_pct = 2.4                   # 3% at 1.25 times the power-virus power; static drop scales with current
@@ -61,3 +61,9 @@ output_ns = [0.0, 4.0]
 [[goal]]
 figure = "bench_sustained_stall_pct"
 max = 10
+
+# Outline fixed at RTL freeze: 208.575 x 139.050 um, 3:2 at 54% of the frozen RTL's synthesis
+[[goal]]
+figure = "die_area_um2"
+min = 28990
+max = 29015
