@@ -133,7 +133,9 @@ def parse_section(design, section, body):
         else:
             layers = set(re.findall(r"\b(?:ROUTED|NEW|FIXED|COVER)\s+(M\d)\b", " ".join(words)))
             if section == "NETS":
-                design["nets"][name] = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", " ".join(words))
+                # Connections come before the first '+', so the points of a wire are not read as pins.
+                connections = " ".join(words).split(" + ", 1)[0]
+                design["nets"][name] = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", connections)
                 design["routed"][name] = layers
             else:
                 use = words[words.index("USE") + 1] if "USE" in words else None
