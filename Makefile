@@ -157,8 +157,9 @@ include flow/handoff.mk
 # SIGN-OFF
 # From a clean checkout this builds every stage to the GDS, ECO included, runs the sign-off command and then
 # the project's own checks on the final layout: scan shift, the four-state reset run, the SLVT share and the
-# ten worst IR instances of each rail, and writes the hand-off views.
-signoff: $(BACKEND_RESULTS)/7_final.gds
+# ten worst IR instances of each rail, and writes the hand-off views. The scan netlist is written first, because
+# the planted faults of the scan shift and reset runs read it.
+signoff: $(BACKEND_RESULTS)/7_final.gds $(SIM_NETLIST_RVT)
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES)
 	$(MAKE) scan-shift xcheck
 	$(PYTHON) scripts/slvt_share.py $(BACKEND_RESULTS)/7_final.def
