@@ -7,7 +7,7 @@ pins that end the path, and sorts those pins into classes:
   macro     an SRAM macro's input pin
   scan      a flop's scan input (SI)
   crossing  the D pin of a synchronizer's first stage
-  port      an output port
+  port      an output port, or any end of a path from an input port
   register  any other register's data or enable pin
   other     none of these within a few gates
 
@@ -103,6 +103,30 @@ def main():
                     ends.add(load)
         return ends
 
+    driver_of = {}
+    for name, pins in nets.items():
+        for inst, pin in pins:
+            if inst == "PIN" or (pin in ("Y", "QN", "Q", "CON", "SN", "GCLK") and inst in masters):
+                driver_of.setdefault(name, (inst, pin))
+
+    def from_port(inst):
+        # Back through buffers to the net's driver; a path from an input port starts at a PIN
+        seen = set()
+        while inst not in seen:
+            seen.add(inst)
+            net = net_of.get((inst, "A"))
+            if net is None:
+                return False
+            driver = driver_of.get(net)
+            if driver is None:
+                return False
+            if driver[0] == "PIN":
+                return True
+            if not is_buffer(driver[0]):
+                return False
+            inst = driver[0]
+        return False
+
     holds = [inst for inst in masters if inst.startswith(args.prefix) and is_buffer(inst)]
     counts = Counter()
     shared = Counter()
@@ -110,6 +134,7 @@ def main():
     for hold in holds:
         seen = set()
         classes = set()
+        ends = set()
         frontier = [hold]
         while frontier:
             inst = frontier.pop()
@@ -130,10 +155,15 @@ def main():
                     for end in through_gates(load_inst, 4):
                         kind = classify(*end)
                         classes.add(kind)
-                        endpoints[kind].add(end)
+                        ends.add((kind, end))
                     continue
                 classes.add(kind)
-                endpoints[kind].add((load_inst, load_pin))
+                ends.add((kind, (load_inst, load_pin)))
+        if from_port(hold):
+            classes = {"port"}
+            ends = {("port", end) for kind, end in ends}
+        for kind, end in ends:
+            endpoints[kind].add(end)
         if not classes:
             classes = {"other"}
         first = min(classes, key=CLASSES.index)
