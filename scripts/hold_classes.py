@@ -58,7 +58,11 @@ def main():
     parser.add_argument("--prefix", default="hold")
     args = parser.parse_args()
 
-    masters, nets = read_def(args.def_path)
+    try:
+        masters, nets = read_def(args.def_path)
+    except OSError as error:
+        print(f"FAIL {args.def_path}: {error}")
+        return 1
     if not masters or not nets:
         print(f"FAIL {args.def_path}: no COMPONENTS or NETS section read")
         return 1
