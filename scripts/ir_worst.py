@@ -13,7 +13,8 @@ def worst(path, rail, count, skip_fill):
     with open(path, newline="") as handle:
         reader = csv.DictReader(handle)
         for row in reader:
-            if skip_fill and row["Instance"].startswith(("FILLER", "TAP")):
+            # The row end caps are tap cells too.
+            if skip_fill and row["Instance"].startswith(("FILLER", "TAP", "PHY_EDGE")):
                 continue
             volts = float(row["Voltage"])
             drop = SUPPLY_V - volts if rail == "VDD" else volts
