@@ -1,54 +1,255 @@
 Damselfish-EAG integration notes
 ================================
 
-These notes are for the chip team that places the block. The behaviour at the ports and registers is in the
-interface document, and the plan explains how the block is built.
+Damselfish-EAG is the edge-to-node scatter aggregator of one spatial-domain tile, and the accelerator carries 32
+of them. It is a flat ASAP7 block of 208.575 x 139.050 um. Beats come in on the west edge from the tensor-product
+unit and accumulated rows leave on the east edge for the node-update unit, while APB, test and the clocks enter on
+the south edge. These notes are for the chip team that places the block. What is seen at the ports and registers
+is specified in the interface document, and the implementation plan explains how the block is built.
 
 Views
 -----
 
-``make handoff`` writes the views into ``build/handoff``. Nothing below is committed, because every view is
-rebuilt from the sources.
+``make handoff`` writes every view into ``build/handoff``, and ``make signoff`` ends with it. Nothing there is
+committed, since every view is rebuilt from the sources. The layout views are written from the final database.
+The parasitics and the IR reports are copied from the sign-off run, so that a view holds what sign-off judged.
+The target stops before it writes anything when that run is missing, when it judged another DEF or GDS than the
+final one, or when the hot-spot record (run hotspot-1) is not in the repository.
 
 .. list-table::
    :header-rows: 1
 
    * - View
-     - File
+     - File in ``build/handoff``
      - Notes
    * - Layout
      - ``eag.gds``
      - Cells and macros merged, fill included
    * - Abstract
      - ``eag.lef``
-     - Pins on M4 to M7, supplies on M9
+     - Signal pins on M4 to M7, supplies on M9, every layer blocked over the whole die
    * - Timing
      - ``eag_SS.lib``, ``eag_FF.lib``
-     - One session a corner, from an SDC without the boundary driver
+     - Functional mode, one session a corner, with sign-off's parasitics and without the boundary driver
    * - Netlist
      - ``eag.v``
-     - Final netlist with scan
+     - Final netlist with the scan chains, without the fill and tap cells, which hold no logic
    * - Parasitics
      - ``eag_SS.spef``, ``eag_FF.spef``
-     - Extracted from the final layout
+     - The extraction that sign-off timed, equal at both corners because one set of RC rules serves both
    * - Constraints
      - ``eag_func.sdc``, ``eag_shift.sdc``, ``eag_bist.sdc``
-     - One per mode, as sign-off reads them
+     - One flat file a mode that reads on its own, in ps and fF
+   * - IR drop
+     - ``ir/VDD.voltage.csv``, ``ir/VDD.current.csv``, ``ir/VDD.log`` and the same for VSS
+     - Sign-off's static analysis on the power-virus activity
+   * - Worst IR instances
+     - ``ir/worst.txt``
+     - The ten worst instances of each rail, fill and tap cells left out
+   * - Hot-spot record
+     - ``hotspot-1.rst``
+     - Copy of the committed record
+   * - SDC check
+     - ``sdc_check.txt``
+     - Each SDC read alone in OpenSTA with ``eag.v`` and the SPEF of each corner
+   * - Manifest
+     - ``MANIFEST.txt``
+     - Every file, what it is and which run made it, with the commit and the sign-off verdict
 
-Outline and pins
-----------------
+The SDC check is part of ``make handoff``. It reads each mode's SDC alone with the kit's Liberty of one corner,
+the hand-off netlist and that corner's SPEF, and fails on any message from reading the SDC (an object that
+matches nothing, an unknown command, a ``source`` of another file), on a loaded net without parasitics and on a
+crash. It prints the worst setup and hold slack of each mode and corner.
 
-The die is 208.575 x 139.050 um (3:2), with the core 206.388 x 136.890 um inside it. The eight SRAM macros
-fill the north 84 um of the core. Ingress pins are on the west edge, egress pins on the east edge, and APB, test,
-BIST, ``clk`` and ``rst_n`` on the south edge. Signal pins and wires use M2 to M7. M8 and M9 carry the power
-grid only, and must not be routed over by the chip's signals.
+Outline, pins and keep-outs
+---------------------------
 
-Supplies
---------
+The core is 206.388 x 136.890 um inside the die. The pins are placed on these edges by the floorplan script, and
+their exact positions are in ``eag.lef``.
 
-VDD and VSS enter on M9 straps, 1.6 um wide, alternating VDD and VSS every 5 um in x and centred on the die.
-The chip's bumps are assumed on a 50 um grid centred on the block, VDD and VSS alternating in both directions,
-each over a 16 um pad that covers two straps of its own rail. The IR figures in the README rest on that pattern.
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+     - Layers
+   * - Ingress
+     - West
+     - M4, M6
+   * - Egress
+     - East
+     - M4, M6
+   * - ``clk``, ``rst_n``
+     - South, within 2 um of the middle (x 104.29 um)
+     - M5, M7
+   * - APB, ``pclk``, ``presetn``
+     - South, 4 to 70 um west of the middle
+     - M5, M7
+   * - Test and BIST
+     - South, 4 to 70 um east of the middle
+     - M5, M7
+
+Signals inside the block use M2 to M7, and M8 and M9 carry the power grid only. The abstract blocks every layer
+from M1 to M9 over the whole die, so the chip routes no signal across the block.
+
+The eight SRAM macros (16.72 x 84.0 um each) stand in one row flush with the north edge of the core, from y 54.0
+to 138.0 um. The low macros (channels 0 to 3 of each bank) form the west group and the high macros the east
+group. Within a group two pairs face each other across a 15 um channel of standard cells, with their pins on the
+channel side.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Macros, west to east
+     - x (um)
+   * - West
+     - banks 0 to 3, low half
+     - 7.344 to 104.224
+   * - East
+     - banks 0 to 3, high half
+     - 104.224 to 201.104
+   * - Channels
+     - between banks 0 and 1, and 2 and 3, of each group
+     - 24.064 to 39.064, 72.504 to 87.504, 120.944 to 135.944, 169.384 to 184.384
+
+Standard-cell rows stop 0.5 um short of each macro side and 1.08 um below it. These keep-outs are internal to the
+block, and the abstract covers them.
+
+Ingress, from the tensor-product unit
+-------------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+   * - ``ingress_valid``
+     - in
+     - 1
+   * - ``ingress_ready``
+     - out
+     - 1
+   * - ``ingress_message``, ``ingress_weight``
+     - in
+     - 128 each
+   * - ``ingress_node``
+     - in
+     - 8
+   * - ``ingress_row``
+     - in
+     - 2
+   * - ``ingress_last``
+     - in
+     - 1
+
+A beat is taken at a rising edge of ``clk`` where ``ingress_valid`` and ``ingress_ready`` are both high.
+``ingress_ready`` comes straight from a register and never depends on ``ingress_valid``. The data inputs are
+captured by registers beside their pins. The tensor-product unit gets 722 ps of the 1,111 ps cycle outside the
+block, for the data and for ``ingress_ready`` alike, but the two count from different points.
+
+- The data inputs count from the mean clock arrival at the block's registers. The sending registers should be
+  clocked at that arrival, which is later than the ``clk`` pin by the block's insertion delay.
+- ``ingress_ready`` counts from the ``clk`` pin, so the block's insertion is spent inside its own window. The
+  receiving registers take ``ingress_ready`` against the clock at the block's pin.
+
+Egress, to the node-update unit
+-------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+   * - ``egress_valid``
+     - out
+     - 1
+   * - ``egress_ready``
+     - in
+     - 1
+   * - ``egress_data``
+     - out
+     - 256
+   * - ``egress_node``
+     - out
+     - 8
+   * - ``egress_row``
+     - out
+     - 2
+   * - ``egress_last``
+     - out
+     - 1
+
+An egress beat is taken at a rising edge of ``clk`` where ``egress_valid`` and ``egress_ready`` are both high.
+Once ``egress_valid`` is high it stays high with the beat unchanged until the beat is taken, unless the core is
+reset, and ``egress_ready`` may change in any cycle. A drain sends 1,024 beats, node 0 row 0 to node 255 row 3,
+with ``egress_last`` on the last. The node-update unit gets 500 ps outside the block for the outputs and for
+``egress_ready``, counted from the mean clock arrival at the block's registers.
+
+Port timing by mode
+-------------------
+
+The SDCs give these delays outside the block. Each maximum delay is a budget outside the block, and every
+minimum delay is 0, so an outside path must not change its data before the reference edge. Each input is driven
+by a ``BUFx4_ASAP7_75t_R``, clocks included, and each output drives 5 fF (about 20 um of wire and a buffer).
+Every port has its own buffer at the pin inside the block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - func and bist
+     - shift
+     - Counted from
+   * - Ingress inputs
+     - 722 ps
+     - 4 ns
+     - Mean ``clk`` arrival
+   * - ``ingress_ready``
+     - 722 ps
+     - 4 ns
+     - The ``clk`` pin in func and bist, the mean ``clk`` arrival in shift
+   * - Egress outputs, ``egress_ready``
+     - 500 ps
+     - 4 ns
+     - Mean ``clk`` arrival
+   * - APB inputs and outputs
+     - 4 ns
+     - 4 ns
+     - Mean ``pclk`` arrival
+   * - ``scan_in[14:0]``, ``scan_out[14:0]``
+     - 444 ps
+     - 4 ns
+     - Mean ``clk`` arrival
+   * - ``scan_in[15]``, ``scan_out[15]``
+     - 4 ns
+     - 4 ns
+     - Mean ``pclk`` arrival
+   * - ``bist_done``, ``bist_fail``
+     - 500 ps
+     - 4 ns
+     - Mean ``clk`` arrival
+   * - ``rst_n``
+     - 1.111 ns to every endpoint, no hold check
+     - 10 ns, no hold check
+     - The pin
+   * - ``presetn``
+     - 10 ns to every endpoint, no hold check
+     - 10 ns, no hold check
+     - The pin
+   * - ``bist_enable``
+     - Held at 0 in func and 1 in bist
+     - 10 ns to every endpoint, no hold check
+     - The pin
+   * - ``test_mode``, ``scan_en``
+     - Held at 0
+     - Held at 1
+     - Case analysis
+
+In the SDCs the mean arrival is stood for by the register whose arrival lies nearest the mean at both corners,
+named with ``-reference_pin``, and the scan budgets are 40% of their clock's period.
 
 Clocks and resets
 -----------------
@@ -59,66 +260,116 @@ Clocks and resets
    * - Port
      - Requirement
    * - ``clk``
-     - 1.111 ns, driven from a clock tree with at most 60 ps of slew at the pin
+     - 1.111 ns (900 MHz) in func and bist, 10 ns in shift, rising edges only
    * - ``pclk``
-     - 10 ns, asynchronous to ``clk``
+     - 10 ns in every mode, asynchronous to ``clk``
+   * - Both clocks
+     - At most 33 ps of setup and 8 ps of hold uncertainty, which the block's timing already holds
    * - ``rst_n``, ``presetn``
-     - Asynchronous, active low, at least 40 ns low with both clocks running
+     - Asynchronous, active low, at least 40 ns low (four ``pclk`` periods), released through the block's own
+       synchronizers, or directly in test mode with the clocks stopped
+   * - ``bist_enable``
+     - Asynchronous level, taken into the core through a two-flop synchronizer (two to three ``clk`` cycles)
+   * - ``test_mode``
+     - Static, set before the clocks start
 
-The core port budgets count from the mean clock arrival at the block's registers, except ``ingress_ready``,
-which counts from the ``clk`` pin. The chip's own tree must therefore deliver ``clk`` to the block pin with the
-latency its budgets assume.
+Timing is signed off in every mode at SS (0.63 V, 100 C), TT and FF, with 5% early and late derates and 10% on
+the SRAMs. The block's clock tree starts at the ``clk`` pin. The chip should clock its registers on the ingress
+data and on the egress at the block's mean register arrival, which is given in the table of figures below, and
+its registers that receive ``ingress_ready`` against the clock at the block's pin. Each reset alone, and what it clears, is specified in the interface document (section Resets).
+
+Supplies and bumps
+------------------
+
+VDD and VSS are pins on M9 straps, 1.6 um wide, running the full height of the core. Each rail has a strap every
+10 um, VDD centred at x = 1.787 + 10k um and VSS at x = 6.787 + 10k um, so the rails alternate every 5 um.
+
+The IR analysis assumes bumps on a 50 um grid centred on the die at (104.288, 69.525) um, with VDD at the centre
+and VDD and VSS alternating in both directions. Each bump feeds the M9 straps of its rail under a 16 um square
+pad, two straps wherever the pad stands, and these points are the only supply sources that sign-off is given.
 
 .. list-table::
    :header-rows: 1
 
-   * - Ports
-     - Budget outside the block
-   * - Ingress inputs, ``ingress_ready``
-     - 722 ps
-   * - Egress outputs, ``egress_ready``
-     - 500 ps
-   * - APB
-     - 4 ns
-   * - ``scan_in``, ``scan_out``, ``scan_en`` in shift mode
-     - 4 ns of the 10 ns shift period
-   * - ``bist_done``, ``bist_fail``
-     - 500 ps; both are levels that change at most once per test
-   * - ``bist_enable``, ``test_mode``
-     - Asynchronous; ``test_mode`` is static while clocks run
+   * - Rail
+     - Bump sites (x, y) in um
+   * - VDD
+     - (4.29, 69.53), (54.29, 19.53), (54.29, 119.53), (104.29, 69.53), (154.29, 19.53), (154.29, 119.53),
+       (204.29, 69.53)
+   * - VSS
+     - (4.29, 19.53), (4.29, 119.53), (54.29, 69.53), (104.29, 19.53), (104.29, 119.53), (154.29, 69.53),
+       (204.29, 19.53), (204.29, 119.53)
+
+The limit is 3% static drop on each rail at 1.25 times the power-virus power, which is 2.4% at the workload's own
+power. The block's figure is measured with ideal supplies at those points, so the chip's own drop up to the
+bumps adds to it, and the limit is shared between the levels.
 
 Test
 ----
 
-Full scan has 16 chains. Chain i runs from ``scan_in[i]`` to ``scan_out[i]``; ``scan_en`` high selects shift
+Full scan has 16 chains. Chain i runs from ``scan_in[i]`` to ``scan_out[i]``, and ``scan_en`` high selects shift
 and also enables every clock gate. ``test_mode`` high bypasses the reset synchronizers, whose stages are not in
-any chain.
+any chain. Chains 0 to 14 shift on ``clk`` and chain 15 on ``pclk``. The chains are stitched again in every
+placement, so their lengths can change with the layout, and ``make scan-shift`` prints them for any netlist. With
+``scan_en`` high the macro clock gates are open, so the SRAMs see random accesses while shifting and their
+contents are lost.
+
+The memory test is started by ``bist_enable`` (see the interface document, section Memory test) and runs at the
+core clock.
+
+Figures of the current layout
+-----------------------------
+
+Every figure in these notes that moves with the layout stands in this table and nowhere else. All come from the
+layout of run signoff-4, from its sign-off report unless the row says otherwise, and the table is refreshed from
+the report of each run that changes the layout.
 
 .. list-table::
    :header-rows: 1
 
-   * - Chains
-     - Clock
-     - Length
-     - Polarity
-   * - 0 to 14
-     - ``clk``
-     - 526
-     - Non-inverting
-   * - 15
-     - ``pclk``
-     - 88
-     - Non-inverting
-
-The table is from the scan shift run on the final layout of run signoff-4. The chains are stitched again in every
-placement, so lengths and polarity can change with the layout; ``make scan-shift`` prints them for any netlist.
-With ``scan_en`` high the macro clock gates are open, so the SRAMs see random accesses while shifting and their
-contents are lost.
-
-The memory test is started by ``bist_enable`` (see the interface document) and runs at the core clock.
+   * - Figure
+     - Run signoff-4
+   * - Worst setup slack, SS, func and bist
+     - +36.5 ps (the ``ingress_ready`` output)
+   * - Worst hold slack, FF
+     - +7.6 ps
+   * - Mean ``clk`` arrival at the registers, SS / TT / FF
+     - 196.7 / 150.9 / 127.6 ps
+   * - Mean ``pclk`` arrival at the registers, SS / TT / FF
+     - 54.3 / 41.5 / 35.1 ps
+   * - Spread of the port registers about the mean, worst corner (limit 55.6 ps)
+     - 22.7 ps
+   * - Clock slew at register pins, TT (limit 60 ps)
+     - 41.2 ps
+   * - Static drop at the power-virus power, VDD / VSS (limit 2.4% of the 0.7 V analysis supply)
+     - 1.86% (13.0 mV) / 1.77% (12.4 mV)
+   * - Worst IR instance, both rails
+     - ``clkbuf_3_1__f_clk`` at (11.2, 52.1) um on VDD and (11.2, 51.8) um on VSS
+   * - Power on the power-virus run, SRAMs included (estimate)
+     - 36.2 mW, of which the SRAMs 17.2 mW
+   * - Placed cells, of which hold buffers
+     - 33,190, of which 3,819
+   * - Scan chain lengths, chains 0 to 14 / chain 15 (scan shift run, all non-inverting)
+     - 526 / 88
+   * - SDC check of ``make handoff``, worst setup / hold per mode at SS and FF
+     - func and bist +36.5 / +29.9 ps at SS and +160.6 / +7.6 ps at FF, shift +5,377.9 / +29.9 ps at SS and
+       +5,682.2 / +9.5 ps at FF, with 13,152 endpoints unconstrained in shift
 
 Known limits
 ------------
 
 - The SRAM macros have a typical timing view only, so their timing at the slow and fast corners rests on a 10%
   derate, and their power on the model in the plan. Figures that depend on either are estimates.
+- Sign-off has one set of RC rules for ASAP7, so the fast corner's hold is timed with the same parasitics as
+  the slow corner's, not with minimum RC.
+- The timing views model the functional mode only. The router's model writer also leaves out path exceptions
+  with ``-to`` or ``-through``, here the bounds on the clock crossings, so a view may be tighter than the block.
+  The shift and BIST modes are timed flat from ``eag.v``, the SPEF and that mode's SDC.
+- In OpenSTA the kit's clock gate cells pass no rising edge while their test enable is held high. With the
+  kit's Liberty the shift mode therefore leaves the registers behind the clock gates, and the paths that they
+  start, unconstrained (13,152 endpoints in the SDC check), and its hold slack covers only the rest. Sign-off
+  times all of them.
+- Each macro's port registers should sit at its pins, so that its clock gate shares their leaf. This holds for
+  2 of the 8 macros, and hold repair covers the rest. An attempt with placement regions overflowed the global
+  route (run dr16-1, placing each macro's port registers at its pins).
+- Three mutants survive, and each was shown to change nothing at the ports (run mutants-1, surviving mutants).

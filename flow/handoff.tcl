@@ -8,13 +8,22 @@ set corner $::env(VIEW_CORNER)
 set views $::env(VIEW_DIR)
 
 # PARASITICS
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $views/eag_$corner.spef
+# Sign-off's extraction of this layout, so that the views hold the delays that sign-off timed
+read_spef $views/eag_$corner.spef
 
 # VIEWS
 write_timing_model -library_name eag_$corner $views/eag_$corner.lib
 if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $views/eag.lef
-  write_verilog $views/eag.v
+
+  # Fill and tap cells hold no logic and have no timing view, so the netlist leaves them out.
+  set physical {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      if {[$master getType] in {CORE_SPACER CORE_WELLTAP}} {
+        lappend physical [$master getName]
+      }
+    }
+  }
+  write_verilog -remove_cells $physical $views/eag.v
 }

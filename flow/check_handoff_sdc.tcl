@@ -1,0 +1,139 @@
+set platform $::env(PLATFORM_DIR)
+set corner $::env(CHECK_CORNER)
+set mode $::env(CHECK_MODE)
+set problems {}
+
+# Runs a command with its report captured. Every line that it prints, and its error, is a problem.
+proc run_clean {label command} {
+  sta::redirect_string_begin
+  set failed [catch {uplevel #0 $command} error]
+  set printed [sta::redirect_string_end]
+  foreach line [split $printed \n] {
+    if {[string trim $line] ne ""} {
+      lappend ::problems "$label: $line"
+    }
+  }
+  if {$failed} {
+    lappend ::problems "$label: $error"
+  }
+}
+
+# LIBRARIES
+# The flow's libraries at one corner. Standard cells come first, since the first library sets the units of
+# the SDC (ps, fF). The kit's cells carry timing groups on output ports, which the reader passes over.
+suppress_msg 1212
+foreach vt {RVT LVT SLVT} {
+  foreach file [list \
+      asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz \
+      asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz \
+      asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz \
+      asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib.gz \
+      asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib] {
+    read_liberty $platform/lib/NLDM/$file
+  }
+}
+read_liberty $platform/lib/NLDM/fakeram_256x128.lib
+
+# NETLIST AND PARASITICS
+run_clean read_verilog [list read_verilog $::env(CHECK_NETLIST)]
+run_clean link_design {link_design eag}
+run_clean read_spef [list read_spef $::env(CHECK_SPEF)]
+
+# CONSTRAINTS
+# The SDC must stand alone, so a source or include of another file is refused while it is read.
+rename source source_outside
+rename include include_outside
+proc source {args} { error "sources [lindex $args end]" }
+proc include {args} { error "includes [lindex $args end]" }
+run_clean read_sdc [list read_sdc $::env(CHECK_SDC)]
+rename source {}
+rename include {}
+rename source_outside source
+rename include_outside include
+
+# ANNOTATION
+# A driver without parasitics is a problem where its net has a load, an output port included. Unread inputs
+# and unused adder outputs have none, and the extraction leaves them out.
+proc has_load {pin} {
+  if {[$pin is_top_level_port]} {
+    set net [[$pin term] net]
+  } else {
+    set net [$pin net]
+  }
+  if {$net eq "NULL"} {
+    return 0
+  }
+  set loads 0
+  set pins [$net connected_pin_iterator]
+  while {[$pins has_next]} {
+    if {[[$pins next] is_load]} {
+      incr loads
+    }
+  }
+  $pins finish
+  return [expr {$loads > 0}]
+}
+
+with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
+set section ""
+set counts {}
+set listed {}
+foreach line [split $annotation \n] {
+  if {[string trim $line] eq ""} {
+    continue
+  }
+  if {[regexp {^Found (\d+) (unannotated|partially unannotated) drivers\.$} $line -> count section]} {
+    dict set counts $section $count
+    dict set listed $section {}
+  } elseif {$section ne "" && [regexp {^\s+(\S+)$} $line -> name]} {
+    dict lappend listed $section $name
+  } else {
+    lappend problems "report_parasitic_annotation: unparsed line: $line"
+  }
+}
+foreach section {unannotated {partially unannotated}} {
+  if {![dict exists $counts $section] || [llength [dict get $listed $section]] != [dict get $counts $section]} {
+    lappend problems "report_parasitic_annotation: no complete list of $section drivers"
+  }
+}
+set unloaded 0
+foreach name [dict get $listed unannotated] {
+  set pin [sta::find_pin $name]
+  if {$pin eq "NULL"} {
+    lappend problems "report_parasitic_annotation: no pin $name"
+  } elseif {[has_load $pin]} {
+    lappend problems "parasitics: the loaded net of $name has none"
+  } else {
+    incr unloaded
+  }
+}
+foreach name [dict get $listed {partially unannotated}] {
+  lappend problems "parasitics: the net of $name is partly annotated"
+}
+
+# ENDPOINTS
+# The kit's clock gate views pass no rising edge while the test enable is held high, so in shift mode the
+# registers behind the gates have no clock here, although sign-off times them. The count is shown, not judged.
+set unconstrained 0
+with_output_to_variable setup_report {check_setup -unconstrained_endpoints}
+set setup_report [string trim $setup_report]
+if {$setup_report ne "" && ![regexp {^Warning: There are (\d+) unconstrained endpoints\.$} $setup_report -> unconstrained]} {
+  lappend problems "check_setup: unparsed report: $setup_report"
+}
+
+# RESULT
+if {[llength $problems]} {
+  foreach problem $problems {
+    puts "FAIL $mode $corner $problem"
+  }
+  exit 1
+}
+puts [format "PASS %-5s %s: setup %+.1f ps (TNS %.1f), hold %+.1f ps (TNS %.1f), %d unconstrained endpoints (%s read alone, %d drivers with no load and no parasitics)" \
+  $mode $corner [worst_slack -max] [total_negative_slack -max] [worst_slack -min] [total_negative_slack -min] \
+  $unconstrained [file tail $::env(CHECK_SDC)] $unloaded]
+
+# WORST PATHS
+if {[info exists ::env(CHECK_PATHS)]} {
+  report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -fields {slew capacitance fanout} \
+    -digits 1 > $::env(CHECK_PATHS)
+}
