@@ -15,10 +15,14 @@ KLAYOUT_PYTHON ?= $(PYTHON_EXE)
 
 # The router's own options
 # The layout scripts keep to OpenROAD's commands and take these through the
-# flow's variables: the tree builder's slew and skew bounds, and any options
-# of the global and detailed routers.
+# flow's variables: the tree builder's slew and skew bounds, the hold
+# repair's options, and any options of the global and detailed routers.
 export CTS_ARGS ?= -max_slew 40 -max_skew 40
 export GLOBAL_ROUTE_ARGS ?=
+# Hold repair pads only the ends that miss its margin; by default it also
+# pads ends that meet the margin narrowly, which took a thousand buffers in
+# the ECO for three ends that missed.
+export HOLD_REPAIR_ARGS ?= -hold_missed_only
 export DETAILED_ROUTE_ARGS ?=
 
 # Parasitics for the ECO, as CORNER:FILE: the router's extraction of the routed
@@ -47,7 +51,7 @@ endef
 BACKEND_STAMPS = $(BACKEND_DIR)/stamps
 
 $(BACKEND_STAMPS)/cts: $(PLACED_DB) $(FLOW)/cts.tcl $(BACKEND_INPUTS) FORCE
-	$(call stamp,$(filter-out FORCE,$^),$(CTS_ARGS))
+	$(call stamp,$(filter-out FORCE,$^),$(CTS_ARGS) $(HOLD_REPAIR_ARGS))
 
 $(BACKEND_RESULTS)/4_cts.odb: $(BACKEND_STAMPS)/cts
 	$(call backend_stage,$(PLACED_DB),cts.tcl)
@@ -62,7 +66,7 @@ $(BACKEND_RESULTS)/5_route.spef: $(BACKEND_RESULTS)/5_route.odb ;
 
 $(BACKEND_STAMPS)/eco: $(BACKEND_RESULTS)/5_route.odb $(foreach spef,$(ECO_SPEF),$(lastword $(subst :, ,$(spef)))) \
   $(FLOW)/eco.tcl $(BACKEND_INPUTS) FORCE
-	$(call stamp,$(filter-out FORCE,$^),$(ECO_SPEF))
+	$(call stamp,$(filter-out FORCE,$^),$(ECO_SPEF) $(HOLD_REPAIR_ARGS))
 
 $(BACKEND_RESULTS)/6_eco.odb: $(BACKEND_STAMPS)/eco
 	$(call backend_stage,$(BACKEND_RESULTS)/5_route.odb,eco.tcl)
