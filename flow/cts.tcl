@@ -112,6 +112,36 @@ proc late_arrival {iterm} {
   return [get_property [get_pins [pin_name $iterm]] arrival_max_rise]
 }
 
+# MACRO PORT REGISTERS
+# A bank's two macros take the same request and address, so one cone drives
+# both macros' enable and address registers, and placement left those
+# registers between the two macros, up to 90 um from either. They move into
+# the channel beside their macro's control pins, so that they, their gate and
+# the macro clock gate can share one leaf.
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros $inst
+  }
+}
+set port_offset 2.0
+set moved_registers 0
+foreach macro $macros {
+  set box [$macro getBBox]
+  lassign [[$macro findITerm ce_in] getAvgXY] found pin_x pin_y
+  set side [expr {$pin_x - [$box xMin] < [$box xMax] - $pin_x ? -1 : 1}]
+  set x [expr {$pin_x + $side * int($port_offset * $dbu)}]
+  set registers [list [driving_register [$macro findITerm ce_in]] [driving_register [$macro findITerm we_in]]]
+  for {set bit 0} {$bit < 8} {incr bit} {
+    lappend registers [driving_register [$macro findITerm addr_in\[$bit\]]]
+  }
+  foreach register [lsort -unique $registers] {
+    $register setLocation $x $pin_y
+    incr moved_registers
+  }
+}
+puts "cts: $moved_registers macro port registers moved beside their control pins"
+
 # CLOCK GATES
 # The wrappers' gates take the SLVT flavour of the same cell. Their delay then
 # scales with the SLVT tree from SS to FF, which keeps gated and free branches
@@ -158,32 +188,43 @@ clock_tree_synthesis -root_buf BUFx24_ASAP7_75t_SL -sink_clustering_max_diameter
   {*}$::env(CTS_ARGS)
 estimate_parasitics -placement
 
+# Puts a chain of small clock buffers in front of the pins, next to them.
+proc delay_pins {pins stages name} {
+  for {set stage 0} {$stage < $stages} {incr stage} {
+    set buffer [insert_buffer -buffer_cell BUFx4f_ASAP7_75t_SL -location [centroid $pins] \
+      -load_pins [lmap pin $pins {get_pins [pin_name $pin]}] -load_pins_on_diff_nets \
+      -buffer_name clkbuf_$name -net_name clknet_$name]
+    set pins [list [[[ord::get_db_block] findInst [get_full_name $buffer]] findITerm A]]
+  }
+}
+
 # MACRO LEAVES
 # Each macro gets a leaf net of its own, driven by a buffer among its port
 # registers: the chip and write enable registers, and the gates of the macro
 # clock, the address registers and the data registers hang on it. Launch and
-# capture at the macro pins then share the tree down to that leaf. The leaf
-# takes its clock two levels above the data gate's place in the tree, through
-# a feed chain, so that the data registers stay near the tree's arrival and,
-# a buffer level behind their gate, launch after the macro clock. A gate or
-# register placed beyond leaf_reach of the macro's clock gate keeps its leaf
-# from the tree, since a leaf net that long would break the clock slew limit.
+# capture at the macro pins then share the tree down to that leaf, which
+# takes its clock from the level above the data gate's leaf. Behind the leaf,
+# the macro clock passes its gate and the buffer that the tree builder puts
+# behind it. Short chains of small buffers then delay each group of port
+# registers until its clock-to-output covers the macro's 50 ps hold at FF:
+# five for the enable registers, one ahead of the address gate and three
+# behind it, and one ahead of the data gate, whose registers sit a tree
+# level behind it. A gate or register beyond leaf_reach of the macro's clock
+# gate keeps its leaf from the tree, since a leaf net that long would break
+# the clock slew limit.
 set leaf_reach 40
 set feed_reach 50
-set macros {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    lappend macros $inst
-  }
-}
+set shared_leaves 0
 foreach macro $macros {
-  set enable [[driving_register [$macro findITerm ce_in]] findITerm CLK]
+  set enables [lmap pin {ce_in we_in} {[driving_register [$macro findITerm $pin]] findITerm CLK}]
+  set address_registers {}
+  for {set bit 0} {$bit < 8} {incr bit} {
+    lappend address_registers [[driving_register [$macro findITerm addr_in\[$bit\]]] findITerm CLK]
+  }
   set data_gate [clock_entry [[driving_register [$macro findITerm wd_in[0]]] findITerm CLK]]
   set macro_gate [clock_entry [$macro findITerm clk]]
-  set loads [list $enable $macro_gate $data_gate]
-  foreach pin {we_in addr_in[0]} {
-    lappend loads [clock_entry [[driving_register [$macro findITerm $pin]] findITerm CLK]]
-  }
+  set address_gate [clock_entry [lindex $address_registers 0]]
+  set loads [list {*}$enables $macro_gate $data_gate $address_gate]
   set near {}
   foreach load $loads {
     if {[distance $load $macro_gate] <= $leaf_reach} {
@@ -192,11 +233,19 @@ foreach macro $macros {
       puts "cts: [pin_name $load] stays on its own leaf, [format %.0f [distance $load $macro_gate]] um from [pin_name $macro_gate]"
     }
   }
-  set loads $near
+  if {[llength $near] == [llength $loads]} {
+    incr shared_leaves
+  }
   set path [clock_path $data_gate]
-  set source [lindex $path [expr {min(2, [llength $path] - 1)}] 0]
-  feed_chain $source $loads [centroid $loads] BUFx6f_ASAP7_75t_SL macro_leaf
+  set source [lindex $path [expr {min(1, [llength $path] - 1)}] 0]
+  feed_chain $source $near [centroid $near] BUFx6f_ASAP7_75t_SL macro_leaf
+
+  delay_pins $address_registers 3 macro_address
+  delay_pins [list $address_gate] 1 macro_address
+  delay_pins [list $data_gate] 1 macro_data
+  delay_pins $enables 5 macro_enable
 }
+puts "cts: $shared_leaves of [llength $macros] macros share one leaf with their port registers"
 estimate_parasitics -placement
 foreach macro $macros {
   puts [format "cts: %s clock %.1f ps, chip enable %.1f, address %.1f, data %.1f" [$macro getName] \
@@ -322,11 +371,36 @@ foreach pin $ready_pins {
   }
 }
 
-# The hold margin covers the change from estimated to extracted wires; the
-# macros' 50 ps hold is the largest check it guards.
-set hold_margin 10
+# On estimated wires hold reads worse than on the extracted ones, so the tree
+# stage repairs only ends that miss by over 20 ps, where routing cannot close
+# the gap. The ECO repairs the rest on extracted wires.
+set hold_margin -20
 repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}$::env(HOLD_REPAIR_ARGS)
+
+# CLOCK BUFFER SPACING
+# On the power virus the drop peaked where an upper tree buffer, a leaf
+# buffer, hold buffers and their registers stood in one row segment. The
+# tree's buffers and gates keep free sites beside them, the strongest the
+# most, and hold buffers keep one, so that the legalizer spreads them over
+# more of the rails and straps.
+set clock_padding {BUFx24 12 BUFx16f 12 BUFx12f 6 BUFx8 4 BUFx6f 4 BUFx4f 3 ICGx2 3}
+set padded [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set cell [lindex [split [[$inst getMaster] getName] _] 0]
+  if {[string match clkbuf_* $name] || [string match ICG* $cell]} {
+    if {[dict exists $clock_padding $cell]} {
+      dict lappend padded [dict get $clock_padding $cell] $name
+    }
+  } elseif {[string match hold* $name]} {
+    dict lappend padded 1 $name
+  }
+}
+dict for {sites names} $padded {
+  set_placement_padding -instances [get_cells $names] -left $sites -right $sites
+  puts "cts: $sites free sites each side of [llength $names] clock and hold cells"
+}
 detailed_placement
 check_placement -verbose
 

@@ -16,7 +16,7 @@ read_sdc $::env(SDC_FILE)
 
 # Hold counts as missed below hold_margin, which leaves room for the rest
 # of the difference between this extraction and sign-off's.
-set hold_margin 5
+set hold_margin 8
 
 proc report_misses {stage} {
   report_worst_slack -max -digits 1
@@ -53,7 +53,7 @@ if {$repairs > 0} {
   global_route -start_incremental
   repair_design
   repair_timing -setup
-  repair_timing -hold -hold_margin $hold_margin
+  repair_timing -hold -hold_margin $hold_margin {*}$::env(HOLD_REPAIR_ARGS)
 
   set locked {}
   foreach inst [$block getInsts] {
