@@ -242,5 +242,58 @@ foreach west [lrange $macros 0 end-1] east [lrange $macros 1 end] {
 }
 puts "pdn: $local_straps local straps and $local_vias vias at the north ends of the channels"
 
+# Adds M6 pairs of both nets between the core's M6 pairs across a window, at
+# the given shares of their pitch, with a via at each crossing of an M5 or M7
+# strap of the same net. Returns the counts of straps and vias.
+proc add_m6_pairs {window shares} {
+  global grid_boxes grid_vias local_wires tech
+  lassign $window left bottom right top
+  set cuts [dict create]
+  foreach entry $grid_vias {
+    lassign $entry layer via x y
+    dict set cuts $layer $via
+  }
+  set boxes {}
+  foreach net_name {VDD VSS} {
+    set rows [lsort -integer -index 1 [boxes_in $grid_boxes $net_name M6 [list $left -1 $right 1e12]]]
+    foreach lower [lrange $rows 0 end-1] upper [lrange $rows 1 end] {
+      foreach share $shares {
+        set y [expr {[lindex $lower 1] + round($share * ([lindex $upper 1] - [lindex $lower 1]))}]
+        set y [expr {$y - $y % 2}]
+        if {$y > $bottom && $y < $top} {
+          lappend boxes [list $net_name $left $y $right [expr {$y + [lindex $lower 3] - [lindex $lower 1]}]]
+        }
+      }
+    }
+  }
+  set vias 0
+  foreach box $boxes {
+    lassign $box net_name xl yl xh yh
+    odb::dbSBox_create [dict get $local_wires $net_name] [$tech findLayer M6] $xl $yl $xh $yh STRIPE
+    foreach {other_layer cut} {M5 M5 M7 M6} {
+      foreach other [boxes_in $grid_boxes $net_name $other_layer [list $xl $yl $xh $yh]] {
+        lassign $other oxl oyl oxh oyh
+        odb::dbSBox_create [dict get $local_wires $net_name] [dict get $cuts $cut] \
+          [expr {(max($xl, $oxl) + min($xh, $oxh)) / 2}] [expr {($yl + $yh) / 2}] STRIPE
+        incr vias
+      }
+    }
+  }
+  return [list [llength $boxes] $vias]
+}
+
+# LANE BAND STRAPS
+# On the power virus the drop peaks in a band along the macros' south edge
+# over the western lanes, the farthest rows from the bumps of either row, where
+# the lanes, the issue registers and the upper clock tree draw the most current.
+# The row buses leave that band northward on M5 and M7, so it takes two M6
+# pairs between each two of the core's.
+set band_depth 24
+set macro_bottom [tcl::mathfunc::min {*}[lmap macro $macros {[$macro getBBox] yMin}]]
+set band [list [$core xMin] [expr {$macro_bottom - round($band_depth * $dbu)}] \
+  [expr {([$core xMin] + [$core xMax]) / 2}] $macro_bottom]
+lassign [add_m6_pairs $band {0.333 0.667}] straps vias
+puts "pdn: $straps M6 straps and $vias vias in the lane band under the western macros"
+
 write_db $::env(OUTPUT_DB)
 write_def [file rootname $::env(OUTPUT_DB)].def
