@@ -124,7 +124,7 @@ foreach inst [$block getInsts] {
     lappend macros $inst
   }
 }
-set port_offset 2.0
+set port_offset 4.0
 set moved_registers 0
 foreach macro $macros {
   set box [$macro getBBox]
