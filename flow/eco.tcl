@@ -16,7 +16,7 @@ read_sdc $::env(SDC_FILE)
 
 # Hold counts as missed below hold_margin, which leaves room for the rest
 # of the difference between this extraction and sign-off's.
-set hold_margin 8
+set hold_margin 10
 
 proc report_misses {stage} {
   report_worst_slack -max -digits 1
