@@ -245,10 +245,29 @@ registers it drives and takes the SLVT flavour of the same cell; left where plac
 the gates had pushed insertion to 270 ps. The built tree has about 205 ps of mean insertion at the slow corner,
 which leaves the ``ingress_ready`` register 32 ps of slack in its window on an ordinary leaf.
 
-Each macro's clock gate should share a leaf with the macro's port registers, so that the 50 ps hold at the macro
-inputs is met by the gate's own delay rather than by buffers. The leaves are built after the tree for the
-registers that sit near their macro's pins. Port registers that placement left far from their pins stay on the
-tree's own leaves, and hold repair covers them.
+Each macro's clock gate shares one leaf with the macro's port registers: the chip and write enable registers and
+the gates of the address and data registers. A bank's two macros take the same request and address, so one cone
+drives both macros' enable and address registers, and placement leaves those registers between the two macros,
+up to 90 um from either. Before the tree is built they move into the channel beside their macro's control pins,
+4 um from the pin column so that the pins keep their access. The leaf then takes its clock from the level above
+the data gate's leaf.
+
+Behind the leaf the macro clock passes its gate and a buffer. The macro needs 50 ps of hold at its inputs, so each
+group of port registers launches no earlier than the macro clock: chains of small clock buffers add five stages
+ahead of the enable registers, one ahead of the address gate and three behind it, and one ahead of the data gate.
+Their clock-to-output then covers the hold, and the macro inputs need hold buffers only where routing adds skew.
+
+Hold is repaired in two places. The tree stage repairs only ends that miss by more than 20 ps, because hold
+reads worse on estimated wires than on extracted ones. The ECO repairs the rest on the router's extraction with a
+10 ps margin, which covers the difference to sign-off's extraction (about 5 ps less hold on the same layout).
+Neither repair pads ends that already meet its margin. The remaining hold buffers fall into two classes. The
+ingress inputs have a 0 ps minimum delay, and their capture registers sit behind the slot gates, whose leaves
+have long, lightly driven wires: at FF they are clocked about 35 ps after the tree's mean, and each input bit
+takes one or two buffers. Scan paths between neighbouring registers on different leaves take the rest.
+
+The tree's buffers and gates keep free sites beside them when the cells are legalized after the tree, twelve on
+each side of the strongest buffers and three or four beside gates and small buffers, and hold buffers keep one.
+This spreads the clock current over more rails and straps (see the power grid below).
 
 Power grid
 ----------
@@ -271,30 +290,63 @@ channels, which lie beyond the last row of bumps and hold the issue and bank por
 leaves. The grid therefore adds local M5 and M6 pairs with their vias over the top 36 um of each channel, where
 the buses are few, and leaves M7 free. That took the worst drop from 2.15% to 1.65%.
 
+Hot spots
+~~~~~~~~~
+
+The drop maps of the closed layout (run hotspot-1) showed a band about 20 um deep along the macros' south edge
+over the western lanes, midway between two rows of bumps, where lanes 0 to 3, the issue registers
+and the upper clock tree draw the most current. The worst cells there were upper tree buffers, gate roots and
+their hold buffers, side by side in one row segment. Two steps clear it:
+
+- The clock buffer spacing in the tree stage keeps the strong clock buffers, the gates and the hold buffers
+  apart.
+- The grid adds two M6 pairs between each two of the core's along that band, from the west edge to the middle of
+  the die, with a via at every crossing of an M5 or M7 strap of the same net. The row buses leave the band
+  northward on M5 and M7, so M6 is the layer that costs no bus tracks there.
+
+M6 pairs along the whole length of each channel were tried as well and overflowed the global route at the
+channel mouths, so they were not kept. The record gives the maps, the ten worst instances of each rail before and
+after, and the timing on both layouts.
+
 Size
 ----
+
+The block was planned at about 48,000 cells and synthesizes to 26,254 with ``LANES`` = 8, the largest legal
+value. The plan's size is the measured one, about 26,000 cells at synthesis. Each unit came out smaller than its
+estimate, the lanes most of all: a lane takes about 1,960 cells where 3,000 were planned. The split below comes
+from a synthesis that keeps every module's boundary (run units-1), which gives 29,512 cells in all. The flat build
+shares logic across the boundaries and needs 11% fewer. Nothing was added to reach a size.
 
 .. list-table::
    :header-rows: 1
 
    * - Unit
-     - Cells (estimate before synthesis)
+     - Estimate before synthesis
+     - Measured, module boundaries kept
    * - Ingress capture and input buffer
      - 1,500
+     - 831
    * - Issue, hazard and forward control
      - 1,500
+     - 810
    * - Eight lanes
      - 24,000
+     - 15,699
    * - Bank ports, read crossbar, write broadcast
      - 8,000
+     - 6,539
    * - Drain, clear and egress buffer
      - 4,000
+     - 2,878
    * - Memory test
      - 2,500
-   * - APB, synchronizers, resets, clock gates
+     - 1,539
+   * - APB, synchronizers, resets, clock gates and top-level logic
      - 2,500
+     - 1,216
    * - Hold buffers at the 1,104 macro inputs and on shift paths
      - up to 7,000
+     - see the clock tree section
 
 ``LANES`` takes 4 or 8. At 4, each lane serves both halves of a row in two cycles, and throughput halves. A
 row is two 128-bit words with no write mask, so 5 to 7 lanes would give the throughput of 4; those values stop
