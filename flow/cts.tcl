@@ -188,6 +188,26 @@ clock_tree_synthesis -root_buf BUFx24_ASAP7_75t_SL -sink_clustering_max_diameter
   {*}$::env(CTS_ARGS)
 estimate_parasitics -placement
 
+# LONG LEAVES
+# The tree builder drives some leaves that span a long column, as along the
+# ingress edge, with BUFx8, and their registers had the worst clock slew of
+# the block. A BUFx8 leaf whose net spans over long_leaf microns takes the
+# BUFx16f.
+set long_leaf 20
+set upsized_leaves 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_* [$inst getName]] || [[$inst getMaster] getName] ne "BUFx8_ASAP7_75t_SL"} {
+    continue
+  }
+  set box [[[$inst findITerm Y] getNet] getTermBBox]
+  if {([$box dx] + [$box dy]) / double($dbu) > $long_leaf} {
+    $inst swapMaster [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL]
+    incr upsized_leaves
+  }
+}
+puts "cts: $upsized_leaves long leaves on BUFx16f"
+estimate_parasitics -placement
+
 # Puts a chain of small clock buffers in front of the pins, next to them.
 proc delay_pins {pins stages name} {
   for {set stage 0} {$stage < $stages} {incr stage} {

@@ -14,9 +14,10 @@ foreach entry $::env(ECO_SPEF) {
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 
-# Hold counts as missed below hold_margin, which leaves room for the rest
-# of the difference between this extraction and sign-off's.
-set hold_margin 10
+# Hold counts as missed below hold_margin. Sign-off's extraction read 3 to
+# 5 ps less hold than this one on the same layouts, and the margin keeps the
+# signed-off hold above the +7 ps of the layout before the hot-spot steps.
+set hold_margin 13
 
 proc report_misses {stage} {
   report_worst_slack -max -digits 1
@@ -52,7 +53,9 @@ if {$repairs > 0} {
 
   global_route -start_incremental
   repair_design
-  repair_timing -setup
+  # Setup is repaired to a margin on the extracted wires, since the lanes'
+  # align-to-add paths moved by several ps from one placement to the next.
+  repair_timing -setup -setup_margin 40
   repair_timing -hold -hold_margin $hold_margin {*}$::env(HOLD_REPAIR_ARGS)
 
   set locked {}
