@@ -2,8 +2,8 @@ Design review
 =============
 
 The plan was reviewed against the requirements alone before the RTL was written, in three passes: ordinary
-operation; limits, errors and mode changes; and the budgets. A later review of the plan added the two cases at
-the end (R-1 and R-2). Each row gives the failing case, its severity, the fix now in the design, and the test or
+operation; limits, errors and mode changes; and the budgets. A later review of the plan added R-1 and R-2, and
+the findings from the signed-off layout of run signoff-4 are R-3 to R-5. Each row gives the failing case, its severity, the fix now in the design, and the test or
 run that covers it. Bench runs are named by their plusargs.
 
 .. list-table::
@@ -104,9 +104,10 @@ run that covers it. Bench runs are named by their plusargs.
    * - DR-16
      - 1,104 macro inputs with 50 ps hold may need thousands of hold buffers.
      - Minor
-     - Macro clock gates hang on their port registers' leaf nets where those registers sit at the macro. This
-       holds for 2 of the 8 macros; the others' port registers were placed up to 93 um away, which is open.
-     - Hold at FF and the hold buffers in runs route-1 and dr16-1 (3,619 in the final layout)
+     - Every macro's clock gate hangs on one leaf net with its port registers, which move beside the macro's
+       control pins before the tree. Chains of small clock buffers make the port registers launch with the macro
+       clock, so their clock-to-output covers the hold.
+     - Hold at FF and the hold buffers by class in runs dr16-1 and dr16-2 (1,212 at the macros before, 64 after)
    * - DR-17
      - ICGx1 breaks the 60 ps clock slew limit beyond about ten registers.
      - Minor
@@ -131,3 +132,26 @@ run that covers it. Bench runs are named by their plusargs.
      - Idle means no pass open and no owner of the banks, decided in the core; otherwise the command is refused and
        STATUS reports CLEAR_REFUSED.
      - ``+test=clear``
+   * - R-3
+     - The final layout of signoff-4 held 3,819 hold buffers, 11.5% of its cells, some of them in the IR hot spot.
+       Hold repair padded ends that already met its margin (1,020 buffers in one ECO for three ends that missed),
+       the macro port registers launched up to 50 ps before the macro clock, and the tree stage repaired hold on
+       estimated wires, which read worse than extracted ones.
+     - Serious
+     - Hold repair pads only ends that miss its margin; the macro leaves of DR-16; the tree stage repairs only
+       misses beyond 20 ps and the ECO the rest on extracted wires.
+     - Hold buffers by class (macro inputs, scan, crossings, ports) before and after in run dr16-2; hold at FF in
+       sign-off
+   * - R-4
+     - The project's own checks (scan shift, the four-state reset run, the floorplan and scan check, the SLVT
+       share, the IR list, the lane-count check, the hold buffer count) had each been seen to fail only once, by
+       hand, and sign-off's ``faults`` check had nothing to judge.
+     - Minor
+     - A planted fault for each check and one for the bench, each a patch or a damaged copy of a built file.
+     - Sign-off ``faults`` check (``signoff/faults.toml``)
+   * - R-5
+     - Timing was reported as one figure for all modes, so a margin lost in the shift or BIST mode would not show.
+     - Minor
+     - Setup WNS and TNS at SS and hold WNS at FF are recorded for each mode, and the ten worst setup paths of the
+       functional and BIST modes are read in the release record.
+     - The run table and the hand-off SDC check, which times each mode's SDC alone at SS and FF
