@@ -19,20 +19,13 @@ proc run_clean {label command} {
 }
 
 # LIBRARIES
-# The flow's libraries at one corner. Standard cells come first, since the first library sets the units of
-# the SDC (ps, fF). The kit's cells carry timing groups on output ports, which the reader passes over.
+# The flow's libraries at one corner. The kit's cells carry timing groups on output ports, which the reader
+# passes over.
 suppress_msg 1212
-foreach vt {RVT LVT SLVT} {
-  foreach file [list \
-      asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz \
-      asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz \
-      asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz \
-      asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib.gz \
-      asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib] {
-    read_liberty $platform/lib/NLDM/$file
-  }
+source [file join [file dirname [info script]] libraries.tcl]
+foreach file [liberty_files $platform $corner] {
+  read_liberty $file
 }
-read_liberty $platform/lib/NLDM/fakeram_256x128.lib
 
 # NETLIST AND PARASITICS
 run_clean read_verilog [list read_verilog $::env(CHECK_NETLIST)]

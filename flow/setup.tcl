@@ -2,26 +2,17 @@ set platform $::env(PLATFORM_DIR)
 set macro_master fakeram_256x128
 
 # LIBRARIES
-# Standard cells come first, since the first library sets the units of the SDC (ps, fF).
 # A hand-off view takes one corner a session, named by VIEW_CORNER.
 set corners {SS FF}
 if {[info exists ::env(VIEW_CORNER)]} {
   set corners $::env(VIEW_CORNER)
 }
 define_corners {*}$corners
+source [file join [file dirname [info script]] libraries.tcl]
 foreach corner $corners {
-  foreach vt {RVT LVT SLVT} {
-    foreach file [list \
-        asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz \
-        asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz \
-        asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz \
-        asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib.gz \
-        asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib] {
-      read_liberty -corner $corner $platform/lib/NLDM/$file
-    }
+  foreach file [liberty_files $platform $corner] {
+    read_liberty -corner $corner $file
   }
-  # The SRAM has a typical view only, so both corners take it.
-  read_liberty -corner $corner $platform/lib/NLDM/$macro_master.lib
 }
 
 # DESIGN
