@@ -1,10 +1,14 @@
-run,rtl_commit,stage_reached,wns_ps,tns_ps,hold_ps,overflow,drc,cells,area_um2,record
-synth-1,d3b3f22,synthesis,-58,-744,,,,26073,15118,synth-1.rst
-place-1,e6e4114,detailed placement,38.0,0,-7.2,0,,28656,,place-1.rst
-place-2,2839a4d,detailed placement,60.0,0,-8.9,2,,28545,16238,place-2.rst
-route-1,2839a4d,GDS,21.7,0,8.6,0,0,33038,5301,route-1.rst
-signoff-1,2839a4d,sign-off,25.4,0,8.6,0,0,33038,5301,signoff-1.rst
-signoff-2,2839a4d,sign-off (clean rebuild),25.4,0,8.6,0,0,33038,5301,signoff-2.rst
-dr16-1,2839a4d,global route (overflow),18.3,,-2.0,8,,,,dr16-1.rst
-signoff-3,2839a4d,sign-off (local straps),35.3,0,6.6,0,0,33178,5288,ir-2.rst
-signoff-4,cd90ca7,sign-off (crossing fix),36.5,0,7.6,0,0,33190,5307,signoff-4.rst
+run,rtl_commit,stage_reached,wns_ps,tns_ps,hold_ps,overflow,drc,cells,area_um2,wns_func_ps,tns_func_ps,hold_func_ps,wns_shift_ps,tns_shift_ps,hold_shift_ps,wns_bist_ps,tns_bist_ps,hold_bist_ps,hold_buffers,record
+synth-1,d3b3f22,synthesis,-58,-744,,,,26073,15118,,,,,,,,,,,synth-1.rst
+place-1,e6e4114,detailed placement,38.0,0,-7.2,0,,28656,,,,,,,,,,,,place-1.rst
+place-2,2839a4d,detailed placement,60.0,0,-8.9,2,,28545,16238,,,,,,,,,,,place-2.rst
+route-1,2839a4d,GDS,21.7,0,8.6,0,0,33038,5301,,,,,,,,,,,route-1.rst
+signoff-1,2839a4d,sign-off,25.4,0,8.6,0,0,33038,5301,,,,,,,,,,,signoff-1.rst
+signoff-2,2839a4d,sign-off (clean rebuild),25.4,0,8.6,0,0,33038,5301,,,,,,,,,,,signoff-2.rst
+dr16-1,2839a4d,global route (overflow),18.3,,-2.0,8,,,,,,,,,,,,,,dr16-1.rst
+signoff-3,2839a4d,sign-off (local straps),35.3,0,6.6,0,0,33178,5288,,,,,,,,,,,ir-2.rst
+signoff-4,cd90ca7,sign-off (crossing fix),36.5,0,7.6,0,0,33190,5307,36.5,0,7.6,5377.8,0,7.6,36.5,0,7.6,3819,signoff-4.rst
+units-1,cd90ca7,"synthesis, module boundaries kept",,,,,,29512,,,,,,,,,,,,units-1.rst
+dr16-2,cd90ca7,"sign-off timing, clocks and IR (closed layout)",34.4,0,7.1,0,,,,34.4,0,7.1,5383.8,0,7.1,34.4,0,7.1,1606,dr16-2.rst
+hotspot-1,cd90ca7,sign-off (final layout),44.3,0,8.7,0,0,32308,5254,44.3,0,8.7,5396.7,0,8.7,44.3,0,8.7,2811,hotspot-1.rst
+signoff-5,cd90ca7,"sign-off (clean rebuild, release 1.0)",44.3,0,8.7,0,0,32308,5254,44.3,0,8.7,5396.7,0,8.7,44.3,0,8.7,2811,signoff-5.rst
