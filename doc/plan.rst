@@ -259,13 +259,15 @@ Their clock-to-output then covers the hold, and the macro inputs need hold buffe
 
 Hold is repaired in two places. The tree stage repairs only ends that miss by more than 20 ps, because hold
 reads worse on estimated wires than on extracted ones. The ECO repairs the rest on the router's extraction with a
-10 ps margin, which covers the difference to sign-off's extraction (about 5 ps less hold on the same layout).
-Neither repair pads ends that already meet its margin. The remaining hold buffers fall into two classes. The
-ingress inputs have a 0 ps minimum delay, and their capture registers sit behind the slot gates, whose leaves
-have long, lightly driven wires: at FF they are clocked about 35 ps after the tree's mean, and each input bit
-takes one or two buffers. Scan paths between neighbouring registers on different leaves take the rest.
+13 ps margin, which covers the difference to sign-off's extraction (3 to 5 ps less hold on the same layout), and
+repairs setup there to a 40 ps margin. Neither repair pads ends that already meet its margin. Most of the remaining hold buffers fall into two
+classes. The ingress inputs have a 0 ps minimum delay, and their capture registers sit behind the slot gates,
+whose subtrees run the length of the west edge: at FF they are clocked about 35 ps after the tree's mean, and
+each input bit takes one to three buffers. Scan paths between neighbouring registers on different leaves take
+most of the rest, and some macro data inputs, which the clock chains leave 10 to 13 ps of hold, take one each.
 
-The tree's buffers and gates keep free sites beside them when the cells are legalized after the tree, twelve on
+Leaves that span over 20 um, as along the ingress column, take a BUFx16f in place of the tree builder's BUFx8,
+which had left those registers with the worst clock slew. The tree's buffers and gates keep free sites beside them when the cells are legalized after the tree, twelve on
 each side of the strongest buffers and three or four beside gates and small buffers, and hold buffers keep one.
 This spreads the clock current over more rails and straps (see the power grid below).
 
@@ -305,8 +307,9 @@ their hold buffers, side by side in one row segment. Two steps clear it:
   northward on M5 and M7, so M6 is the layer that costs no bus tracks there.
 
 M6 pairs along the whole length of each channel were tried as well and overflowed the global route at the
-channel mouths, so they were not kept. The record gives the maps, the ten worst instances of each rail before and
-after, and the timing on both layouts.
+channel mouths, so they were not kept, and the channel spot is cleared by the spacing alone. The worst drop fell
+from 1.66% to 1.60% on VDD and from 1.58% to 1.52% on VSS, and no timing figure got worse. The record gives the
+maps, the ten worst instances of each rail before and after, and the timing on both layouts.
 
 Size
 ----

@@ -8,32 +8,35 @@ node-update unit and clears the banks. It is one flat block, `eag`, in ASAP7 at 
 
 ![Final layout, cells only: the eight SRAMs along the north edge, lanes below them, ingress at the west edge, egress at the east](doc/layout.png)
 
-The picture is the final layout of run signoff-4 (RTL cd90ca7), with wiring and fill hidden.
+The picture is the final layout of run signoff-5, with wiring and fill hidden.
 
-**Status: signed off.** `make signoff` on a clean checkout of commit 62424ce rebuilt the frozen RTL (cd90ca7) to
-the GDS and gave SIGNOFF PASS (29 passed, 5 not applicable), and the project's own checks passed on the same
-layout (run signoff-4). The RTL was frozen at commit 2839a4d;
-the one change since, cd90ca7, fixes a crossing fault that the APB crossing model found (run crossing-1).
+**Status: signed off, release 1.0.** `make signoff` on a clean clone of the release commit, with an empty home
+folder, rebuilt the RTL (cd90ca7) to the GDS and gave SIGNOFF PASS (30 passed, 4 not applicable), with the
+project's own checks passing on the same layout (run signoff-5). Every figure below comes from that run. The RTL
+was frozen at commit 2839a4d; the one change since, cd90ca7, fixes a crossing fault that the APB crossing model
+found (run crossing-1).
 
 ## Targets
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Setup at SS (0.63 V, 100 C) | 1.111 ns, every mode | +36.5 ps worst slack | signoff-4 |
-| Hold at FF | met, every mode | +7.6 ps worst slack | signoff-4 |
-| Static IR drop, power virus | at most 2.4% at its own power (3% at 1.25 times) | VDD 1.86%, VSS 1.77% (2.06%, 2.15% before the local straps) | ir-1, ir-2, signoff-4 |
-| Throughput | at most 10% stall cycles, sustained workload | 3.07% | signoff-4, `+test=sustained` |
+| Setup at SS (0.63 V, 100 C) | 1.111 ns, every mode | +44.3 ps func (lane 1, align to add), +5396.7 ps shift, +44.3 ps bist; TNS 0 | signoff-5 |
+| Hold at FF | met, every mode | +8.7 ps in every mode; TNS 0 | signoff-5 |
+| Static IR drop, power virus | at most 2.4% at its own power (3% at 1.25 times) | VDD 1.60%, VSS 1.52% | signoff-5, hotspot-1 |
+| IR hot spots | cleared by local straps and by spreading clock buffers, no timing lost | VDD 1.66% to 1.60%, VSS 1.58% to 1.52%; no timing figure worse | hotspot-1 |
+| Throughput | at most 10% stall cycles, sustained workload | 3.07% | signoff-5, `+test=sustained` |
 | Bank write latency | within 11 cycles | 10 cycles | plan, pipeline table |
 | Forwarding | next beat to the same node and row 4 cycles later | usable from 3 cycles | `+test=hazards` |
-| `ingress_ready` window | 722 ps outside, clock insertion counted | +36.5 ps slack (the worst setup path) | signoff-4 |
-| Clock slew | at most 60 ps at the clock pins | 41.2 ps | signoff-4 |
-| SLVT share | at most 35% of cells | 7.00% of 33,190 placed cells | signoff-4 |
-| Floorplan | 3:2 at 54% | die 208.575 x 139.050 um, core 206.388 x 136.890 um, 54.2% | place-2 |
-| Routing layers | signals on M1 to M7 | M2 to M7, M1 for pin access | signoff-4 |
-| DRC, LVS | no class of error beyond a stock block's | 0 violations; LVS clean | signoff-4 |
-| Scan | full scan, 16 chains | 16 chains shift on the final netlist | signoff-4 |
-| Cells | about 48,000 (an estimate) | 26,254 at synthesis, 33,190 placed | signoff-4 |
-| Power, power virus at TT | (no limit) | 36.2 mW, of which SRAMs 17.2 mW (estimate) | signoff-4 |
+| `ingress_ready` window | 722 ps outside, clock insertion counted | +48.5 ps slack | signoff-5 |
+| Clock slew | at most 60 ps at the clock pins | 41.8 ps | signoff-5 |
+| Port register skew | within 5% of the period (55.6 ps) | 29.0 ps | signoff-5 |
+| SLVT share | at most 35% of cells | 7.12% of 32,308 placed cells | signoff-5 |
+| Floorplan | 3:2 at 54%, outline 28,990 to 29,015 um2 | die 208.575 x 139.050 um (29,002 um2), core 206.388 x 136.890 um | signoff-5 |
+| Routing layers | signals on M1 to M7 | M2 to M7, M1 for pin access | signoff-5 |
+| DRC, LVS | no class of error beyond a stock block's | 0 violations; LVS clean | signoff-5 |
+| Scan | full scan, 16 chains | 16 chains shift on the final netlist | signoff-5 |
+| Cells | about 26,000 at synthesis (first estimate 48,000) | 26,254 at synthesis, 32,308 placed, 2,811 of them hold buffers | signoff-5, units-1 |
+| Power, power virus at TT | (no limit) | 36.6 mW, of which SRAMs 17.2 mW (estimate) | signoff-5 |
 
 Figures that rest on the SRAM power model or on its typical-only timing view are estimates.
 
@@ -47,16 +50,21 @@ Closed:
 - RTL of every unit at full size, eight lanes (four also builds), frozen (cd90ca7).
 - Self-checking testbench, eleven runs; coverage and mutants meet their bars in CI.
 - Constraints by mode, synthesis, equivalence, floorplan, grid, scan, placement, clock tree, routing, ECO and GDS.
-- SIGNOFF PASS on the final layout, the scan shift and reset runs on its netlist, the IR and hot-spot records
-  (local straps cleared the channel hot spot) and the hand-off views.
+- All eight macros share one clock leaf with their port registers, and the hold buffers fell from 3,819 to
+  2,811, each class with its cause (run dr16-2).
+- IR hot spots cleared by clock buffer spacing and M6 straps along the macros' south edge (run hotspot-1).
+- A planted fault for each of the project's own checks and for the bench; sign-off's `faults` check passes.
+- SIGNOFF PASS on the final layout, the scan shift and reset runs on its netlist, and the hand-off views with
+  their manifest (`doc/integration.rst`), each SDC read alone in the static timer at SS and FF.
 
 Open:
 
-- Each macro's port registers should sit at its pins so that its clock gate shares their leaf; this holds for 2
-  of the 8 macros, and hold repair covers the rest (3,819 hold buffers in the final layout); an attempt with
-  placement regions overflowed the global route (`runs/dr16-1.rst`).
+- 1,211 hold buffers serve the ingress inputs, whose 0 ps minimum delay meets capture registers clocked about
+  35 ps after the tree's mean at FF behind the slot gates; stronger slot subtrees or an earlier tap would remove
+  most of them (run dr16-2).
+- The worst IR spots, 1.60% and 1.52%, are still led by gate roots in the channel between the second and third
+  low macros; M6 straps along the channels overflowed the global route (run hotspot-1).
 - Three mutants survive; each was shown to change nothing at the ports (`runs/mutants-1.rst`).
-- The outline is to join the locked limits now that the RTL is frozen.
 
 ## Using it
 
@@ -67,8 +75,9 @@ The test command, which CI runs:
 It runs the model checks, the lane-count check, the testbench with its coverage and mutants under the sign-off
 command, the flow through placement with its gates, the floorplan check, the equivalence proof of the placed
 netlist and the early sign-off run. `make signoff` builds everything from a clean checkout to the GDS, runs the
-whole sign-off and the project's own checks, and writes the hand-off views (GDS, LEF, Liberty per corner,
-netlist, SPEF per corner, SDC per mode) into `build/handoff`. `make model` runs the Murphi models outside CI.
+whole sign-off with its planted faults and the project's own checks, and writes the hand-off views (GDS, LEF,
+Liberty per corner, netlist, SPEF per corner, SDC per mode, IR reports and the hot-spot record, with a manifest)
+into `build/handoff`. `make model` runs the Murphi models outside CI.
 
 Needed on the machine: the sign-off command `signoff` (the project's sign-off), the synthesis, layout, simulation
 and equivalence tools named in `tools/README.rst`, OpenROAD, KLayout, Verilator, Python 3 with NumPy, and the
