@@ -107,7 +107,8 @@ run that covers it. Bench runs are named by their plusargs.
      - Every macro's clock gate hangs on one leaf net with its port registers, which move beside the macro's
        control pins before the tree. Chains of small clock buffers make the port registers launch with the macro
        clock, so their clock-to-output covers the hold.
-     - Hold at FF and the hold buffers by class in runs dr16-1 and dr16-2 (1,212 at the macros before, 64 after)
+     - Hold at FF and the hold buffers by class in runs dr16-1, dr16-2 and hotspot-1 (1,212 at the macro inputs
+       before, 33 on the closed layout, 418 on the final one, whose ECO repairs hold to a 13 ps margin)
    * - DR-17
      - ICGx1 breaks the 60 ps clock slew limit beyond about ten registers.
      - Minor

@@ -321,39 +321,39 @@ Figures of the current layout
 -----------------------------
 
 Every figure in these notes that moves with the layout stands in this table and nowhere else. All come from the
-layout of run signoff-4, from its sign-off report unless the row says otherwise, and the table is refreshed from
-the report of each run that changes the layout.
+layout of run signoff-5, the release, from its sign-off report unless the row says otherwise, and the table is
+refreshed from the report of each run that changes the layout.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Run signoff-4
+     - Run signoff-5
    * - Worst setup slack, SS, func and bist
-     - +36.5 ps (the ``ingress_ready`` output)
+     - +44.3 ps (lane 1, align to add); ``ingress_ready`` +48.5 ps
    * - Worst hold slack, FF
-     - +7.6 ps
+     - +8.7 ps
    * - Mean ``clk`` arrival at the registers, SS / TT / FF
-     - 196.7 / 150.9 / 127.6 ps
+     - 195.0 / 149.5 / 126.4 ps
    * - Mean ``pclk`` arrival at the registers, SS / TT / FF
-     - 54.3 / 41.5 / 35.1 ps
+     - 57.5 / 43.8 / 37.0 ps
    * - Spread of the port registers about the mean, worst corner (limit 55.6 ps)
-     - 22.7 ps
+     - 29.0 ps
    * - Clock slew at register pins, TT (limit 60 ps)
-     - 41.2 ps
+     - 41.8 ps
    * - Static drop at the power-virus power, VDD / VSS (limit 2.4% of the 0.7 V analysis supply)
-     - 1.86% (13.0 mV) / 1.77% (12.4 mV)
-   * - Worst IR instance, both rails
-     - ``clkbuf_3_1__f_clk`` at (11.2, 52.1) um on VDD and (11.2, 51.8) um on VSS
+     - 1.60% (11.2 mV) / 1.52% (10.6 mV)
+   * - Worst IR instance of each rail
+     - ``clkbuf_0__09110_`` at (18.0, 52.6) um on VDD, ``clkbuf_0__09065_`` at (83.7, 86.9) um on VSS
    * - Power on the power-virus run, SRAMs included (estimate)
-     - 36.2 mW, of which the SRAMs 17.2 mW
+     - 36.6 mW, of which the SRAMs 17.3 mW
    * - Placed cells, of which hold buffers
-     - 33,190, of which 3,819
+     - 32,308, of which 2,811
    * - Scan chain lengths, chains 0 to 14 / chain 15 (scan shift run, all non-inverting)
      - 526 / 88
    * - SDC check of ``make handoff``, worst setup / hold per mode at SS and FF
-     - func and bist +36.5 / +29.9 ps at SS and +160.6 / +7.6 ps at FF, shift +5,377.9 / +29.9 ps at SS and
-       +5,682.2 / +9.5 ps at FF, with 13,152 endpoints unconstrained in shift
+     - func and bist +44.3 / +36.2 ps at SS and +162.5 / +8.7 ps at FF, shift +5,396.8 / +36.2 ps at SS and
+       +5,691.9 / +11.6 ps at FF, with 13,152 endpoints unconstrained in shift
 
 Known limits
 ------------
@@ -369,7 +369,7 @@ Known limits
   kit's Liberty the shift mode therefore leaves the registers behind the clock gates, and the paths that they
   start, unconstrained (13,152 endpoints in the SDC check), and its hold slack covers only the rest. Sign-off
   times all of them.
-- Each macro's port registers should sit at its pins, so that its clock gate shares their leaf. This holds for
-  2 of the 8 macros, and hold repair covers the rest. An attempt with placement regions overflowed the global
-  route (run dr16-1, placing each macro's port registers at its pins).
+- The ingress inputs take 1,211 hold buffers: their 0 ps minimum delay meets capture registers that are clocked
+  about 35 ps after the tree's mean at FF (run dr16-2). A neighbour that launches ingress data later than its
+  mean clock arrival gives the block more hold margin there than the SDC assumes.
 - Three mutants survive, and each was shown to change nothing at the ports (run mutants-1, surviving mutants).
