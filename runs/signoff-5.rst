@@ -2,9 +2,16 @@ signoff-5: release 1.0
 ======================
 
 The whole flow and sign-off on RTL cd90ca7 with the closure and hot-spot work of runs dr16-2 and hotspot-1. The
-figures were recorded in the work tree (``signoff run --record``), and ``make signoff`` from a clean clone of the
-release commit, with an empty home folder, then rebuilt every stage, gave the same final DEF and the same figures,
-and ran the project's own checks and the hand-off.
+figures were recorded in the work tree (``signoff run --record``). ``make signoff`` from a clean clone of the
+release commit c0b31f2 (tag ``v1.0``), with an empty home folder, then rebuilt every stage, gave the same final
+DEF byte for byte and the same figures, and ran the project's own checks and the hand-off. ``make ci`` passed in
+a clean clone of the same tree.
+
+Last lines of the sign-off in the clean rebuild::
+
+    PASS  faults       10 of 10 items passed, 124 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS eag: 30 passed; not applicable: frozen, antenna, rebuilt, levels
 
 Last lines of the recording run::
 

@@ -10,9 +10,10 @@ node-update unit and clears the banks. It is one flat block, `eag`, in ASAP7 at 
 
 The picture is the final layout of run signoff-5, with wiring and fill hidden.
 
-**Status: signed off, release 1.0.** `make signoff` on a clean clone of the release commit, with an empty home
-folder, rebuilt the RTL (cd90ca7) to the GDS and gave SIGNOFF PASS (30 passed, 4 not applicable), with the
-project's own checks passing on the same layout (run signoff-5). Every figure below comes from that run. The RTL
+**Status: signed off, release 1.0 (commit c0b31f2, tag `v1.0`).** `make signoff` on a clean clone of that
+commit, with an empty home folder, rebuilt the RTL (cd90ca7) to the GDS and gave SIGNOFF PASS (30 passed, 4 not
+applicable), with the project's own checks passing on the same layout (run signoff-5). Every figure below comes
+from that run. The RTL
 was frozen at commit 2839a4d; the one change since, cd90ca7, fixes a crossing fault that the APB crossing model
 found (run crossing-1).
 
