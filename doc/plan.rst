@@ -255,21 +255,22 @@ the data gate's leaf.
 Behind the leaf the macro clock passes its gate and a buffer. The macro needs 50 ps of hold at its inputs, so each
 group of port registers launches no earlier than the macro clock: chains of small clock buffers add five stages
 ahead of the enable registers, one ahead of the address gate and three behind it, and one ahead of the data gate.
-Their clock-to-output then covers the hold, and the macro inputs need hold buffers only where routing adds skew.
+Their clock-to-output then covers most of the hold.
 
-Hold is repaired in two places. The tree stage repairs only ends that miss by more than 20 ps, because hold
-reads worse on estimated wires than on extracted ones. The ECO repairs the rest on the router's extraction with a
-13 ps margin, which covers the difference to sign-off's extraction (3 to 5 ps less hold on the same layout), and
-repairs setup there to a 40 ps margin. Neither repair pads ends that already meet its margin. Most of the remaining hold buffers fall into two
-classes. The ingress inputs have a 0 ps minimum delay, and their capture registers sit behind the slot gates,
-whose subtrees run the length of the west edge: at FF they are clocked about 35 ps after the tree's mean, and
-each input bit takes one to three buffers. Scan paths between neighbouring registers on different leaves take
-most of the rest, and some macro data inputs, which the clock chains leave 10 to 13 ps of hold, take one each.
+Hold is repaired in two places. The tree stage repairs only ends that miss by more than 20 ps, because hold reads
+worse on estimated wires than on extracted ones. The ECO repairs the rest on the router's extraction with a 13 ps
+margin, which covers the difference to sign-off's extraction (3 to 5 ps less hold on the same layout), and repairs
+setup there to a 40 ps margin. Neither repair pads ends that already meet its margin. Most of the remaining hold
+buffers fall into two classes. The ingress inputs have a 0 ps minimum delay, and their capture registers sit behind
+the slot gates, whose subtrees run the length of the west edge: at FF they are clocked about 35 ps after the tree's
+mean, and each input bit takes one to three buffers. Scan paths between neighbouring registers on different leaves
+take most of the rest, and some macro data inputs, which the clock chains leave 10 to 13 ps of hold, take one each.
 
 Leaves that span over 20 um, as along the ingress column, take a BUFx16f in place of the tree builder's BUFx8,
-which had left those registers with the worst clock slew. The tree's buffers and gates keep free sites beside them when the cells are legalized after the tree, twelve on
-each side of the strongest buffers and three or four beside gates and small buffers, and hold buffers keep one.
-This spreads the clock current over more rails and straps (see the power grid below).
+which had left those registers with the worst clock slew. The tree's buffers and gates keep free sites beside them
+when the cells are legalized after the tree, twelve on each side of the strongest buffers and three or four beside
+gates and small buffers, and hold buffers keep one. This spreads the clock current over more rails and straps (see
+the power grid below).
 
 Power grid
 ----------
