@@ -65,6 +65,8 @@ Open:
   most of them (run dr16-2).
 - The worst IR spots, 1.60% and 1.52%, are still led by gate roots in the channel between the second and third
   low macros; M6 straps along the channels overflowed the global route (run hotspot-1).
+- The hand-off SDC check leaves 13,152 shift-mode endpoints unconstrained in OpenSTA, because the kit's clock
+  gate views pass no clock while the test enable is held; sign-off times them (`doc/integration.rst`).
 - Three mutants survive; each was shown to change nothing at the ports (`runs/mutants-1.rst`).
 
 ## Using it
