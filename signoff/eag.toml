@@ -1,124 +1,7 @@
-include = ["signoff/eag.limits.toml", "signoff/faults.toml"]
+include = ["signoff/eag.limits.toml", "signoff/common.toml", "signoff/faults.toml"]
 design = "design.json"
 
 [files]
 synth = "build/synth/eag.v"
 def = "build/backend/results/7_final.def"
 gds = "build/backend/results/7_final.gds"
-
-# MODES
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
-
-[[mode]]
-name = "bist"
-sdc = ["constraints/bist.sdc"]
-
-# TEST AND BIST PORTS
-# Scan pins take 40% of their clock's period, the tester's strobe window; in these modes they are idle.
-[[timing.port]]
-name = ["scan_in", "scan_out"]
-modes = ["func", "bist"]
-input_ns = [0.0, 0.444]
-output_ns = [0.0, 0.444]
-
-# The BIST status goes to the chip's test controller, with the egress share of the core period.
-[[timing.port]]
-name = ["bist_done", "bist_fail"]
-modes = ["func", "bist"]
-output_ns = [0.0, 0.5]
-
-# SHIFT MODE
-# Every pin is a tester pin while shifting, with 40% of the 10 ns shift period on each side.
-[[timing.port]]
-name = ["scan_in", "scan_out", "scan_en", "bist_done", "bist_fail", "ingress_*", "egress_*",
-        "psel", "penable", "pwrite", "paddr", "pwdata", "prdata", "pready", "pslverr"]
-modes = ["shift"]
-input_ns = [0.0, 4.0]
-output_ns = [0.0, 4.0]
-
-# BOUNDARY
-# A neighboring tile drives each input through a port buffer, and each output sees about 20 um of wire and a buffer.
-[[timing.port]]
-name = "*"
-driver = "BUFx4_ASAP7_75t_R"
-load_ff = 5
-
-# RESETS
-[[crossing]]
-scheme = "reset"
-from = ["rst_n", "presetn"]
-modes = ["func", "bist"]
-reason = "each reset enters through its own synchronizer, which asserts at once and releases on its clock"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "presetn"]
-modes = ["shift"]
-reason = "test mode bypasses the reset synchronizers, and the tester changes the resets only with the clocks stopped"
-
-# STATIC AND ASYNCHRONOUS INPUTS
-[[crossing]]
-scheme = "static"
-from = ["test_mode"]
-reason = "test mode is set before the clocks start and is held by case analysis in every mode"
-
-# The BIST request is a level from outside the tile, taken into the core by the two-flop synchronizer u_bist_sync.
-# The functional and BIST modes hold it by case analysis, and once the chains are stitched the shift mode has no
-# capture path, so no mode shows this crossing.
-[[crossing]]
-scheme = "static"
-from = ["bist_enable"]
-reason = "held by case analysis in the functional and BIST modes; its changes pass the two-flop synchronizer u_bist_sync"
-
-# CLOCK CROSSINGS
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_apb.request_reg*", "u_apb.status_taken*", "u_apb_reset.stage2*"]
-reason = "the control request toggle, the status acknowledge and the APB reset level enter the core through a two-flop synchronizer"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_link.request_reg*", "u_link.acknowledge_reg*", "u_core_reset.stage2*"]
-reason = "the status request toggle, the control acknowledge and the core reset level enter the APB side through a two-flop synchronizer"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_apb.word_reg*"]
-reason = "the control word is held from its request toggle until the acknowledge returns, and the core loads it only when the synchronized request differs from its acknowledge"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_link.status_reg*", "u_link.refused_reg*"]
-reason = "the status word and the refusal are held from their toggle until the APB side acknowledges, and the APB side loads them only on a change of the synchronized toggle"
-
-# SCAN
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "the chains are stitched after the first global placement; the RTL ties the scan outputs low"
-
-# STRUCTURE
-# APB addresses are word addresses, so their two low bits are ignored, and no register holds more than the low
-# two bits of a write (CONTROL bit 0, COMMAND bits 0 and 1).
-[[allow]]
-what = "unread_input"
-names = ["paddr[0]", "paddr[1]", "pwdata[2]", "pwdata[3]", "pwdata[4]", "pwdata[5]", "pwdata[6]", "pwdata[7]", "pwdata[8]", "pwdata[9]", "pwdata[10]", "pwdata[11]", "pwdata[12]", "pwdata[13]", "pwdata[14]", "pwdata[15]", "pwdata[16]", "pwdata[17]", "pwdata[18]", "pwdata[19]", "pwdata[20]", "pwdata[21]", "pwdata[22]", "pwdata[23]", "pwdata[24]", "pwdata[25]", "pwdata[26]", "pwdata[27]", "pwdata[28]", "pwdata[29]", "pwdata[30]", "pwdata[31]"]
-reason = "the specification ignores paddr[1:0] and the unused write bits of every register"
-
-# POWER
-# The IR model charges each SRAM 0.3 mW plus 3.7 mW per access per cycle. The power virus accesses every macro
-# in half the cycles (2.15 mW), and its Liberty view with the gated clock gives 1.36 mW in the same run (the
-# power check's instance report), so each macro takes the difference.
-# Bumps sit on a 50 um grid centred on the die, VDD and VSS alternating, each feeding its rail's M9 straps under
-# a 16 um pad; the points below are generated by scripts/power_sources.py from the final DEF.
-[power]
-macro_mw.fakeram_256x128 = 0.79
-sources.VDD = [["M9", 11.787, 61.525], ["M9", 11.787, 63.525], ["M9", 11.787, 65.525], ["M9", 11.787, 67.525], ["M9", 11.787, 69.525], ["M9", 11.787, 71.525], ["M9", 11.787, 73.525], ["M9", 11.787, 75.525], ["M9", 11.787, 77.525], ["M9", 1.787, 61.525], ["M9", 1.787, 63.525], ["M9", 1.787, 65.525], ["M9", 1.787, 67.525], ["M9", 1.787, 69.525], ["M9", 1.787, 71.525], ["M9", 1.787, 73.525], ["M9", 1.787, 75.525], ["M9", 1.787, 77.525], ["M9", 61.787, 11.525], ["M9", 61.787, 13.525], ["M9", 61.787, 15.525], ["M9", 61.787, 17.525], ["M9", 61.787, 19.525], ["M9", 61.787, 21.525], ["M9", 61.787, 23.525], ["M9", 61.787, 25.525], ["M9", 61.787, 27.525], ["M9", 51.787, 11.525], ["M9", 51.787, 13.525], ["M9", 51.787, 15.525], ["M9", 51.787, 17.525], ["M9", 51.787, 19.525], ["M9", 51.787, 21.525], ["M9", 51.787, 23.525], ["M9", 51.787, 25.525], ["M9", 51.787, 27.525], ["M9", 61.787, 111.525], ["M9", 61.787, 113.525], ["M9", 61.787, 115.525], ["M9", 61.787, 117.525], ["M9", 61.787, 119.525], ["M9", 61.787, 121.525], ["M9", 61.787, 123.525], ["M9", 61.787, 125.525], ["M9", 61.787, 127.525], ["M9", 51.787, 111.525], ["M9", 51.787, 113.525], ["M9", 51.787, 115.525], ["M9", 51.787, 117.525], ["M9", 51.787, 119.525], ["M9", 51.787, 121.525], ["M9", 51.787, 123.525], ["M9", 51.787, 125.525], ["M9", 51.787, 127.525], ["M9", 111.787, 61.525], ["M9", 111.787, 63.525], ["M9", 111.787, 65.525], ["M9", 111.787, 67.525], ["M9", 111.787, 69.525], ["M9", 111.787, 71.525], ["M9", 111.787, 73.525], ["M9", 111.787, 75.525], ["M9", 111.787, 77.525], ["M9", 101.787, 61.525], ["M9", 101.787, 63.525], ["M9", 101.787, 65.525], ["M9", 101.787, 67.525], ["M9", 101.787, 69.525], ["M9", 101.787, 71.525], ["M9", 101.787, 73.525], ["M9", 101.787, 75.525], ["M9", 101.787, 77.525], ["M9", 161.787, 11.525], ["M9", 161.787, 13.525], ["M9", 161.787, 15.525], ["M9", 161.787, 17.525], ["M9", 161.787, 19.525], ["M9", 161.787, 21.525], ["M9", 161.787, 23.525], ["M9", 161.787, 25.525], ["M9", 161.787, 27.525], ["M9", 151.787, 11.525], ["M9", 151.787, 13.525], ["M9", 151.787, 15.525], ["M9", 151.787, 17.525], ["M9", 151.787, 19.525], ["M9", 151.787, 21.525], ["M9", 151.787, 23.525], ["M9", 151.787, 25.525], ["M9", 151.787, 27.525], ["M9", 161.787, 111.525], ["M9", 161.787, 113.525], ["M9", 161.787, 115.525], ["M9", 161.787, 117.525], ["M9", 161.787, 119.525], ["M9", 161.787, 121.525], ["M9", 161.787, 123.525], ["M9", 161.787, 125.525], ["M9", 161.787, 127.525], ["M9", 151.787, 111.525], ["M9", 151.787, 113.525], ["M9", 151.787, 115.525], ["M9", 151.787, 117.525], ["M9", 151.787, 119.525], ["M9", 151.787, 121.525], ["M9", 151.787, 123.525], ["M9", 151.787, 125.525], ["M9", 151.787, 127.525], ["M9", 201.787, 61.525], ["M9", 201.787, 63.525], ["M9", 201.787, 65.525], ["M9", 201.787, 67.525], ["M9", 201.787, 69.525], ["M9", 201.787, 71.525], ["M9", 201.787, 73.525], ["M9", 201.787, 75.525], ["M9", 201.787, 77.525]]
-sources.VSS = [["M9", 6.787, 11.525], ["M9", 6.787, 13.525], ["M9", 6.787, 15.525], ["M9", 6.787, 17.525], ["M9", 6.787, 19.525], ["M9", 6.787, 21.525], ["M9", 6.787, 23.525], ["M9", 6.787, 25.525], ["M9", 6.787, 27.525], ["M9", 6.787, 111.525], ["M9", 6.787, 113.525], ["M9", 6.787, 115.525], ["M9", 6.787, 117.525], ["M9", 6.787, 119.525], ["M9", 6.787, 121.525], ["M9", 6.787, 123.525], ["M9", 6.787, 125.525], ["M9", 6.787, 127.525], ["M9", 56.787, 61.525], ["M9", 56.787, 63.525], ["M9", 56.787, 65.525], ["M9", 56.787, 67.525], ["M9", 56.787, 69.525], ["M9", 56.787, 71.525], ["M9", 56.787, 73.525], ["M9", 56.787, 75.525], ["M9", 56.787, 77.525], ["M9", 46.787, 61.525], ["M9", 46.787, 63.525], ["M9", 46.787, 65.525], ["M9", 46.787, 67.525], ["M9", 46.787, 69.525], ["M9", 46.787, 71.525], ["M9", 46.787, 73.525], ["M9", 46.787, 75.525], ["M9", 46.787, 77.525], ["M9", 106.787, 11.525], ["M9", 106.787, 13.525], ["M9", 106.787, 15.525], ["M9", 106.787, 17.525], ["M9", 106.787, 19.525], ["M9", 106.787, 21.525], ["M9", 106.787, 23.525], ["M9", 106.787, 25.525], ["M9", 106.787, 27.525], ["M9", 96.787, 11.525], ["M9", 96.787, 13.525], ["M9", 96.787, 15.525], ["M9", 96.787, 17.525], ["M9", 96.787, 19.525], ["M9", 96.787, 21.525], ["M9", 96.787, 23.525], ["M9", 96.787, 25.525], ["M9", 96.787, 27.525], ["M9", 106.787, 111.525], ["M9", 106.787, 113.525], ["M9", 106.787, 115.525], ["M9", 106.787, 117.525], ["M9", 106.787, 119.525], ["M9", 106.787, 121.525], ["M9", 106.787, 123.525], ["M9", 106.787, 125.525], ["M9", 106.787, 127.525], ["M9", 96.787, 111.525], ["M9", 96.787, 113.525], ["M9", 96.787, 115.525], ["M9", 96.787, 117.525], ["M9", 96.787, 119.525], ["M9", 96.787, 121.525], ["M9", 96.787, 123.525], ["M9", 96.787, 125.525], ["M9", 96.787, 127.525], ["M9", 156.787, 61.525], ["M9", 156.787, 63.525], ["M9", 156.787, 65.525], ["M9", 156.787, 67.525], ["M9", 156.787, 69.525], ["M9", 156.787, 71.525], ["M9", 156.787, 73.525], ["M9", 156.787, 75.525], ["M9", 156.787, 77.525], ["M9", 146.787, 61.525], ["M9", 146.787, 63.525], ["M9", 146.787, 65.525], ["M9", 146.787, 67.525], ["M9", 146.787, 69.525], ["M9", 146.787, 71.525], ["M9", 146.787, 73.525], ["M9", 146.787, 75.525], ["M9", 146.787, 77.525], ["M9", 206.787, 11.525], ["M9", 206.787, 13.525], ["M9", 206.787, 15.525], ["M9", 206.787, 17.525], ["M9", 206.787, 19.525], ["M9", 206.787, 21.525], ["M9", 206.787, 23.525], ["M9", 206.787, 25.525], ["M9", 206.787, 27.525], ["M9", 196.787, 11.525], ["M9", 196.787, 13.525], ["M9", 196.787, 15.525], ["M9", 196.787, 17.525], ["M9", 196.787, 19.525], ["M9", 196.787, 21.525], ["M9", 196.787, 23.525], ["M9", 196.787, 25.525], ["M9", 196.787, 27.525], ["M9", 206.787, 111.525], ["M9", 206.787, 113.525], ["M9", 206.787, 115.525], ["M9", 206.787, 117.525], ["M9", 206.787, 119.525], ["M9", 206.787, 121.525], ["M9", 206.787, 123.525], ["M9", 206.787, 125.525], ["M9", 206.787, 127.525], ["M9", 196.787, 111.525], ["M9", 196.787, 113.525], ["M9", 196.787, 115.525], ["M9", 196.787, 117.525], ["M9", 196.787, 119.525], ["M9", 196.787, 121.525], ["M9", 196.787, 123.525], ["M9", 196.787, 125.525], ["M9", 196.787, 127.525]]
