@@ -13,29 +13,42 @@ CELL_MODELS = $(sort $(wildcard $(CELL_MODEL_DIR)/asap7sc7p5t_*.v)) $(CELL_MODEL
 PROJECT_MODELS = $(sort $(wildcard tb/models/*.v))
 
 # NETLIST
-# Written from the final database once there is one, else from the placed one.
+# Written from the final database once there is one, else from the placed one. The ECO's netlist is written
+# from its own final database by the same rules, into its own folder.
 SIM_DIR ?= $(BUILD)/scan
 SIM_DB ?= $(firstword $(wildcard $(BUILD)/backend/results/7_final.odb) $(RESULTS)/3_place.odb)
 SIM_NETLIST = $(SIM_DIR)/eag.v
 SIM_NETLIST_RVT = $(SIM_DIR)/eag_rvt.v
 NETLIST_WRITER = nice -n 10 taskset -c $(SIM_CPUS) laypnr -threads $(SIM_THREADS) -no_init -no_splash -exit
 
+ECO_SIM_DIR = $(BUILD)/scan-eco1
+ECO_SIM_DB = $(BUILD)/eco1/results/eco1_final.odb
+
 $(SIM_NETLIST): $(SIM_DB)
-	@mkdir -p $(SIM_DIR)
-	printf 'read_db %s\nwrite_verilog %s\n' $(abspath $<) $(abspath $@) > $(SIM_DIR)/write_netlist.tcl
-	$(NETLIST_WRITER) -log $(SIM_DIR)/write_netlist.log $(SIM_DIR)/write_netlist.tcl > /dev/null
+$(ECO_SIM_DIR)/eag.v: $(ECO_SIM_DB)
+$(SIM_NETLIST) $(ECO_SIM_DIR)/eag.v:
+	@mkdir -p $(@D)
+	printf 'read_db %s\nwrite_verilog %s\n' $(abspath $<) $(abspath $@) > $(@D)/write_netlist.tcl
+	$(NETLIST_WRITER) -log $(@D)/write_netlist.log $(@D)/write_netlist.tcl > /dev/null
 
 # The kit has models of its RVT cells alone, and the LVT and SLVT cells have the same functions.
-$(SIM_NETLIST_RVT): $(SIM_NETLIST)
+$(SIM_NETLIST_RVT) $(ECO_SIM_DIR)/eag_rvt.v: %/eag_rvt.v: %/eag.v
 	sed -E 's/(_ASAP7_75t)_(L|SL)\>/\1_R/g' $< > $@
 
 # RUNS
+# Each run works in the folder of the netlist that it reads. The ECO's four-state run reads the patched RTL
+# that its design description names.
 scan-shift: $(SIM_NETLIST_RVT)
+eco-scan-shift: $(ECO_SIM_DIR)/eag_rvt.v
+scan-shift eco-scan-shift:
 	$(PYTHON) scripts/scan_shift.py --netlist $< --cells $(CELL_MODELS) --models $(PROJECT_MODELS) \
-	  --bench tests/scan_shift_tb.sv --chains $(SCAN_CHAINS) --work $(SIM_DIR)/scan_shift --sim '$(SIM_GATES)'
+	  --bench tests/scan_shift_tb.sv --chains $(SCAN_CHAINS) --work $(<D)/scan_shift --sim '$(SIM_GATES)'
 
 xcheck: $(SIM_NETLIST_RVT)
-	scripts/xcheck.sh --work $(SIM_DIR)/xcheck --sim '$(SIM)' --sim-gates '$(SIM_GATES)' \
+eco-xcheck: $(ECO_SIM_DIR)/eag_rvt.v eco-sources
+eco-xcheck: private DESIGN_JSON = $(ECO_DESIGN_JSON)
+xcheck eco-xcheck:
+	scripts/xcheck.sh --work $(<D)/xcheck --sim '$(SIM)' --sim-gates '$(SIM_GATES)' \
 	  --rtl '$(RTL_FILES)' --netlist $< --cells '$(CELL_MODELS)' --models '$(PROJECT_MODELS)'
 
-.PHONY: scan-shift xcheck
+.PHONY: scan-shift xcheck eco-scan-shift eco-xcheck

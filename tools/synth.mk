@@ -55,4 +55,17 @@ equivalence: $(EQ_NETLIST)
 	cd $$(realpath $(EQ_DIR)) && nice -n 10 eqcheck --config job.yaml > run.txt 2>&1; \
 	  status=$$?; tail -3 run.txt; exit $$status
 
+# RELEASE 1.1 PATCH LOGIC
+# The logic that the ECO adds, synthesized alone; scripts/eco_patch.py turns it into the netlist patch.
+ECO_PATCH_DIR = $(BUILD)/eco1/patch
+ECO_PATCH_LOGIC = $(ECO_PATCH_DIR)/patch_logic.v
+
+$(ECO_PATCH_DIR)/inputs.stamp: tools/synth_patch.tcl eco/patch_logic.v eco/patch_logic.sdc FORCE
+	$(call stamp,$(filter-out FORCE,$^),$(PLATFORM_DIR))
+
+$(ECO_PATCH_LOGIC): $(ECO_PATCH_DIR)/inputs.stamp
+	@mkdir -p $(ECO_PATCH_DIR)
+	SYNTH_THREADS=4 PLATFORM_DIR=$(PLATFORM_DIR) $(GATESYN) tools/synth_patch.tcl $(ECO_PATCH_DIR) eco/patch_logic.v \
+	  eco/patch_logic.sdc > $(ECO_PATCH_DIR)/synth.log 2>&1 || (tail -20 $(ECO_PATCH_DIR)/synth.log; exit 1)
+
 .PHONY: synth equivalence
