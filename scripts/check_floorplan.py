@@ -11,6 +11,8 @@ TEST_PORTS = {"test_mode", "scan_en", "scan_in", "scan_out", "bist_enable", "bis
 LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9"]
 SIGNAL_TOP = "M7"
 ORIENTATIONS = {"N": "R0", "FN": "MY"}
+TIE = re.compile(r"^TIE(HI|LO)")
+SPARE = re.compile(r"^spare_")
 
 
 class CheckError(Exception):
@@ -405,16 +407,47 @@ def check_chains(design, masters, args, report):
                 faults.append(f"chain {index} ends open at {flop}")
                 break
     scan_flops = {name for name, c in components.items() if c["master"].startswith("SDFH")}
-    loose = scan_flops - stitched
+
+    # SPARE CELLS
+    # Spare scan flops stay off the chains until a metal fix puts them to use. With SE and SI on a tie cell
+    # they can neither load a chain nor take part in shift, so they are skipped. A spare with either pin
+    # unconnected or on a live net is a scan flop outside every chain and fails, like any other.
+    def untied(inst, pin):
+        net = net_of.get((inst, pin))
+        if net is None:
+            return "unconnected"
+        source = driver.get(net)
+        if source is None:
+            return f"net {net}, undriven"
+        if source[0] == "PIN":
+            return f"net {net}, from port {source[1]}"
+        master = components[source[0]]["master"]
+        if not TIE.match(master):
+            return f"net {net}, from {master} {source[0]} pin {source[1]}"
+        return None
+
+    skipped = set()
+    for name in sorted(scan_flops - stitched):
+        if not SPARE.match(name):
+            continue
+        live = [(pin, untied(name, pin)) for pin in ("SE", "SI")]
+        live = [(pin, source) for pin, source in live if source is not None]
+        for pin, source in live:
+            faults.append(f"spare {name} on no chain, {pin} not tied ({source})")
+        if not live:
+            skipped.add(name)
+    checked = scan_flops - skipped
+    loose = checked - stitched
     if loose:
         faults.append(f"{len(loose)} scan flops in no chain")
-    unenabled = [name for name in scan_flops if source_port(net_of.get((name, "SE"))) != "scan_en"]
+    unenabled = [name for name in checked if source_port(net_of.get((name, "SE"))) != "scan_en"]
     if unenabled:
         faults.append(f"{len(unenabled)} scan flops with SE off scan_en")
+    spare_note = f", {len(skipped)} tied spare scan flops skipped" if skipped else ""
     report("scan chains", not faults and len(lengths) == len(expected),
            "; ".join(faults[:10]) if faults else
            f"{len(lengths)} chains ({', '.join(f'{n} on {c}' for c, n in zip(plan[0::2], plan[1::2]))}), "
-           f"{min(lengths)} to {max(lengths)} flops, {len(stitched)} scan flops in all")
+           f"{min(lengths)} to {max(lengths)} flops, {len(stitched)} scan flops in all{spare_note}")
 
 
 def read_netlist(path, masters):

@@ -7,10 +7,11 @@ import subprocess
 import sys
 import time
 
-CHAINS = 16
 BUFFER = re.compile(r"^(BUF|HB\d|CKBUF)")
 INVERTER = re.compile(r"^(INV|CKINV)")
 CLOCK_GATE = re.compile(r"^ICG")
+TIE = re.compile(r"^TIE(HI|LO)")
+SPARE = re.compile(r"^spare_")
 TOKEN = re.compile(r"\\\S+|[A-Za-z_][\w$]*|\d+'[sS]?[bBoOdDhH][0-9a-fA-FxXzZ_?]+|\d+|[()\[\]{},.;:=#]")
 RESULT = re.compile(r"^SCAN chain (\d+) length (\d+) inverted ([01]) checked (\d+) mismatches (\d+) "
                     r"unknown (\d+) first_bad (-?\d+)$")
@@ -166,6 +167,7 @@ class Design:
         for left, right in aliases:
             if "'const" not in (left, right):
                 self.parent[self.find(left)] = self.find(right)
+        self.constant = {self.find(left) for left, right in aliases if right == "'const" and left != "'const"}
         self.driver = {}
         self.loads = {}
         for bit, direction in ports.items():
@@ -219,6 +221,28 @@ class Design:
     def scan_output(self, name):
         pins = self.cell_pins[self.cell(name)]
         return ("QN", 1) if "QN" in pins else ("Q", 0)
+
+    def tie_source(self, name, pin):
+        # What holds an input pin: None when a tie cell or a constant does, else the driver in words.
+        nets = self.instances[name][1].get(pin)
+        if not nets:
+            return "unconnected"
+        if nets == ["'const"]:
+            return None
+        if len(nets) != 1:
+            return "a bus"
+        net = self.find(nets[0])
+        if net in self.constant:
+            return None
+        driver = self.driver.get(net)
+        if driver is None:
+            return f"net {net}, undriven"
+        if driver[0] == "port":
+            return f"net {net}, from port {driver[1]}"
+        cell = self.cell(driver[0])
+        if TIE.match(cell):
+            return None
+        return f"net {net}, from {cell} {driver[0]} pin {driver[1]}"
 
 
 # CHAIN TRACE
@@ -288,12 +312,12 @@ def clock_source(design, net, memo):
     return memo[path[0][0]] if path else source
 
 
-def trace_chains(design):
+def trace_chains(design, count):
     chains = []
     faults = []
     stitched = set()
     clock_memo = {}
-    for index in range(CHAINS):
+    for index in range(count):
         start = f"scan_in[{index}]"
         if design.ports.get(start) != "input" or design.ports.get(f"scan_out[{index}]") != "output":
             faults.append(f"chain {index}: no scan ports")
@@ -339,9 +363,36 @@ def trace_chains(design):
                        "complete": bool(complete) and len(clocks) == 1})
     scan_cells = {name for name in design.instances if design.is_scan_cell(name)}
     loose = sorted(scan_cells - stitched)
+
+    # SPARE CELLS
+    # Spare scan flops stay off the chains until a metal fix puts them to use. With SE and SI held by a tie
+    # cell or a constant they can neither load a chain nor take part in shift, so they are skipped. A spare
+    # with either pin on a live net is a scan cell outside every chain and fails, like any other.
+    spares = [name for name in loose if SPARE.match(name)]
+    skipped = []
+    for name in spares:
+        untied = [(pin, design.tie_source(name, pin)) for pin in ("SE", "SI")]
+        untied = [(pin, source) for pin, source in untied if source is not None]
+        for pin, source in untied:
+            faults.append(f"spare {name} on no chain, {pin} not tied ({source})")
+        if not untied:
+            skipped.append(name)
+    loose = [name for name in loose if name not in skipped]
     if loose:
         faults.append(f"{len(loose)} scan cells on no chain, {loose[0]} first")
-    return chains, faults, len(scan_cells)
+
+    # SCAN ENABLE
+    # The clock trace serves here too: it follows buffers and inverters back to a port or a driving cell.
+    enable_memo = {}
+    unenabled = []
+    for name in sorted(scan_cells - set(skipped)):
+        source, inverted = clock_source(design, design.pin_net(name, "SE"), enable_memo)
+        if source != "scan_en" or inverted:
+            unenabled.append((name, f"~{source}" if inverted else source))
+    if unenabled:
+        faults.append(f"{len(unenabled)} scan cells with SE off scan_en, {unenabled[0][0]} first "
+                      f"(on {unenabled[0][1]})")
+    return chains, faults, len(scan_cells), skipped
 
 
 # SIMULATION
@@ -404,17 +455,22 @@ def main():
     except (NetlistError, OSError) as error:
         print(f"scan shift: FAIL, netlist not read: {error}")
         return 1
-    chains, faults, scan_cells = trace_chains(design)
-    print(f"scan shift: {top}, {len(instances)} cells, {scan_cells} scan cells, "
-          f"traced in {time.monotonic() - start:.1f} s")
-
     planned = []
     if len(args.chains) % 2:
         parser.error("--chains takes clock and count pairs")
     for clock, count in zip(args.chains[0::2], args.chains[1::2]):
         planned += [clock] * int(count)
-    if len(planned) != CHAINS:
-        faults.append(f"{len(planned)} chains planned, the specification has {CHAINS}")
+    chains, faults, scan_cells, skipped = trace_chains(design, len(planned))
+    print(f"scan shift: {top}, {len(instances)} cells, {scan_cells} scan cells, "
+          f"traced in {time.monotonic() - start:.1f} s")
+    if skipped:
+        print(f"scan shift: {len(skipped)} spare scan cells on no chain with SE and SI tied, skipped "
+              f"({skipped[0]} first)")
+
+    for port in ("scan_in", "scan_out"):
+        width = sum(1 for bit in ports if re.fullmatch(rf"{port}\[\d+\]", bit))
+        if width != len(planned):
+            faults.append(f"{len(planned)} chains planned, the netlist has {width} {port} bits")
     for index, chain in enumerate(chains):
         if chain and index < len(planned) and chain["clock"] != planned[index]:
             faults.append(f"chain {index}: on {chain['clock']}, planned {planned[index]}")
@@ -454,6 +510,7 @@ def main():
     failed = len(chains) - passed
     print(f"scan shift: {passed} passed, {failed} failed")
     ok = not faults and not unparsed and status == 0 and failed == 0
+    print(f"scan shift: {'PASS' if ok else 'FAIL'}" + (f", {len(faults)} trace faults above" if faults else ""))
     return 0 if ok else 1
 
 
