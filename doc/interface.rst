@@ -158,7 +158,9 @@ depends on ``ingress_valid`` in the same cycle.
 - from the edge that takes a beat with ``ingress_last`` set until the drain of that pass has ended;
 - while the APB clear runs;
 - from two to four cycles after ``bist_enable`` rises until the clear that follows the memory test has ended;
-- when the two-entry input buffer is full, which ordered traffic never causes.
+- when the two-entry input buffer is full, which ordered traffic never causes at ``LANES`` = 8. At ``LANES`` = 4
+  a beat occupies the lanes for two cycles, so a source that offers a beat in every cycle is refused in every
+  other cycle.
 
 Accumulation
 ------------
@@ -234,7 +236,7 @@ Flags
 
 The overflow and invalid flags are sticky. They are set by any lane in any beat and are read in the STATUS
 register. They are cleared by a core reset and by the CLEAR_FLAGS command, which also clears the ABANDONED flag
-of the memory test. A drain leaves them as they are.
+of the memory test and, in release 1.1, STALL_CYCLES. A drain leaves them as they are.
 
 Drain
 -----
@@ -303,6 +305,10 @@ byte addresses. An access completes with no wait states except after an APB rese
 address not in the table completes with ``pslverr`` high, reads 0 and writes nothing. A write to a read-only
 register completes with ``pslverr`` high and changes nothing.
 
+Release 1.1 adds the STALL_CYCLES register and the REVISION field of CONFIG. Release 1.0 reads REVISION as 0 and
+has no register at 0x018, so an access there completes with ``pslverr`` high. Nothing else in the register map or
+at the ports differs between the two releases.
+
 .. list-table::
    :header-rows: 1
 
@@ -315,7 +321,8 @@ register completes with ``pslverr`` high and changes nothing.
      - CONFIG
      - RO
      - see contents
-     - [7:0] LANES (8 or 4), [11:8] banks (4), [31:16] nodes (256)
+     - [7:0] LANES (8 or 4), [11:8] banks (4), [15:12] REVISION (0 in release 1.0, 1 in release 1.1),
+       [31:16] nodes (256)
    * - 0x004
      - CONTROL
      - RW
@@ -341,6 +348,12 @@ register completes with ``pslverr`` high and changes nothing.
      - RO
      - 0x0
      - [15:0] passes drained since the last core reset, wrapping
+   * - 0x018
+     - STALL_CYCLES
+     - RO
+     - 0x0
+     - Release 1.1 only. [23:0] ``clk`` cycles in which a beat was offered and refused, since the last core
+       reset or CLEAR_FLAGS, holding at 0xFFFFFF (see Stall count). Other bits read 0
 
 STATUS fields:
 
@@ -387,8 +400,8 @@ STATUS fields:
      - ABANDONED
      - Sticky: a pass was abandoned for the memory test
 
-Bits 3 to 18, BIST_MASK and PASS_COUNT are a copy of the core's state, refreshed continuously. A change in the
-core appears there within 8 ``pclk`` cycles. While CORE_RESET is set they read 0.
+Bits 3 to 18, BIST_MASK, PASS_COUNT and STALL_CYCLES are a copy of the core's state, refreshed continuously. A
+change in the core appears there within 8 ``pclk`` cycles. While CORE_RESET is set they read 0.
 
 Commands
 ~~~~~~~~
@@ -398,10 +411,30 @@ out, or refuses CLEAR_BANKS, and acknowledges. COMMAND_BUSY then falls, and CLEA
 (for a CLEAR_BANKS that was accepted, the clear has started when COMMAND_BUSY falls). A write to COMMAND while
 COMMAND_BUSY is set completes with ``pslverr`` high and is ignored. Both bits may be set in one write. A write
 to COMMAND while CORE_RESET is set completes without error and is dropped, because the core reset already
-clears the accumulators and the flags.
+clears the accumulators, the flags and STALL_CYCLES.
 
 A write to CONTROL takes effect in the APB register at once and reaches the core within 8 ``pclk`` cycles.
 Writes that follow each other faster reach the core in order, and the core ends with the last value.
+
+Stall count
+~~~~~~~~~~~
+
+In release 1.1, STALL_CYCLES counts the rising edges of ``clk`` at which ``ingress_valid`` is high and
+``ingress_ready`` is low, whatever holds ``ingress_ready`` low: the clear, a drain, the memory test, a full
+input buffer or, at ``LANES`` = 4, the lanes themselves. An edge at which ``ingress_valid`` is low never counts,
+so a clear, a drain or a memory test with no beat offered leaves the count as it is. A source that withdraws a
+refused beat is counted only for the edges at which it offered it.
+
+- A refusal is added to the count at the next edge of ``clk``, one cycle late. The register shows the new
+  count within 8 ``pclk`` cycles of that edge.
+- A core reset sets the count to 0. Refusals count again from the third edge of ``clk`` after ``rst_n`` rises,
+  because the core is still in reset at the first two.
+- CLEAR_FLAGS sets the count to 0 at the edge at which it clears the sticky flags. That edge comes after the
+  end of the COMMAND write and before COMMAND_BUSY falls. A refusal at that edge is counted in the new count,
+  and the refusals before it are cleared.
+- The count stops at 0xFFFFFF and holds there until a core reset or CLEAR_FLAGS. That takes 16,777,215 refused
+  cycles, about 18.6 ms at 900 MHz.
+- An APB reset leaves the count alone, and refusals during it are counted.
 
 Resets
 ------
@@ -417,8 +450,9 @@ Each reset is asynchronous in assertion and synchronous in release, through its 
      - What it resets
    * - ``rst_n``
      - 40 ns (four ``pclk`` periods)
-     - The whole core: input buffer, pipeline, drain, memory test and its mask, flags, PASS_COUNT, the
-       core side of both crossings. Then the clear runs. The APB registers keep their values.
+     - The whole core: input buffer, pipeline, drain, memory test and its mask, flags, PASS_COUNT,
+       STALL_CYCLES (release 1.1), the core side of both crossings. Then the clear runs. The APB registers
+       keep their values.
    * - ``presetn``
      - 40 ns (four ``pclk`` periods)
      - The APB registers (to their reset values), COMMAND_BUSY, CLEAR_REFUSED, the APB side of both
@@ -446,6 +480,8 @@ APB reset alone:
   An access started in the first cycle after ``presetn`` rises waits with ``pready`` low and then completes
   normally.
 - Traffic on the ingress and egress is not affected.
+- STATUS reads CORE_RESET = 1 from the reset until the core's first status after it arrives, and until then the
+  copies of core state read 0.
 
 Both resets together act as each alone. An APB read in the first cycle after both have ended waits as above
 and then returns CORE_RESET = 1 until the core's first status arrives.
@@ -454,9 +490,21 @@ Throughput
 ----------
 
 On the sustained workload (sorted destinations, rows 0 to 3 in order, a beat offered every cycle,
-``egress_ready`` high) the block takes one beat per cycle. The only stall cycles are the drain of each pass
-(1,024 cycles), the pipeline fill before it, and the clear after a reset. Over one pass of 8,192 edges
-(32,768 beats) the stall share is about 3%, within the specification's 10%.
+``egress_ready`` high) the block takes one beat per cycle at ``LANES`` = 8. The only stall cycles are the drain
+of each pass (1,024 cycles), the pipeline fill before it, and the clear after a reset. Over one pass of 8,192
+edges (32,768 beats) the stall share is about 3%, within the specification's 10%.
+
+In release 1.1 the stall share of real traffic can be read from STALL_CYCLES. For a source that offers a beat in
+every cycle, each cycle either takes a beat or is counted, so over an interval that starts at a core reset or
+CLEAR_FLAGS the stall share is::
+
+    STALL_CYCLES / (STALL_CYCLES + beats sent)
+
+At ``LANES`` = 4 the count is in raw cycles and includes the refusals that the lanes make by design, so this
+share reads 50% or more. The throughput figure counts one beat in two cycles as full throughput at four lanes,
+and on its scale the share is::
+
+    1 - (8 / LANES) x beats sent / (STALL_CYCLES + beats sent)
 
 Test modes
 ----------
