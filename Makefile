@@ -1,6 +1,6 @@
 .DEFAULT_GOAL := all
 .DELETE_ON_ERROR:
-.PHONY: all layout floorplan pdn place check-floorplan picture clean-layout gates model-check lanes-check bench mutants early test ci handoff signoff equivalence-placed FORCE
+.PHONY: all layout floorplan pdn place check-floorplan picture clean-layout gates model-check lanes-check bench eco-bench mutants early test ci handoff signoff equivalence-placed FORCE
 
 BUILD ?= build
 LAYOUT_DIR ?= $(BUILD)/layout
@@ -97,6 +97,7 @@ place: $(RESULTS)/3_place.odb
 
 # CHECKS AND PICTURE
 check-floorplan: $(RESULTS)/3_place.def
+check-floorplan eco-check-floorplan:
 	$(PYTHON) scripts/check_floorplan.py --def $< --netlist $(SYNTH_NETLIST_FILES) --lef-dir $(PLATFORM_DIR)/lef \
 	  --utilization $(CORE_UTILIZATION) --aspect $(DIE_ASPECT_RATIO) --channel $(MACRO_CHANNEL) \
 	  --halo $(MACRO_ROWS_HALO_X) $(MACRO_ROWS_HALO_Y) --layers $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) \
@@ -145,7 +146,11 @@ lanes-check:
 	@for lanes in 5 6 7; do if $(LINT) -GLANES=$$lanes $(RTL_FILES) tb/models/*.v > /dev/null 2>&1; then echo "FAIL LANES=$$lanes elaborates"; exit 1; fi; done
 	@echo "PASS LANES 4 and 8 elaborate, 5 to 7 stop"
 
-test: model-check lanes-check bench
+test: model-check lanes-check bench eco-bench
+
+# The release 1.1 bench, on the patched RTL
+eco-bench: eco-sources
+	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench --out $(SIGNOFF_DIR)/bench-eco1
 
 # The landing checks: the bench, its coverage and its mutants, the flow through placement with its gates, the
 # equivalence of the placed netlist and the early sign-off run on it.
@@ -153,6 +158,11 @@ ci: test mutants place gates check-floorplan equivalence-placed early
 
 # HAND-OFF VIEWS
 include flow/handoff.mk
+
+# RELEASE 1.1
+# The functional ECO on the release 1.0 database: its patched sources and its layout stage.
+include eco/sources.mk
+-include eco/eco.mk
 
 # SIGN-OFF
 # From a clean checkout this builds every stage to the GDS, ECO included, runs the sign-off command and then
@@ -165,6 +175,28 @@ signoff: $(BACKEND_RESULTS)/7_final.gds $(SIM_NETLIST_RVT)
 	$(PYTHON) scripts/slvt_share.py $(BACKEND_RESULTS)/7_final.def
 	$(PYTHON) scripts/ir_worst.py $(SIGNOFF_DIR)/eag/ir
 	$(MAKE) handoff
+	$(MAKE) signoff-eco1
+
+# Release 1.1: the ECO on the release 1.0 database, its sign-off, the same checks on its netlist, its
+# equivalence with the changed RTL and its hand-off views.
+ECO_SIGNOFF_CONFIG = signoff/eag-eco1.toml
+
+signoff-eco1: eco-patch eco-layout eco-synth
+	$(MAKE) $(BUILD)/scan-eco1/eag_rvt.v
+	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_CORES)
+	$(MAKE) eco-scan-shift eco-xcheck eco-check-floorplan
+	$(PYTHON) scripts/slvt_share.py $(ECO_FINAL).def
+	$(PYTHON) scripts/ir_worst.py $(SIGNOFF_DIR)/eag-eco1/ir
+	$(PYTHON) scripts/port_slack.py $(SIGNOFF_DIR)/eag-eco1
+	$(PYTHON) scripts/hold_classes.py --def $(ECO_FINAL).def
+	$(MAKE) equivalence-eco1
+	$(MAKE) handoff-eco1
+
+equivalence-eco1: $(ECO_FINAL).v
+	$(MAKE) equivalence EQ_NETLIST=$< EQ_DIR=$(BUILD)/equivalence-eco1 DESIGN_JSON=$(ECO_DESIGN_JSON) \
+	  SYNTH_DIR=$(ECO_DIR)/synth
+
+.PHONY: signoff-eco1 equivalence-eco1
 
 # TARGETS
 layout: place check-floorplan picture

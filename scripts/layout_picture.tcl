@@ -13,6 +13,22 @@ gui::set_display_controls "Layers/*" visible false
 gui::set_display_controls "Instances/Physical/*" visible false
 
 set block [ord::get_db_block]
+
+# MARKED CELLS
+# Cells listed in LAYOUT_MARK are highlighted: spare cells in one colour, the
+# others in another.
+if {[info exists ::env(LAYOUT_MARK)]} {
+  set mark_file [open $::env(LAYOUT_MARK)]
+  foreach name [split [string trim [read $mark_file]] \n] {
+    set group [expr {[string match spare_* $name] ? 1 : 0}]
+    set inst [$block findInst $name]
+    if {$inst ne "NULL"} {
+      gui::highlight_inst [$inst getName] $group
+    }
+  }
+  close $mark_file
+}
+
 set die [$block getDieArea]
 set dbu [$block getDbUnitsPerMicron]
 set width 900
