@@ -105,28 +105,74 @@ foreach name [dict get $listed {partially unannotated}] {
 }
 
 # ENDPOINTS
-# The kit's clock gate views pass no rising edge while the test enable is held high, so in shift mode the
-# registers behind the gates have no clock here, although sign-off times them. The count is shown, not judged.
-set unconstrained 0
-with_output_to_variable setup_report {check_setup -unconstrained_endpoints}
-set setup_report [string trim $setup_report]
-if {$setup_report ne "" && ![regexp {^Warning: There are (\d+) unconstrained endpoints\.$} $setup_report -> unconstrained]} {
-  lappend problems "check_setup: unparsed report: $setup_report"
+# Every endpoint must be timed. check_setup also lists a register input whose only arrival comes from an input
+# without input delay, although a set_max_delay bounds it (in shift, the inputs behind the test-mode reset
+# bypass). Such an input counts as timed when its worst path ends on that bound at a clocked register.
+# Given the shift SDC written before the clock gates were left open (CHECK_SDC_DIR set to a copy of it), the check
+# fails with 13,149 unconstrained endpoints at SS and at FF.
+with_output_to_variable setup_report {check_setup -verbose -unconstrained_endpoints}
+set listed {}
+set reported 0
+foreach line [split [string trim $setup_report] \n] {
+  if {[regexp {^Warning: There (is|are) (\d+) unconstrained endpoints?\.$} $line -> verb reported]} {
+    continue
+  } elseif {[regexp {^\s+(\S+)$} $line -> name]} {
+    lappend listed $name
+  } elseif {[string trim $line] ne ""} {
+    lappend problems "check_setup: unparsed line: $line"
+  }
+}
+if {[llength $listed] != $reported} {
+  lappend problems "check_setup: $reported unconstrained endpoints reported, [llength $listed] listed"
 }
 
-# RESULT
-if {[llength $problems]} {
-  foreach problem $problems {
-    puts "FAIL $mode $corner $problem"
+set endpoints {}
+foreach name $listed {
+  set pin [sta::find_pin $name]
+  if {$pin eq "NULL"} {
+    lappend problems "check_setup: no pin $name"
+  } else {
+    lappend endpoints $pin
   }
-  exit 1
 }
-puts [format "PASS %-5s %s: setup %+.1f ps (TNS %.1f), hold %+.1f ps (TNS %.1f), %d unconstrained endpoints (%s read alone, %d drivers with no load and no parasitics)" \
-  $mode $corner [worst_slack -max] [total_negative_slack -max] [worst_slack -min] [total_negative_slack -min] \
-  $unconstrained [file tail $::env(CHECK_SDC)] $unloaded]
+set bounded {}
+if {[llength $endpoints]} {
+  foreach end [find_timing_paths -to $endpoints -path_delay max -group_path_count [llength $endpoints] \
+      -endpoint_path_count 1] {
+    if {[$end is_path_delay] && [$end target_clk] ne "NULL"} {
+      dict set bounded [get_full_name [$end pin]] 1
+    }
+  }
+}
+set unconstrained {}
+foreach name $listed {
+  if {[dict exists $bounded $name]} {
+    puts "bounded by set_max_delay only: $name"
+  } else {
+    puts "unconstrained endpoint: $name"
+    lappend unconstrained $name
+  }
+}
+if {[llength $unconstrained]} {
+  lappend problems "[llength $unconstrained] unconstrained endpoints, first [join [lrange $unconstrained 0 4] {, }]"
+}
 
 # WORST PATHS
 if {[info exists ::env(CHECK_PATHS)]} {
   report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -fields {slew capacitance fanout} \
     -digits 1 > $::env(CHECK_PATHS)
 }
+
+# RESULT
+# The figures are printed on a failure too, so that a miss can be compared.
+set figures [format "setup %+.1f ps (TNS %.1f), hold %+.1f ps (TNS %.1f), %d unconstrained endpoints and %d bounded by set_max_delay only (%s read alone, %d drivers with no load and no parasitics)" \
+  [worst_slack -max] [total_negative_slack -max] [worst_slack -min] [total_negative_slack -min] \
+  [llength $unconstrained] [dict size $bounded] [file tail $::env(CHECK_SDC)] $unloaded]
+if {[llength $problems]} {
+  foreach problem $problems {
+    puts "FAIL $mode $corner $problem"
+  }
+  puts [format "FAIL %-5s %s: %s" $mode $corner $figures]
+  exit 1
+}
+puts [format "PASS %-5s %s: %s" $mode $corner $figures]

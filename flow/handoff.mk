@@ -1,23 +1,29 @@
 # HAND-OFF VIEWS
 # The layout's views are written from the final database. Parasitics and IR reports are copied from the
 # sign-off run, which must have judged this very layout, so that the views hold what sign-off timed.
-HANDOFF_DIR = $(BUILD)/handoff
-HANDOFF_LOGS = $(HANDOFF_DIR)/logs
 HANDOFF_MODES = func shift bist
 HANDOFF_CORNERS = SS FF
-FINAL_DB = $(BACKEND_RESULTS)/7_final.odb
+
+# Release 1.0 from the frozen layout
+HANDOFF_RELEASE = 1.0
+HANDOFF_GOAL = handoff
+HANDOFF_DIR = $(BUILD)/handoff
+HANDOFF_LAYOUT = $(BACKEND_RESULTS)/7_final
 SIGNOFF_RUN = $(SIGNOFF_DIR)/eag
+
+HANDOFF_LOGS = $(HANDOFF_DIR)/logs
+FINAL_DB = $(HANDOFF_LAYOUT).odb
 IR_REPORTS = $(foreach rail,VDD VSS,$(foreach kind,voltage.csv current.csv log,$(SIGNOFF_RUN)/ir/$(rail).$(kind)))
 SIGNOFF_FILES = $(SIGNOFF_RUN)/report.json $(HANDOFF_CORNERS:%=$(SIGNOFF_RUN)/parasitics/%.spef) $(IR_REPORTS)
 HOTSPOT_RECORD ?= runs/hotspot-1.rst
 STA = nice -n 10 taskset -c $(ROUTER_CPUS) timeout 600 sta -no_init -no_splash -exit
 
-handoff: $(BACKEND_RESULTS)/7_final.gds
+handoff: $(HANDOFF_LAYOUT).gds
 	@test -f $(HOTSPOT_RECORD) || { echo "handoff: the hot-spot record $(HOTSPOT_RECORD) is missing"; exit 1; }
 	@for file in $(SIGNOFF_FILES); do \
 	  test -f $$file || { echo "handoff: $$file is missing; run the whole sign-off on this layout first"; exit 1; }; \
 	done
-	@for file in $(BACKEND_RESULTS)/7_final.def $<; do \
+	@for file in $(HANDOFF_LAYOUT).def $<; do \
 	  grep -q "$$($(HASH) < $$file | cut -d' ' -f1)" $(SIGNOFF_RUN)/report.json || \
 	    { echo "handoff: the sign-off run in $(SIGNOFF_RUN) did not judge this $$file"; exit 1; }; \
 	done
@@ -46,9 +52,18 @@ handoff: $(BACKEND_RESULTS)/7_final.gds
 	$(MAKE) --no-print-directory check-handoff-sdc
 	$(MAKE) --no-print-directory handoff-manifest
 
+# RELEASE 1.1
+# The same views of the ECO's final layout, from its own sign-off run, in a folder of their own.
+HANDOFF_ECO1 = HANDOFF_RELEASE=1.1 HANDOFF_GOAL=handoff-eco1 HANDOFF_DIR=$(BUILD)/handoff-eco1 \
+  HANDOFF_LAYOUT=$(ECO_FINAL) SIGNOFF_RUN=$(SIGNOFF_DIR)/eag-eco1
+
+handoff-eco1:
+	@test -n "$(ECO_FINAL)" || { echo "handoff-eco1: the ECO layout stage is not part of this build"; exit 1; }
+	$(MAKE) --no-print-directory handoff $(HANDOFF_ECO1)
+
 # STANDALONE SDC CHECK
 # Each hand-off SDC is read alone in the static timer with the hand-off netlist and parasitics, at each corner.
-# Any message from reading it, a loaded net without parasitics or a crash fails.
+# Any message from reading it, a loaded net without parasitics, an unconstrained endpoint or a crash fails.
 CHECK_SDC_DIR ?= $(HANDOFF_DIR)
 
 check-handoff-sdc:
@@ -90,28 +105,28 @@ handoff-manifest:
 	  record="NOT COMMITTED"; \
 	fi; \
 	{ \
-	  echo "Damselfish-EAG hand-off views"; \
+	  echo "Damselfish-EAG hand-off views, release $(HANDOFF_RELEASE)"; \
 	  echo; \
 	  echo "Work tree:  $$tree (git describe --always --dirty when the views were written)"; \
-	  echo "Layout:     $(BACKEND_RESULTS)/7_final.def and 7_final.gds, the layout that sign-off judged"; \
+	  echo "Layout:     $(HANDOFF_LAYOUT).def and $(notdir $(HANDOFF_LAYOUT)).gds, the layout that sign-off judged"; \
 	  echo "Sign-off:   $$verdict"; \
 	  echo "            from $(SIGNOFF_RUN)/report.json"; \
 	  echo "SDC check:  $$(grep -c '^PASS ' $(HANDOFF_DIR)/sdc_check.txt) of $(words $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_CORNERS))) sessions passed, each SDC read alone at each corner (sdc_check.txt)"; \
 	  echo; \
 	  echo "eag.gds"; \
 	  echo "    Layout, standard cells and SRAM macros merged, fill included."; \
-	  echo "    Copy of $(BACKEND_RESULTS)/7_final.gds from the layout flow."; \
+	  echo "    Copy of $(HANDOFF_LAYOUT).gds from the layout flow."; \
 	  echo "eag.lef"; \
 	  echo "    Abstract. Pins on M4 to M7, every layer in use blocked over the die."; \
-	  echo "    Written by make handoff from $(FINAL_DB)."; \
+	  echo "    Written by make $(HANDOFF_GOAL) from $(FINAL_DB)."; \
 	  for corner in $(HANDOFF_CORNERS); do \
 	    echo "eag_$$corner.lib"; \
 	    echo "    Timing view at $$corner, written in a session of that corner alone, with sign-off's $$corner parasitics"; \
-	    echo "    and the functional SDC without the boundary driver. Written by make handoff from $(FINAL_DB)."; \
+	    echo "    and the functional SDC without the boundary driver. Written by make $(HANDOFF_GOAL) from $(FINAL_DB)."; \
 	  done; \
 	  echo "eag.v"; \
 	  echo "    Final netlist with the scan chains. Fill and tap cells, which hold no logic, are left out."; \
-	  echo "    Written by make handoff from $(FINAL_DB)."; \
+	  echo "    Written by make $(HANDOFF_GOAL) from $(FINAL_DB)."; \
 	  for corner in $(HANDOFF_CORNERS); do \
 	    echo "eag_$$corner.spef"; \
 	    echo "    Parasitics at $$corner from the extraction that sign-off timed, copied from $(SIGNOFF_RUN)/parasitics."; \
@@ -120,7 +135,8 @@ handoff-manifest:
 	  for mode in $(HANDOFF_MODES); do \
 	    echo "eag_$$mode.sdc"; \
 	    echo "    Constraints of the $$mode mode, one flat file that reads on its own (times in ps, capacitance in fF)."; \
-	    echo "    Written by make handoff from constraints/$$mode.sdc on $(FINAL_DB) with sign-off's parasitics."; \
+	    echo "    Written by make $(HANDOFF_GOAL) from constraints/$$mode.sdc on $(FINAL_DB) with sign-off's parasitics."; \
+	    grep -h '^Case analysis on ' $(HANDOFF_LOGS)/sdc_$$mode.log | fold -s -w 108 | sed 's/ *$$//; s/^/    /'; \
 	  done; \
 	  echo "$(patsubst $(SIGNOFF_RUN)/%,%,$(IR_REPORTS))"; \
 	  echo "    Static IR drop of each rail on the power-virus activity, copied from $(SIGNOFF_RUN)/ir."; \
@@ -135,4 +151,4 @@ handoff-manifest:
 	} > $(HANDOFF_DIR)/MANIFEST.txt
 	@cat $(HANDOFF_DIR)/MANIFEST.txt
 
-.PHONY: handoff check-handoff-sdc handoff-manifest
+.PHONY: handoff handoff-eco1 check-handoff-sdc handoff-manifest
