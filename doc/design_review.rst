@@ -3,8 +3,9 @@ Design review
 
 The plan was reviewed against the requirements alone before the RTL was written, in three passes: ordinary
 operation; limits, errors and mode changes; and the budgets. A later review of the plan added R-1 and R-2, and
-the findings from the signed-off layout of run signoff-4 are R-3 to R-5. Each row gives the failing case, its severity, the fix now in the design, and the test or
-run that covers it. Bench runs are named by their plusargs.
+the findings from the signed-off layout of run signoff-4 are R-3 to R-5. Each row gives the failing case, its
+severity, the fix now in the design, and the test or run that covers it. Bench runs are named by their plusargs.
+The review of the release 1.1 ECO is in its own table below.
 
 .. list-table::
    :header-rows: 1
@@ -156,3 +157,69 @@ run that covers it. Bench runs are named by their plusargs.
      - Setup WNS and TNS at SS and hold WNS at FF are recorded for each mode, and the ten worst setup paths of the
        functional and BIST modes are read in the release record.
      - The run table and the hand-off SDC check, which times each mode's SDC alone at SS and FF
+
+Release 1.1 ECO
+---------------
+
+The ECO plan was read against the frozen RTL, bench, scripts and sign-off configuration of release 1.0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - CR-1
+     - No register samples ``ingress_valid``: it only gates the slot loads through ``take``. A count built from
+       the inverted ready register alone would count the 256-cycle clear after each reset, every 1,024-cycle
+       drain and each memory test with no beat offered.
+     - Serious
+     - One new register beside the ingress pins samples ``ingress_valid`` and the inverted ready register (not
+       the port); the count lies by the link logic and counts that bit one cycle late. The ingress inputs and
+       ``ingress_ready`` are timed again.
+     - ``+test=stall_count`` (no beat offered through a clear, a drain and the memory test; beats offered during
+       each); the ingress window of run eco1-1 against release 1.0 (``scripts/port_slack.py``)
+   * - CR-2
+     - The scan shift script and the floorplan check fail on any scan cell on no chain or with its enable off
+       ``scan_en``, and tied spare flops are both.
+     - Serious
+     - Both checks skip ``spare_*`` cells whose scan enable and scan input are tied, with the reason beside the
+       rule, and fail on a spare with a loose scan pin.
+     - The scan shift run and the floorplan check on the ECO netlist and DEF; faults
+       ``spare_scan_input_loose`` and ``spare_scan_input_loose_def``
+   * - CR-3
+     - The start layout has fill in every gap, so no free site is left for new cells.
+     - Minor
+     - The ECO takes the fill out, places the new cells with every start cell locked, and puts each fill cell
+       back unless a new cell covers its site.
+     - ``frozen`` (placement, cells_moved 0, cells_removed 0) in run eco1-1
+   * - CR-4
+     - An ``[[allow]]`` entry for spares that no check flags fails as matching nothing.
+     - Minor
+     - No entry is written; no sign-off check flagged a spare.
+     - ``structure`` in run eco1-1
+   * - CR-5
+     - The bench's CONFIG check reads [15:8] = 4, which REVISION = 1 breaks.
+     - Minor
+     - The release 1.1 bench checks the banks field in [11:8] and REVISION in [15:12].
+     - ``+test=sustained`` and the other runs that read CONFIG, on the patched bench
+   * - CR-6
+     - Without its own design description, the ECO's sign-off would judge the release 1.0 RTL and bench.
+     - Minor
+     - ``eco/design.json`` names the patched RTL and bench.
+     - ``design``, ``bench``, ``rtl`` and ``equiv`` of ``signoff/eag-eco1.toml``; the first ECO netlist failed
+       ``equiv`` and ``rtl`` on one register (run eco1-1)
+   * - CR-7
+     - New status bits outside the ``u_link.status_reg`` names or their load would escape the crossing entry.
+     - Minor
+     - The new bits are ``u_link.status_reg[63:40]`` and ``u_apb.status_reg[56:33]`` under the same load.
+     - ``crossings`` in run eco1-1
+   * - CR-8
+     - At ``LANES`` = 4 the count includes the refusals made by design, and the share would read 50% or more.
+     - Minor
+     - The specification gives the share formula at both lane counts.
+     - ``make eco-lanes4``, the register's run at four lanes
+

@@ -10,8 +10,14 @@ is specified in the interface document, and the implementation plan explains how
 Views
 -----
 
-``make handoff`` writes every view into ``build/handoff``, and ``make signoff`` ends with it. Nothing there is
-committed, since every view is rebuilt from the sources. The layout views are written from the final database.
+Two releases are handed over. Release 1.0 (tag ``v1.0``) is the signed-off tape-out database. Release 1.1 is a
+functional ECO on that database, which adds the STALL_CYCLES register and sets REVISION in CONFIG to 1 (see
+Registers in release 1.1 below); its ports, pins, outline and every start cell's place are those of release 1.0.
+
+``make handoff`` writes the views of release 1.0 into ``build/handoff``, and ``make handoff-eco1`` those of
+release 1.1 into ``build/handoff-eco1``, with the same files and names. ``make signoff`` ends with both. Nothing
+there is committed, since every view is rebuilt from the sources. The layout views are written from the final
+database.
 The parasitics and the IR reports are copied from the sign-off run, so that a view holds what sign-off judged.
 The target stops before it writes anything when that run is missing, when it judged another DEF or GDS than the
 final one, or when the hot-spot record (run hotspot-1) is not in the repository.
@@ -58,8 +64,31 @@ final one, or when the hot-spot record (run hotspot-1) is not in the repository.
 
 The SDC check is part of ``make handoff``. It reads each mode's SDC alone with the kit's Liberty of one corner,
 the hand-off netlist and that corner's SPEF, and fails on any message from reading the SDC (an object that
-matches nothing, an unknown command, a ``source`` of another file), on a loaded net without parasitics and on a
-crash. It prints the worst setup and hold slack of each mode and corner.
+matches nothing, an unknown command, a ``source`` of another file), on a loaded net without parasitics, on an
+unconstrained endpoint and on a crash. It prints the worst setup and hold slack of each mode and corner.
+
+In OpenSTA the kit's clock gate cells pass no rising edge while their test enable is held at 1. The shift SDC
+therefore holds ``scan_en`` at 1 on the scan flops' SE pins and not on the port, and leaves the clock gates' SE
+pins free, so that the gates pass the clock and every register behind them is timed. No other pin takes another
+value than with the case analysis on the port. Three first stages of synchronizers (``u_apb.u_sync.stage1[2]``,
+``u_link.u_sync.stage1[2]`` and ``u_bist_sync.stage1``) are reached in shift only from ``rst_n``, ``presetn`` and
+``bist_enable`` through the test-mode reset bypass. Those ports have no input delay but a ``set_max_delay``
+bound, so OpenSTA's ``check_setup`` lists the three as unconstrained, and the check reports them apart as
+bounded.
+
+Registers in release 1.1
+------------------------
+
+The interface document specifies both registers. STALL_CYCLES (0x018, read-only) counts the ``clk`` cycles in
+which ``ingress_valid`` was high and ``ingress_ready`` low, one cycle late, since the last core reset or
+CLEAR_FLAGS, and holds at 0xFFFFFF. It reaches the APB side in the continuous status copy beside PASS_COUNT and
+reads 0 while CORE_RESET is set. CONFIG[15:12] is REVISION, 0 in release 1.0 and 1 in release 1.1, so software
+tells the two blocks apart by that field; a read at 0x018 completes with ``pslverr`` high on release 1.0. For a
+source that offers a beat in every cycle, the stall share is STALL_CYCLES / (STALL_CYCLES + beats sent).
+
+The one new load in the ingress window is the stall sample register beside the ``ingress_valid`` pin, which also
+reads the ready register's output. Nothing at the ports changed, and the port budgets of release 1.0 hold; the
+figures below give the slack of both releases.
 
 Outline, pins and keep-outs
 ---------------------------
@@ -320,40 +349,57 @@ core clock.
 Figures of the current layout
 -----------------------------
 
-Every figure in these notes that moves with the layout stands in this table and nowhere else. All come from the
-layout of run signoff-5, the release, from its sign-off report unless the row says otherwise, and the table is
-refreshed from the report of each run that changes the layout.
+Every figure in these notes that moves with the layout stands in this table and nowhere else. Release 1.0's come
+from run signoff-5 and release 1.1's from run eco1-1, from their sign-off reports unless the row says otherwise.
+The table is refreshed from the report of each run that changes a layout.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Run signoff-5
+     - Release 1.0, run signoff-5
+     - Release 1.1, run eco1-1
    * - Worst setup slack, SS, func and bist
      - +44.3 ps (lane 1, align to add); ``ingress_ready`` +48.5 ps
+     - +38.4 ps (``ingress_ready``); lane 1 align to add +44.5 ps
    * - Worst hold slack, FF
      - +8.7 ps
+     - +8.8 ps
+   * - Ingress inputs, worst setup at SS / hold at FF
+     - +74.7 / +13.3 ps
+     - +75.0 / +13.4 ps
    * - Mean ``clk`` arrival at the registers, SS / TT / FF
      - 195.0 / 149.5 / 126.4 ps
+     - 197.4 / 151.1 / 127.6 ps
    * - Mean ``pclk`` arrival at the registers, SS / TT / FF
      - 57.5 / 43.8 / 37.0 ps
+     - 62.5 / 47.7 / 40.3 ps
    * - Spread of the port registers about the mean, worst corner (limit 55.6 ps)
      - 29.0 ps
+     - 29.1 ps
    * - Clock slew at register pins, TT (limit 60 ps)
+     - 41.8 ps
      - 41.8 ps
    * - Static drop at the power-virus power, VDD / VSS (limit 2.4% of the 0.7 V analysis supply)
      - 1.60% (11.2 mV) / 1.52% (10.6 mV)
+     - 1.60% (11.2 mV) / 1.52% (10.7 mV)
    * - Worst IR instance of each rail
      - ``clkbuf_0__09110_`` at (18.0, 52.6) um on VDD, ``clkbuf_0__09065_`` at (83.7, 86.9) um on VSS
+     - the same instances
    * - Power on the power-virus run, SRAMs included (estimate)
      - 36.6 mW, of which the SRAMs 17.3 mW
+     - 36.7 mW, of which the SRAMs 17.2 mW
    * - Placed cells, of which hold buffers
      - 32,308, of which 2,811
-   * - Scan chain lengths, chains 0 to 14 / chain 15 (scan shift run, all non-inverting)
-     - 526 / 88
-   * - SDC check of ``make handoff``, worst setup / hold per mode at SS and FF
+     - 32,775, of which 2,823, with 130 spare cells in 13 clusters
+   * - Scan chain lengths (scan shift run, all non-inverting)
+     - chains 0 to 14: 526; chain 15: 88
+     - chain 0: 527; chain 2: 574; the other ``clk`` chains 526; chain 15: 112
+   * - SDC check of the hand-off, worst setup / hold per mode at SS and FF
      - func and bist +44.3 / +36.2 ps at SS and +162.5 / +8.7 ps at FF, shift +5,396.8 / +36.2 ps at SS and
-       +5,691.9 / +11.6 ps at FF, with 13,152 endpoints unconstrained in shift
+       +5,691.9 / +8.7 ps at FF; no unconstrained endpoint
+     - func and bist +38.4 / +36.0 ps at SS and +161.1 / +8.8 ps at FF, shift +5,312.1 / +36.0 ps at SS and
+       +5,649.5 / +8.8 ps at FF; no unconstrained endpoint
 
 Known limits
 ------------
@@ -365,10 +411,12 @@ Known limits
 - The timing views model the functional mode only. The router's model writer also leaves out path exceptions
   with ``-to`` or ``-through``, here the bounds on the clock crossings, so a view may be tighter than the block.
   The shift and BIST modes are timed flat from ``eag.v``, the SPEF and that mode's SDC.
-- In OpenSTA the kit's clock gate cells pass no rising edge while their test enable is held high. With the
-  kit's Liberty the shift mode therefore leaves the registers behind the clock gates, and the paths that they
-  start, unconstrained (13,152 endpoints in the SDC check), and its hold slack covers only the rest. Sign-off
-  times all of them.
+- The shift SDC holds ``scan_en`` on the scan flops' SE pins rather than on the port (see Views), so a timer that
+  needs the case analysis on the port itself will see the clock gates closed and the registers behind them
+  untimed.
+- Release 1.1 adds 13 clusters of spare cells (``spare_*``: two scan flops, NAND2, NOR2, two inverters, AO22
+  and two buffers, inputs tied low by a tie cell of their own, outputs open), about one in every 40 x 40 um of
+  the core outside the macros, for a later metal-only fix. Their flops are on no scan chain.
 - The ingress inputs take 1,211 hold buffers: their 0 ps minimum delay meets capture registers that are clocked
   about 35 ps after the tree's mean at FF (run dr16-2). A neighbour that launches ingress data later than its
   mean clock arrival gives the block more hold margin there than the SDC assumes.

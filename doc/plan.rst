@@ -386,3 +386,31 @@ level was taken as an acknowledge. The refusal now has no reset, and the APB end
 soon as it sees the core reset. The model then passes in 19.6 million states. It also shows that the 40 ns
 minimum reset is close to the bound: 35 ``clk`` periods pass and 34 fail, because the core end would resume
 before the APB end's reset has reached it.
+
+Release 1.1 ECO
+---------------
+
+Release 1.1 adds STALL_CYCLES and REVISION to the signed-off layout of release 1.0 without a new layout. The
+frozen RTL and bench stay as they are, and the change is a patch to a copy of each. The logic that the patch adds
+is written once more against the release 1.0 netlist (``eco/patch_logic.v``): its inputs are register outputs,
+port buffers and the core reset, never an internal net, so the patch depends only on names that the RTL fixes.
+It comes to 73 registers and 251 gates, near the 200 cells estimated, because every register is a scan flop with
+an inverted output and needs an inverter for each use of its value.
+
+- **Read port.** In release 1.0 a read at 0x018 loads zero data and an error, so the new data is ORed into
+  ``u_apb.read_reg[23:0]`` and the error is masked for that address. REVISION is bit 12 of the same OR at 0x000.
+  No gate of release 1.0 is removed or changed.
+- **Placement.** Each new cell goes to the mean of the start pins it connects to, and a register to that of its
+  data input, so the stall sample lands beside the ingress pins. Every start cell is locked while the new cells
+  are legalized into the free sites, which the fill covered and gives up.
+- **Clock.** The tree keeps its cells and places. A new register hangs on the nearest leaf that drives register
+  clocks alone, behind no clock gate, and not the ready register's leaf. In the first trial all 48 count and
+  status registers went on one leaf of 25, whose delay rose by 13 ps, half in the buffer and half in the wire,
+  and a hold path into it fell to +0.5 ps. A leaf therefore takes at most 30% more registers (at least three).
+- **Scan.** Each group of new registers joins a chain of its clock after the nearest start flop whose output
+  feeds the next scan input directly, so the chain stays local and every chain keeps its ports.
+- **Repair.** Only new cells and nets may change: start cells and the nets between them are held, and the hold
+  margin of release 1.0 (13 ps in the router's extraction) applies to the new paths.
+- **Spares.** A cluster of ten cells (two scan flops, NAND2, NOR2, two inverters, AO22, two buffers and a tie
+  cell) goes into each 40 um tile of the core with a quarter of its area outside the macros: 13 clusters in the
+  about 17,000 um2 of core outside the macros.
