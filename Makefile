@@ -192,8 +192,10 @@ signoff-eco1: eco-patch eco-layout eco-synth
 	$(MAKE) equivalence-eco1
 	$(MAKE) handoff-eco1
 
-equivalence-eco1: $(ECO_FINAL).v
-	$(MAKE) equivalence EQ_NETLIST=$< EQ_DIR=$(BUILD)/equivalence-eco1 DESIGN_JSON=$(ECO_DESIGN_JSON) \
+# The inner make takes the netlist as built: with the changed synthesis named, it must not judge the stamps
+# of the release 1.0 stages.
+equivalence-eco1: $(ECO_FINAL).v eco-synth
+	$(MAKE) -o $< equivalence EQ_NETLIST=$< EQ_DIR=$(BUILD)/equivalence-eco1 DESIGN_JSON=$(ECO_DESIGN_JSON) \
 	  SYNTH_DIR=$(ECO_DIR)/synth
 
 .PHONY: signoff-eco1 equivalence-eco1

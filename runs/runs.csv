@@ -12,3 +12,4 @@ units-1,cd90ca7,"synthesis, module boundaries kept",,,,,,29512,,,,,,,,,,,,units-
 dr16-2,cd90ca7,"sign-off timing, clocks and IR (closed layout)",34.4,0,7.1,0,,,,34.4,0,7.1,5383.8,0,7.1,34.4,0,7.1,1606,dr16-2.rst
 hotspot-1,cd90ca7,sign-off (final layout),44.3,0,8.7,0,0,32308,5254,44.3,0,8.7,5396.7,0,8.7,44.3,0,8.7,2811,hotspot-1.rst
 signoff-5,cd90ca7,"sign-off (clean rebuild, release 1.0)",44.3,0,8.7,0,0,32308,5254,44.3,0,8.7,5396.7,0,8.7,44.3,0,8.7,2811,signoff-5.rst
+eco1-1,cd90ca7 + eco d9c6b63,"sign-off (release 1.1 ECO on the release 1.0 database)",38.4,0,8.8,0,0,32775,5319,38.4,0,8.8,5312.1,0,8.8,38.4,0,8.8,2823,eco1-1.rst
