@@ -412,5 +412,5 @@ an inverted output and needs an inverter for each use of its value.
 - **Repair.** Only new cells and nets may change: start cells and the nets between them are held, and the hold
   margin of release 1.0 (13 ps in the router's extraction) applies to the new paths.
 - **Spares.** A cluster of ten cells (two scan flops, NAND2, NOR2, two inverters, AO22, two buffers and a tie
-  cell) goes into each 40 um tile of the core with a quarter of its area outside the macros: 13 clusters in the
+  cell) goes into each 40 um tile of the core with a quarter of its area outside the macros: 13 clusters in
   about 17,000 um2 of core outside the macros.

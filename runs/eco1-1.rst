@@ -3,10 +3,21 @@ eco1-1: the release 1.1 ECO on the release 1.0 database
 
 The stall count (STALL_CYCLES) and CONFIG REVISION were added as a functional ECO on the release 1.0 final
 database, with every start cell in its place. The ECO stages ran from ``make eco-layout`` on the database that
-``make`` rebuilds for release 1.0, and ``signoff run signoff/eag-eco1.toml`` judged the result. All sign-off
-checks passed except ``faults``, whose ingress-window fault could not run, and ``record``, which had no row for
-``eag-eco1`` yet; both are described below. Figures are from this run unless a row names release 1.0, whose
-figures are those of run signoff-5.
+``make`` rebuilds for release 1.0, and ``signoff run signoff/eag-eco1.toml`` judged the result. The first whole
+run passed every check except ``faults``, whose ingress-window fault could not run, and ``record``, which had no
+row for ``eag-eco1`` yet (see below). With the fault mended, the recording run on the same layout gave::
+
+    PASS  faults       14 of 14 items passed, 248 s
+    N/A   record       14 figures were written to runs/signoff.csv, not compared
+    figures: bench_sustained_stall_pct=3.07 synth_cells=26889 die_area_um2=29002 core_area_um2=28252
+    cell_area_um2=5318.8 wire_length_um=3.1429e+05 power_mw=36.717 period_ns=1.111 setup_slack_ns=0.038423
+    hold_slack_ns=0.008811 timed_endpoints=52919 exceptions=17 excepted_endpoints=872 max_delays_ns=11.111
+    SIGNOFF PASS eag-eco1: 30 passed; not applicable: antenna, rebuilt, levels, record
+
+The project's own checks passed on the same layout: scan shift through all 16 chains, the four-state reset run,
+the floorplan and scan check, the SLVT share, the ingress window (``scripts/port_slack.py``), the equivalence of
+the ECO netlist with the changed RTL (``make equivalence-eco1``) and the hand-off SDC check in all six sessions.
+Figures are from this run unless a row names release 1.0, whose figures are those of run signoff-5.
 
 Netlist patch
 -------------

@@ -13,3 +13,17 @@ eag,setup_slack_ns,0.044329
 eag,synth_cells,26254
 eag,timed_endpoints,52481
 eag,wire_length_um,310099
+eag-eco1,bench_sustained_stall_pct,3.07
+eag-eco1,cell_area_um2,5318.84
+eag-eco1,core_area_um2,28252.5
+eag-eco1,die_area_um2,29002.4
+eag-eco1,excepted_endpoints,872
+eag-eco1,exceptions,17
+eag-eco1,hold_slack_ns,0.008811
+eag-eco1,max_delays_ns,11.111
+eag-eco1,period_ns,1.111
+eag-eco1,power_mw,36.7172
+eag-eco1,setup_slack_ns,0.038423
+eag-eco1,synth_cells,26889
+eag-eco1,timed_endpoints,52919
+eag-eco1,wire_length_um,314287
