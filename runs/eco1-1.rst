@@ -58,8 +58,8 @@ The ECO then added 130 spare cells (13 clusters of two scan flops, NAND2, NOR2, 
 buffers and a tie cell), and its repair stage 12 hold buffers and one slew buffer on the new paths: 467 cells in
 all.
 
-Frozen
-------
+Frozen and goals
+----------------
 
 ``frozen`` ran against the release 1.0 final DEF, keeping ports, placement, pins, pin order and outline.
 
@@ -84,6 +84,11 @@ Frozen
    * - nets_rerouted
      - 439
      - at most 2,000
+
+The configuration also holds the timing targets as goals on sign-off's figures: setup slack at SS of at least
++30 ps in func and in bist, hold met, port-register skew within 55.6 ps and clock slew within 60 ps. A later
+whole run with these goals on the same layout gave ``PASS goals 13 of 13`` and ``SIGNOFF PASS eag-eco1: 31
+passed``. The ``ingress_ready`` target has no sign-off figure and is checked by ``scripts/port_slack.py``.
 
 Of the 383,923 fill cells, 2,313 lay under new cells and were dropped; the rest went back to their sites under
 their own names, and the gaps beside the new cells took new fill.

@@ -37,3 +37,26 @@ max = 700
 [[goal]]
 figure = "nets_rerouted"
 max = 2000
+
+# TIMING TARGETS OF THE ECO LAYOUT
+# Beside the limits: setup margin in the functional modes, and the clock figures of release 1.0's limits.
+# The ingress_ready margin of 30 ps has no figure here and is checked by scripts/port_slack.py.
+[[goal]]
+figure = "setup_slack_func_SS_ns"
+min = 0.030
+
+[[goal]]
+figure = "setup_slack_bist_SS_ns"
+min = 0.030
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.0
+
+[[goal]]
+figure = "port_skew_ns"
+max = 0.0556
+
+[[goal]]
+figure = "clock_slew_ps"
+max = 60

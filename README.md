@@ -19,7 +19,7 @@ layout is the same with 467 cells added; `runs/eco1-1_layout.png` highlights the
 - **Release 1.1** (commit 1f94f36, tag `v1.1`) adds the STALL_CYCLES register and CONFIG REVISION = 1 as a
   functional ECO on the release 1.0 database: no start cell moved, removed or resized, and ports, pins and
   outline are unchanged. Its sign-off configuration `signoff/eag-eco1.toml` holds the same limits, a `[frozen]`
-  table against the release 1.0 layout and the ECO's own goals. `make signoff` on a clean clone of that commit,
+  table against the release 1.0 layout, and the ECO's own goals on `frozen`'s figures and on timing. `make signoff` on a clean clone of that commit,
   with an empty home folder, gave SIGNOFF PASS for `eag` (30 passed) and for `eag-eco1` (31 passed, `frozen`
   and `record` among them, 3 not applicable), with the project's own checks passing on both layouts (run
   release-1.1). The release 1.1 figures below come from run eco1-1, which that rebuild reproduced byte for
