@@ -1,7 +1,7 @@
 release-1.1: clean rebuild of release 1.1
 =========================================
 
-``make signoff`` ran on a clean clone of commit 1f94f36 (tag ``v1.1``), with an empty home folder, in 42 minutes
+``make signoff`` ran on a clean clone of commit 1f94f36, with an empty home folder, in 42 minutes
 on the machine's 15 cores. It rebuilt release 1.0 from the RTL to the GDS and signed it off, ran the release 1.1
 ECO on that database, signed the ECO layout off with ``signoff/eag-eco1.toml``, and ran the project's own checks
 and the hand-off of both releases. The final DEF of release 1.0 and the final DEF and GDS of release 1.1 are byte
