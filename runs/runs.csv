@@ -13,4 +13,4 @@ dr16-2,cd90ca7,"sign-off timing, clocks and IR (closed layout)",34.4,0,7.1,0,,,,
 hotspot-1,cd90ca7,sign-off (final layout),44.3,0,8.7,0,0,32308,5254,44.3,0,8.7,5396.7,0,8.7,44.3,0,8.7,2811,hotspot-1.rst
 signoff-5,cd90ca7,"sign-off (clean rebuild, release 1.0)",44.3,0,8.7,0,0,32308,5254,44.3,0,8.7,5396.7,0,8.7,44.3,0,8.7,2811,signoff-5.rst
 eco1-1,cd90ca7 + eco d9c6b63,"sign-off (release 1.1 ECO on the release 1.0 database)",38.4,0,8.8,0,0,32775,5319,38.4,0,8.8,5312.1,0,8.8,38.4,0,8.8,2823,eco1-1.rst
-release-1.1,cd90ca7 + eco d9c6b63,"sign-off of both releases (clean rebuild, release 1.1)",38.4,0,8.8,0,0,32775,5319,38.4,0,8.8,5312.1,0,8.8,38.4,0,8.8,2823,release-1.1.rst
+release-1.1,cd90ca7 + eco d9c6b63,"sign-off of both releases (clean rebuild of de1205f, release 1.1)",38.4,0,8.8,0,0,32775,5319,38.4,0,8.8,5312.1,0,8.8,38.4,0,8.8,2823,release-1.1.rst

@@ -16,14 +16,14 @@ layout is the same with 467 cells added; `runs/eco1-1_layout.png` highlights the
 - **Release 1.0** (commit c0b31f2, tag `v1.0`) is the tape-out database. `make signoff` on a clean clone of that
   commit, with an empty home folder, rebuilt the RTL (cd90ca7) to the GDS and gave SIGNOFF PASS (30 passed, 4 not
   applicable), with the project's own checks passing on the same layout (run signoff-5).
-- **Release 1.1** (tag `v1.1`) adds the STALL_CYCLES register and CONFIG REVISION = 1 as a functional ECO on
-  the release 1.0 database: no start cell moved, removed or resized, and ports, pins and outline are unchanged.
-  Its sign-off configuration `signoff/eag-eco1.toml` holds the same limits, a `[frozen]` table against the
-  release 1.0 layout, and the ECO's own goals on `frozen`'s figures and on timing. On the ECO layout that `make`
-  builds from the release 1.0 database, sign-off gave SIGNOFF PASS eag-eco1 (31 passed, 3 not applicable, 13 of
-  13 goals), with the project's own checks passing on it (run eco1-1). A clean `make signoff` of commit 1f94f36,
-  which lacked only the timing goals, gave SIGNOFF PASS for both `eag` and `eag-eco1` and reproduced both
-  layouts byte for byte (run release-1.1).
+- **Release 1.1** (commit de1205f, tag `v1.1`) adds the STALL_CYCLES register and CONFIG REVISION = 1 as a
+  functional ECO on the release 1.0 database: no start cell moved, removed or resized, and ports, pins and
+  outline are unchanged. Its sign-off configuration `signoff/eag-eco1.toml` holds the same limits, a `[frozen]`
+  table against the release 1.0 layout, and the ECO's own goals on `frozen`'s figures and on timing. `make
+  signoff` on a clean clone of that commit, with an empty home folder, gave SIGNOFF PASS for `eag` (30 passed)
+  and for `eag-eco1` (31 passed, `frozen`, `record` and 13 of 13 goals among them, 3 not applicable), with the
+  project's own checks passing on both layouts (run release-1.1). The release 1.1 figures below come from run
+  eco1-1, which that rebuild reproduced byte for byte.
 
 The frozen RTL and bench stay as they were, so `make` still rebuilds release 1.0 byte for byte. Release 1.1 is
 built on top of it: `eco/` holds the RTL and bench patches, which make applies to a copy in `build/eco1/src`,
