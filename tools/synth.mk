@@ -20,13 +20,19 @@ SYNTH_THREADS ?= 8
 GATESYN = nice -n 10 gatesyn
 
 # The netlist is remade when the content of its inputs changes, not their dates.
-$(SYNTH_DIR)/inputs.stamp: tools/synth.tcl $(DESIGN_JSON) $(RTL_FILES) $(wildcard constraints/*.sdc) FORCE
+# A grade's constraints stand in a folder of their own and read the shared parts one level up, so its
+# synthesis names the constraints folder as the design folder, below which the SDC may read.
+SYNTH_SDC ?=
+SYNTH_SDC_FILES ?= $(wildcard constraints/*.sdc)
+SYNTH_ENV = $(if $(SYNTH_SDC),SYNTH_SDC=$(SYNTH_SDC) DESIGN_DIR=$(CURDIR)/constraints)
+
+$(SYNTH_DIR)/inputs.stamp: tools/synth.tcl $(DESIGN_JSON) $(RTL_FILES) $(SYNTH_SDC_FILES) FORCE
 	$(call stamp,$(filter-out FORCE,$^),$(SYNTH_THREADS) $(PLATFORM_DIR))
 
 $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.stamp
 	@mkdir -p $(SYNTH_DIR)
 	rm -rf $(SYNTH_DIR)/stages
-	SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_INCLUDES="$(RTL_INCLUDES)" PLATFORM_DIR=$(PLATFORM_DIR) \
+	SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_INCLUDES="$(RTL_INCLUDES)" PLATFORM_DIR=$(PLATFORM_DIR) $(SYNTH_ENV) \
 	  $(GATESYN) --run-record $(SYNTH_DIR)/run.json tools/synth.tcl $(SYNTH_DIR) $(RTL_FILES) \
 	  > $(SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(SYNTH_DIR)/synth.log; exit 1)
 	@grep -h "FLOW-04[0-6]\|PROOF-001" $(SYNTH_DIR)/synth.log

@@ -24,7 +24,11 @@ foreach dir $env(SYNTH_INCLUDES) {
     lappend includes -include $dir
 }
 read_rtl -top eag {*}$includes {*}$sources
-read_sdc -read_dir /opt/signoff constraints/eag.sdc
+set sdc constraints/eag.sdc
+if {[info exists env(SYNTH_SDC)]} {
+    set sdc $env(SYNTH_SDC)
+}
+read_sdc -read_dir /opt/signoff $sdc
 
 # SYNTHESIS
 synthesize -effort high -stages $out_dir/stages
