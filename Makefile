@@ -67,9 +67,11 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F): inputs changed"; fi
 endef
 
-SETUP_INPUTS = $(FLOW)/setup.tcl $(SDC_FILE) $(filter-out $(SDC_FILE),$(wildcard $(dir $(SDC_FILE))*.sdc))
+SETUP_INPUTS = $(FLOW)/setup.tcl $(SDC_FILE) $(filter-out $(SDC_FILE),$(wildcard $(dir $(SDC_FILE))*.sdc)) \
+  $(LAYOUT_EXTRA_INPUTS)
+FLOORPLAN_SCRIPT ?= $(FLOW)/floorplan.tcl
 
-$(STAMPS)/floorplan: $(SYNTH_NETLIST_FILES) $(SETUP_INPUTS) $(FLOW)/floorplan.tcl $(FLOW)/scan.tcl FORCE
+$(STAMPS)/floorplan: $(SYNTH_NETLIST_FILES) $(SETUP_INPUTS) $(FLOORPLAN_SCRIPT) $(FLOW)/edge_regions.tcl $(FLOW)/scan.tcl FORCE
 	$(call stamp,$(filter-out FORCE,$^),$(FLOORPLAN_SETTINGS) $(LAYER_SETTINGS))
 
 $(STAMPS)/pdn: $(RESULTS)/1_floorplan.odb $(SETUP_INPUTS) $(FLOW)/pdn.tcl FORCE
@@ -81,7 +83,7 @@ $(STAMPS)/place: $(RESULTS)/2_pdn.odb $(SETUP_INPUTS) $(FLOW)/place.tcl $(FLOW)/
 # STAGES
 $(RESULTS)/1_floorplan.odb: $(STAMPS)/floorplan
 	@mkdir -p $(RESULTS) $(REPORTS) $(LOGS)
-	OUTPUT_DB=$@ $(ROUTER) -log $(LOGS)/1_floorplan.log $(FLOW)/floorplan.tcl
+	OUTPUT_DB=$@ $(ROUTER) -log $(LOGS)/1_floorplan.log $(FLOORPLAN_SCRIPT)
 
 $(RESULTS)/2_pdn.odb: $(STAMPS)/pdn
 	START_DB=$(RESULTS)/1_floorplan.odb OUTPUT_DB=$@ $(ROUTER) -log $(LOGS)/2_pdn.log $(FLOW)/pdn.tcl
@@ -163,6 +165,9 @@ include flow/handoff.mk
 # The functional ECO on the release 1.0 database: its patched sources and its layout stage.
 include eco/sources.mk
 -include eco/eco.mk
+
+# RELEASE 1.2
+include grade/grade.mk
 
 # SIGN-OFF
 # From a clean checkout this builds every stage to the GDS, ECO included, runs the sign-off command and then

@@ -1,0 +1,81 @@
+source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] scan.tcl]
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# OUTLINE, MACROS AND PINS
+# The grade drops into the slot of the 900 MHz layout: the die, the rows and
+# tracks, the macro row and every pin shape come from that layout's final DEF,
+# and no pin is placed here or later.
+read_def -floorplan_initialize $::env(FLOORPLAN_DEF)
+set_layout_routing_layers
+
+set cell_area 0.0
+set macros {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    lappend macros $inst
+  } else {
+    set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight]}]
+  }
+}
+set macro_area 0.0
+foreach inst $macros {
+  if {![$inst isPlaced]} {
+    error "floorplan: macro [$inst getName] has no place in $::env(FLOORPLAN_DEF)"
+  }
+  $inst setPlacementStatus FIRM
+  set box [$inst getBBox]
+  set macro_area [expr {$macro_area + double([$box dx]) * [$box dy]}]
+  puts [format "floorplan: %s %s at %.3f %.3f" [$inst getName] [$inst getOrient] \
+    [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
+}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getFirstPinPlacementStatus] ni {FIRM LOCKED}} {
+    error "floorplan: pin [$bterm getName] has no place in $::env(FLOORPLAN_DEF)"
+  }
+  foreach bpin [$bterm getBPins] {
+    $bpin setPlacementStatus LOCKED
+  }
+}
+set die [$block getDieArea]
+set core [$block getCoreArea]
+puts [format "floorplan: die %.3f x %.3f um, core %.3f x %.3f um, utilization %.1f%%" \
+  [expr {[$die dx] / double($dbu)}] [expr {[$die dy] / double($dbu)}] \
+  [expr {[$core dx] / double($dbu)}] [expr {[$core dy] / double($dbu)}] \
+  [expr {100.0 * ($cell_area + $macro_area) / ([$core dx] * double([$core dy]))}]]
+
+# SCAN FLOPS
+swap_scan_flops $::env(SCAN_EXCLUDE)
+
+# EDGE REGIONS
+source [file join [file dirname [info script]] edge_regions.tcl]
+
+set west_edge [$die xMax]
+set east_edge 0
+set macro_y [$die yMax]
+foreach inst $macros {
+  set box [$inst getBBox]
+  set west_edge [expr {min($west_edge, [$box xMin])}]
+  set east_edge [expr {max($east_edge, [$box xMax])}]
+  set macro_y [expr {min($macro_y, [$box yMin])}]
+}
+set halo_x [expr {round($::env(MACRO_ROWS_HALO_X) * $dbu)}]
+set halo_y [expr {round($::env(MACRO_ROWS_HALO_Y) * $dbu)}]
+set west_edge [expr {$west_edge - $halo_x}]
+set east_edge [expr {$east_edge + $halo_x}]
+set band_top [expr {$macro_y - $halo_y}]
+edge_region west $::env(WEST_EDGE_CELLS) ingress_* \
+  [list [$core xMin] [$core yMin] $west_edge [$core yMax]] [list $west_edge [$core yMin] $band_top 1]
+edge_region east $::env(EAST_EDGE_CELLS) egress_* \
+  [list $east_edge [$core yMin] [$core xMax] [$core yMax]] [list $east_edge [$core yMin] $band_top -1]
+
+# TAPS AND KEEP-OUTS
+tapcell -distance $::env(TAP_DISTANCE) -tapcell_master $::env(TAP_CELL_NAME) \
+  -endcap_master $::env(TAP_CELL_NAME) \
+  -halo_width_x $::env(MACRO_ROWS_HALO_X) -halo_width_y $::env(MACRO_ROWS_HALO_Y)
+
+write_db $::env(OUTPUT_DB)
+write_def [file rootname $::env(OUTPUT_DB)].def

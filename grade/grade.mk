@@ -1,0 +1,52 @@
+# RELEASE 1.2: THE 1.0 GHZ GRADE
+# Release 1.1's sources laid out again for clk at 1.000 ns, with the outline, pins and macro row of the
+# release 1.1 final layout. The grade runs the shared stages in a build folder of its own, with its own
+# constraints and floorplan.
+GRADE_DIR = $(BUILD)/grade
+GRADE_DESIGN_JSON = grade/design.json
+GRADE_SDC_DIR = constraints/grade
+GRADE_SYNTH = $(GRADE_DIR)/synth/eag.v
+GRADE_RESULTS = $(GRADE_DIR)/backend/results
+GRADE_FINAL = $(GRADE_RESULTS)/7_final
+GRADE_START_DEF = $(ECO_FINAL).def
+GRADE_FLOORPLAN_DEF = $(GRADE_DIR)/floorplan.def
+
+# The inner make takes the floorplan DEF as built: with the grade's backend folder named, its rule would
+# lead back to the grade's own layout.
+GRADE_MAKE = $(MAKE) --no-print-directory -o $(GRADE_FLOORPLAN_DEF) \
+  SYNTH_DIR=$(GRADE_DIR)/synth DESIGN_JSON=$(GRADE_DESIGN_JSON) \
+  SYNTH_SDC=$(GRADE_SDC_DIR)/eag.sdc SYNTH_SDC_FILES="$(wildcard constraints/*.sdc $(GRADE_SDC_DIR)/*.sdc)" \
+  SDC_FILE=$(GRADE_SDC_DIR)/eag.sdc LAYOUT_EXTRA_INPUTS="$(wildcard constraints/*.sdc) $(GRADE_FLOORPLAN_DEF)" \
+  LAYOUT_DIR=$(GRADE_DIR)/layout BACKEND_DIR=$(GRADE_DIR)/backend \
+  FLOORPLAN_SCRIPT=$(FLOW)/grade_floorplan.tcl FLOORPLAN_DEF=$(GRADE_FLOORPLAN_DEF)
+
+# OUTLINE AND PINS
+# The outline, rows, tracks, macro row and signal pins of the release 1.1 final layout.
+$(GRADE_FLOORPLAN_DEF): $(GRADE_START_DEF) scripts/def_floorplan.py
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/def_floorplan.py --def $< --macros fakeram_256x128 --output $@
+
+grade-synth: eco-sources
+	$(GRADE_MAKE) $(GRADE_SYNTH)
+
+grade-place: eco-sources $(GRADE_FLOORPLAN_DEF)
+	$(GRADE_MAKE) $(GRADE_DIR)/layout/results/3_place.odb
+
+grade-cts: grade-place
+	$(GRADE_MAKE) $(GRADE_RESULTS)/4_cts.odb
+
+grade-layout: grade-place
+	$(GRADE_MAKE) $(GRADE_FINAL).gds
+
+.PHONY: grade-synth grade-place grade-cts grade-layout
+
+# TRIAL
+# The placed netlist with the tree, timed at SS before any repair: failing paths by class and the slack of
+# each lane loop stage.
+grade-trial: grade-place
+	@mkdir -p $(GRADE_DIR)/trial
+	START_DB=$(GRADE_DIR)/layout/results/3_place.odb REPORTS_DIR=$(GRADE_DIR)/trial SDC_FILE=$(GRADE_SDC_DIR)/eag.sdc \
+	  $(ROUTER) -log $(GRADE_DIR)/trial/trial.log $(FLOW)/grade_trial.tcl > /dev/null
+	@cat $(GRADE_DIR)/trial/trial_classes.rpt
+
+.PHONY: grade-trial
