@@ -50,7 +50,9 @@ endef
 # Each stage is remade when the content of its inputs or settings changes, not their dates.
 BACKEND_STAMPS = $(BACKEND_DIR)/stamps
 
-$(BACKEND_STAMPS)/cts: $(PLACED_DB) $(FLOW)/cts.tcl $(BACKEND_INPUTS) FORCE
+CTS_STEPS ?=
+
+$(BACKEND_STAMPS)/cts: $(PLACED_DB) $(FLOW)/cts.tcl $(CTS_STEPS) $(BACKEND_INPUTS) FORCE
 	$(call stamp,$(filter-out FORCE,$^),$(CTS_ARGS) $(HOLD_REPAIR_ARGS))
 
 $(BACKEND_RESULTS)/4_cts.odb: $(BACKEND_STAMPS)/cts
