@@ -1,5 +1,13 @@
 source [file join [file dirname [info script]] setup.tcl]
 
+# A grade may bring steps of its own, run just before and just after the
+# tree is built.
+proc before_tree {} {}
+proc after_tree {} {}
+if {[info exists ::env(CTS_STEPS)]} {
+  source $::env(CTS_STEPS)
+}
+
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set reports $::env(REPORTS_DIR)
@@ -176,6 +184,8 @@ foreach inst [$block getInsts] {
 detailed_placement
 puts "cts: $gates clock gates on SLVT, $moved_gates moved to their clock pins"
 
+before_tree
+
 # CLOCK TREE
 # Strong SLVT buffers keep the insertion low, since the ingress_ready window
 # counts from the clock pin. Leaf clusters span 25 um at most: the egress
@@ -207,6 +217,7 @@ foreach inst [$block getInsts] {
 }
 puts "cts: $upsized_leaves long leaves on BUFx16f"
 estimate_parasitics -placement
+after_tree
 
 # Puts a chain of small clock buffers in front of the pins, next to them.
 proc delay_pins {pins stages name} {
@@ -329,10 +340,12 @@ repair_timing -setup
 # and lacks ready_margin of slack to it takes a feed chain off a higher level
 # of the tree: the window counts from the clock pin, so the tree's insertion
 # is spent in it. Of the places tried up its path, and four sizes of the
-# chain's last buffer, it takes the latest that makes up the slack. A register
-# more than 5% of the period ahead of the mean arrival stands outside
-# sign-off's port-register window, which the log tells.
+# chain's last buffer, it takes the latest that makes up the slack. No tap
+# goes further ahead of the mean arrival than sign-off's port-register window
+# of 5% of the period, less window_margin for the extracted tree: where none
+# makes up the slack, the earliest inside the window stands.
 set ready_margin 20
+set window_margin 5
 set arrivals {}
 foreach pin [all_registers -clock clk -clock_pins -edge_triggered] {
   set cell [get_cells -of_objects $pin]
@@ -373,8 +386,18 @@ foreach pin $ready_pins {
       remove_chain $chain [list $pin] [list $leaf_net]
     }
   }
-  set best [lindex [lsort -real -index 0 $tried] 0]
-  foreach trial [lsort -real -decreasing -index 0 $tried] {
+  set earliest [expr {$mean_arrival - 0.05 * [get_property [get_clocks clk] period] + $window_margin}]
+  set inside [lsort -real -index 0 [lmap trial $tried {
+    if {[lindex $trial 0] < $earliest} continue
+    set trial
+  }]]
+  if {[llength $inside] == 0} {
+    puts [format "cts: %s stays on its leaf at %.1f ps: no tap inside the port-register window from %.1f ps" \
+      [pin_name $pin] $leaf_arrival $earliest]
+    continue
+  }
+  set best [lindex $inside 0]
+  foreach trial [lreverse $inside] {
     if {[lindex $trial 0] <= $target} {
       set best $trial
       break

@@ -47,6 +47,44 @@ puts [format "floorplan: die %.3f x %.3f um, core %.3f x %.3f um, utilization %.
   [expr {[$core dx] / double($dbu)}] [expr {[$core dy] / double($dbu)}] \
   [expr {100.0 * ($cell_area + $macro_area) / ([$core dx] * double([$core dy]))}]]
 
+# READY REGISTER CLONE
+# The stall sample reads a copy of the ready register, so that the register
+# behind ingress_ready drives the port gate alone. The copy takes the same
+# next state and clock and is swapped and stitched like any other flop.
+set ready [lsearch -inline -all -glob [lmap inst [$block getInsts] {$inst getName}] {u_ingress.ready_reg*}]
+if {[llength $ready] != 1} {
+  error "floorplan: [llength $ready] ingress ready registers found, 1 expected"
+}
+set ready [$block findInst [lindex $ready 0]]
+set ready_net [[$ready findITerm QN] getNet]
+set ready_port_net [[$block findBTerm ingress_ready] getNet]
+set copy [odb::dbInst_create $block [$ready getMaster] u_ingress.ready_copy_reg]
+[$copy findITerm D] connect [[$ready findITerm D] getNet]
+[$copy findITerm CLK] connect [[$ready findITerm CLK] getNet]
+set copy_net [odb::dbNet_create $block u_ingress.ready_copy_n]
+[$copy findITerm QN] connect $copy_net
+set moved 0
+foreach iterm [$ready_net getITerms] {
+  if {![$iterm isInputSignal]} {
+    continue
+  }
+  set port_gate 0
+  foreach output [[$iterm getInst] getITerms] {
+    if {[$output isOutputSignal] && [$output getNet] eq $ready_port_net} {
+      set port_gate 1
+    }
+  }
+  if {!$port_gate} {
+    $iterm disconnect
+    $iterm connect $copy_net
+    incr moved
+  }
+}
+if {$moved == 0 || [llength [$ready_net getITerms]] != 2} {
+  error "floorplan: the ready register keeps [expr {[llength [$ready_net getITerms]] - 1}] loads after the copy took $moved"
+}
+puts "floorplan: [$ready getName] drives the ingress_ready gate alone, $moved loads on its copy"
+
 # SCAN FLOPS
 swap_scan_flops $::env(SCAN_EXCLUDE)
 
@@ -76,6 +114,29 @@ edge_region east $::env(EAST_EDGE_CELLS) egress_* \
 tapcell -distance $::env(TAP_DISTANCE) -tapcell_master $::env(TAP_CELL_NAME) \
   -endcap_master $::env(TAP_CELL_NAME) \
   -halo_width_x $::env(MACRO_ROWS_HALO_X) -halo_width_y $::env(MACRO_ROWS_HALO_Y)
+
+# CHANNEL MOUTHS
+# A cell at the north end of a channel reaches east or west only through the
+# strip above the macro row, about 1 um high. The egress read logic spilled
+# there and overflowed that strip in global routing, so the top of each
+# channel keeps a soft blockage against global placement.
+set channel_mouth 8.0
+set mouth [expr {round($channel_mouth * $dbu)}]
+set boxes [lsort -integer -index 0 [lmap inst $macros {
+  set box [$inst getBBox]
+  list [$box xMin] [$box xMax] [$box yMax]
+}]]
+set mouths 0
+foreach left [lrange $boxes 0 end-1] right [lrange $boxes 1 end] {
+  if {[lindex $right 0] - [lindex $left 1] > $halo_x * 2} {
+    set top [$core yMax]
+    set blockage [odb::dbBlockage_create $block [expr {[lindex $left 1] + $halo_x}] [expr {$top - $mouth}] \
+      [expr {[lindex $right 0] - $halo_x}] $top]
+    $blockage setSoft
+    incr mouths
+  }
+}
+puts "floorplan: soft blockages over the top $channel_mouth um of $mouths channels"
 
 write_db $::env(OUTPUT_DB)
 write_def [file rootname $::env(OUTPUT_DB)].def

@@ -19,10 +19,14 @@ report_tns -max -digits 1
 
 # PATH CLASSES
 # Each endpoint's worst path goes to the first class that its end or start
-# matches; the lane loop is split by the stage that it ends in.
+# matches; the lane loop is split by the stage that it ends in. The flow's
+# constraints leave scan_en free, and sign-off holds it in func and bist.
 proc path_class {start end start_clock end_clock} {
   if {$start_clock ne $end_clock} {
     return "APB crossing"
+  }
+  if {$start eq "scan_en" || $start eq "test_mode"} {
+    return "scan enable (flow only)"
   }
   foreach {pattern class} {
     *u_lane.align_* "lane loop: forward and align"
@@ -61,6 +65,7 @@ set paths [find_timing_paths -path_delay max -scenes SS -group_path_count 100000
 set failing [dict create]
 set worst [dict create]
 set stages [dict create]
+set misses {}
 foreach path $paths {
   set start [get_full_name [get_property $path startpoint]]
   set end [get_full_name [get_property $path endpoint]]
@@ -72,6 +77,9 @@ foreach path $paths {
     dict set worst $class $slack
   }
   dict incr failing $class [expr {$slack < 0}]
+  if {$slack < 0} {
+    lappend misses [format "%8.1f  %-24s %s -> %s" $slack $class $start $end]
+  }
   if {[regexp {g_lane\[(\d+)\]\.u_lane} $end -> lane] && [string match "lane loop*" $class]} {
     set key [list $class $lane]
     if {![dict exists $stages $key] || $slack < [dict get $stages $key]} {
@@ -98,6 +106,11 @@ foreach class {"lane loop: forward and align" "lane loop: add" "lane loop: norma
     }
   }
   puts $report $row
+}
+puts $report ""
+puts $report "Failing endpoints"
+foreach line [lsort -real -index 0 $misses] {
+  puts $report $line
 }
 close $report
 puts [read [open $reports/trial_classes.rpt]]

@@ -12,13 +12,18 @@ GRADE_START_DEF = $(ECO_FINAL).def
 GRADE_FLOORPLAN_DEF = $(GRADE_DIR)/floorplan.def
 
 # The inner make takes the floorplan DEF as built: with the grade's backend folder named, its rule would
-# lead back to the grade's own layout.
+# lead back to the grade's own layout. The netlist is named too, since the outer make exports the 900 MHz one.
 GRADE_MAKE = $(MAKE) --no-print-directory -o $(GRADE_FLOORPLAN_DEF) \
-  SYNTH_DIR=$(GRADE_DIR)/synth DESIGN_JSON=$(GRADE_DESIGN_JSON) \
+  SYNTH_DIR=$(GRADE_DIR)/synth DESIGN_JSON=$(GRADE_DESIGN_JSON) SYNTH_NETLIST_FILES=$(GRADE_SYNTH) \
   SYNTH_SDC=$(GRADE_SDC_DIR)/eag.sdc SYNTH_SDC_FILES="$(wildcard constraints/*.sdc $(GRADE_SDC_DIR)/*.sdc)" \
   SDC_FILE=$(GRADE_SDC_DIR)/eag.sdc LAYOUT_EXTRA_INPUTS="$(wildcard constraints/*.sdc) $(GRADE_FLOORPLAN_DEF)" \
   LAYOUT_DIR=$(GRADE_DIR)/layout BACKEND_DIR=$(GRADE_DIR)/backend \
-  FLOORPLAN_SCRIPT=$(FLOW)/grade_floorplan.tcl FLOORPLAN_DEF=$(GRADE_FLOORPLAN_DEF)
+  FLOORPLAN_SCRIPT=$(FLOW)/grade_floorplan.tcl FLOORPLAN_DEF=$(GRADE_FLOORPLAN_DEF) \
+  CTS_STEPS=$(FLOW)/grade_cts.tcl GLOBAL_ROUTE_ARGS="$(GRADE_GLOBAL_ROUTE_ARGS)"
+
+# The grade's global route left 2 gcell edges over capacity in the strip above the macro row, 58 wires on 56
+# tracks, once the router stopped its rounds early.
+GRADE_GLOBAL_ROUTE_ARGS = -congestion_iterations 100
 
 # OUTLINE AND PINS
 # The outline, rows, tracks, macro row and signal pins of the release 1.1 final layout.
