@@ -23,16 +23,19 @@ NETLIST_WRITER = nice -n 10 taskset -c $(SIM_CPUS) laypnr -threads $(SIM_THREADS
 
 ECO_SIM_DIR = $(BUILD)/scan-eco1
 ECO_SIM_DB = $(BUILD)/eco1/results/eco1_final.odb
+GRADE_SIM_DIR = $(BUILD)/scan-grade
+GRADE_SIM_DB = $(BUILD)/grade/backend/results/7_final.odb
 
 $(SIM_NETLIST): $(SIM_DB)
 $(ECO_SIM_DIR)/eag.v: $(ECO_SIM_DB)
-$(SIM_NETLIST) $(ECO_SIM_DIR)/eag.v:
+$(GRADE_SIM_DIR)/eag.v: $(GRADE_SIM_DB)
+$(SIM_NETLIST) $(ECO_SIM_DIR)/eag.v $(GRADE_SIM_DIR)/eag.v:
 	@mkdir -p $(@D)
 	printf 'read_db %s\nwrite_verilog %s\n' $(abspath $<) $(abspath $@) > $(@D)/write_netlist.tcl
 	$(NETLIST_WRITER) -log $(@D)/write_netlist.log $(@D)/write_netlist.tcl > /dev/null
 
 # The kit has models of its RVT cells alone, and the LVT and SLVT cells have the same functions.
-$(SIM_NETLIST_RVT) $(ECO_SIM_DIR)/eag_rvt.v: %/eag_rvt.v: %/eag.v
+$(SIM_NETLIST_RVT) $(ECO_SIM_DIR)/eag_rvt.v $(GRADE_SIM_DIR)/eag_rvt.v: %/eag_rvt.v: %/eag.v
 	sed -E 's/(_ASAP7_75t)_(L|SL)\>/\1_R/g' $< > $@
 
 # RUNS
@@ -40,15 +43,18 @@ $(SIM_NETLIST_RVT) $(ECO_SIM_DIR)/eag_rvt.v: %/eag_rvt.v: %/eag.v
 # that its design description names.
 scan-shift: $(SIM_NETLIST_RVT)
 eco-scan-shift: $(ECO_SIM_DIR)/eag_rvt.v
-scan-shift eco-scan-shift:
+grade-scan-shift: $(GRADE_SIM_DIR)/eag_rvt.v
+scan-shift eco-scan-shift grade-scan-shift:
 	$(PYTHON) scripts/scan_shift.py --netlist $< --cells $(CELL_MODELS) --models $(PROJECT_MODELS) \
 	  --bench tests/scan_shift_tb.sv --chains $(SCAN_CHAINS) --work $(<D)/scan_shift --sim '$(SIM_GATES)'
 
 xcheck: $(SIM_NETLIST_RVT)
 eco-xcheck: $(ECO_SIM_DIR)/eag_rvt.v eco-sources
 eco-xcheck: private DESIGN_JSON = $(ECO_DESIGN_JSON)
-xcheck eco-xcheck:
+grade-xcheck: $(GRADE_SIM_DIR)/eag_rvt.v eco-sources
+grade-xcheck: private DESIGN_JSON = $(GRADE_DESIGN_JSON)
+xcheck eco-xcheck grade-xcheck:
 	scripts/xcheck.sh --work $(<D)/xcheck --sim '$(SIM)' --sim-gates '$(SIM_GATES)' \
 	  --rtl '$(RTL_FILES)' --netlist $< --cells '$(CELL_MODELS)' --models '$(PROJECT_MODELS)'
 
-.PHONY: scan-shift xcheck eco-scan-shift eco-xcheck
+.PHONY: scan-shift xcheck eco-scan-shift eco-xcheck grade-scan-shift grade-xcheck
