@@ -13,7 +13,7 @@ GRADE_FLOORPLAN_DEF = $(GRADE_DIR)/floorplan.def
 
 # The inner make takes the floorplan DEF as built: with the grade's backend folder named, its rule would
 # lead back to the grade's own layout. The netlist is named too, since the outer make exports the 900 MHz one.
-GRADE_MAKE = $(MAKE) --no-print-directory -o $(GRADE_FLOORPLAN_DEF) \
+GRADE_MAKE = $(MAKE) --no-print-directory -o $(GRADE_FLOORPLAN_DEF) GRADE_INNER=1 \
   SYNTH_DIR=$(GRADE_DIR)/synth DESIGN_JSON=$(GRADE_DESIGN_JSON) SYNTH_NETLIST_FILES=$(GRADE_SYNTH) \
   SYNTH_SDC=$(GRADE_SDC_DIR)/eag.sdc SYNTH_SDC_FILES="$(wildcard constraints/*.sdc $(GRADE_SDC_DIR)/*.sdc)" \
   SDC_FILE=$(GRADE_SDC_DIR)/eag.sdc LAYOUT_EXTRA_INPUTS="$(wildcard constraints/*.sdc) $(GRADE_FLOORPLAN_DEF)" \
@@ -55,3 +55,29 @@ grade-trial: grade-place
 	@cat $(GRADE_DIR)/trial/trial_classes.rpt
 
 .PHONY: grade-trial
+
+# FLOORPLAN AND SCAN CHECK
+# The outline is release 1.1's, so the utilization follows the grade's netlist. Its bound is the 900 MHz
+# target plus two points: the grade's netlist starts at 54.6% of the core, and the tree, repair and hold
+# buffers bring the routed core to 59%, which routed without overflow once the channel mouths were kept free.
+GRADE_UTILIZATION_MAX = 56
+
+grade-check-floorplan: $(GRADE_FINAL).def
+	$(PYTHON) scripts/check_floorplan.py --def $< --netlist $(GRADE_SYNTH) --lef-dir $(PLATFORM_DIR)/lef \
+	  --utilization $(CORE_UTILIZATION) --utilization-max $(GRADE_UTILIZATION_MAX) --aspect $(DIE_ASPECT_RATIO) \
+	  --channel $(MACRO_CHANNEL) --halo $(MACRO_ROWS_HALO_X) $(MACRO_ROWS_HALO_Y) \
+	  --layers $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) --chains $(SCAN_CHAINS)
+
+# The outer make reaches the grade's files through the inner make, and only there.
+ifndef GRADE_INNER
+$(GRADE_FINAL).def $(GRADE_FINAL).odb $(GRADE_FINAL).gds $(GRADE_FINAL).v: | grade-layout ;
+endif
+
+# EQUIVALENCE
+# The final netlist against the release 1.1 RTL. The inner make takes the netlist as built.
+grade-equivalence: $(GRADE_FINAL).v
+	$(MAKE) --no-print-directory -o $< equivalence EQ_NETLIST=$< EQ_DIR=$(BUILD)/equivalence-grade \
+	  DESIGN_JSON=$(GRADE_DESIGN_JSON) SYNTH_DIR=$(GRADE_DIR)/synth
+
+
+.PHONY: grade-check-floorplan grade-equivalence

@@ -200,9 +200,14 @@ def check_outline(design, masters, sites, netlist, args, report):
             synthesized += width * height
     start = 100.0 * (synthesized + macro_area) / core_area
     placed = 100.0 * placed_area / core_area
-    report("utilization", abs(start - args.utilization) <= 1.0,
-           f"core {core[2] - core[0]:.3f} x {core[3] - core[1]:.3f} um, {start:.1f}% from the "
-           f"synthesized netlist for {args.utilization}%, {placed:.1f}% placed")
+    if args.utilization_max is None:
+        report("utilization", abs(start - args.utilization) <= 1.0,
+               f"core {core[2] - core[0]:.3f} x {core[3] - core[1]:.3f} um, {start:.1f}% from the "
+               f"synthesized netlist for {args.utilization}%, {placed:.1f}% placed")
+    else:
+        report("utilization", start <= args.utilization_max,
+               f"core {core[2] - core[0]:.3f} x {core[3] - core[1]:.3f} um, {start:.1f}% from the "
+               f"synthesized netlist, at most {args.utilization_max}% in a fixed outline, {placed:.1f}% placed")
     return core
 
 
@@ -470,6 +475,8 @@ def main():
     parser.add_argument("--netlist", required=True, help="synthesized netlist")
     parser.add_argument("--lef-dir", required=True, help="folder of the kit's LEF files")
     parser.add_argument("--utilization", type=float, required=True, help="starting utilization, %%")
+    parser.add_argument("--utilization-max", type=float, help="bound on the starting utilization, %%, "
+                                                               "where the outline is given")
     parser.add_argument("--aspect", type=float, required=True, help="die width over height")
     parser.add_argument("--channel", type=float, required=True, help="least channel between facing "
                                                                       "macros, um")
