@@ -214,20 +214,36 @@ clean-layout:
 	rm -rf $(RESULTS) $(REPORTS) $(LOGS) $(STAMPS)
 
 # ORDERING MODELS
-# Run outside CI. Each model must finish within five minutes, and a time-out fails.
+# Run outside CI. Each model must finish within five minutes, and a time-out fails. The crossing model runs once
+# for each grade, at nine clk edges per pclk period (900 MHz) and at ten (1.0 GHz).
 MODEL_DIR = $(BUILD)/murphi
 MODEL_THREADS ?= 8
-MODELS = ordering handshake
+CROSSING_RATIOS = 9 10
+MODELS = ordering $(CROSSING_RATIOS:%=handshake-%)
 
 model:
 	@command -v rumur >/dev/null || (apt-get update && apt-get install -y rumur)
 	@mkdir -p $(MODEL_DIR)
-	set -e; for name in $(MODELS); do \
-	  rumur --threads $(MODEL_THREADS) --colour off model/murphi/$$name.m -o $(MODEL_DIR)/$$name.c; \
-	  cc -O2 -mcx16 -o $(MODEL_DIR)/$$name $(MODEL_DIR)/$$name.c -lpthread; \
-	  timeout 300 $(MODEL_DIR)/$$name > $(MODEL_DIR)/$$name.log 2>&1 || { tail -60 $(MODEL_DIR)/$$name.log; exit 1; }; \
-	  grep -A2 'State Space Explored' $(MODEL_DIR)/$$name.log; \
+	cp model/murphi/ordering.m $(MODEL_DIR)/ordering.m
+	set -e; for ratio in $(CROSSING_RATIOS); do \
+	  sed 's/^  APB_PERIOD : [0-9]*;/  APB_PERIOD : '$$ratio';/' model/murphi/handshake.m > $(MODEL_DIR)/handshake-$$ratio.m; \
+	  grep -q "^  APB_PERIOD : $$ratio;" $(MODEL_DIR)/handshake-$$ratio.m; \
 	done
+	@status=0; for name in $(MODELS); do \
+	  rumur --threads $(MODEL_THREADS) --colour off --pack-state off $(MODEL_DIR)/$$name.m -o $(MODEL_DIR)/$$name.c \
+	    && cc -O2 -mcx16 -o $(MODEL_DIR)/$$name $(MODEL_DIR)/$$name.c -lpthread || exit 1; \
+	  timeout 300 $(MODEL_DIR)/$$name > $(MODEL_DIR)/$$name.log 2>&1; \
+	  code=$$?; \
+	  if [ $$code -eq 0 ] && grep -q 'No error found' $(MODEL_DIR)/$$name.log; then \
+	    echo "PASS $$name: $$(grep -A2 'State Space Explored' $(MODEL_DIR)/$$name.log | tail -1 | sed 's/^[[:space:]]*//')"; \
+	  else \
+	    grep -v 'states explored in' $(MODEL_DIR)/$$name.log | tail -40; \
+	    grep -i -m1 'failed\|deadlock' $(MODEL_DIR)/$$name.log; \
+	    echo "FAIL $$name: exit $$code (124 is the five-minute limit), trace in $(MODEL_DIR)/$$name.log"; \
+	    status=1; \
+	  fi; \
+	done; \
+	exit $$status
 
 .PHONY: model
 

@@ -1,7 +1,8 @@
 -- CONSTANTS
 const
-  APB_PERIOD : 9;                           -- clk edges in one pclk period
-  RESET_MINIMUM : 36;                       -- clk edges in the specification's 40 ns
+  APB_PERIOD : 9;                           -- clk edges in one pclk period (10 at 1.0 GHz)
+  RESET_MINIMUM : 4 * APB_PERIOD;           -- clk edges in the specification's 40 ns
+  REPORT_LIMIT : 4 * APB_PERIOD;            -- clk edges in four pclk cycles, for CORE_RESET
   RESET_BUDGET : 1;                         -- resets after the power-up one
   LATENCY : 8;                              -- pclk cycles for CONTROL or status to cross
   COMMAND_LIMIT : 8;                        -- pclk cycles for COMMAND_BUSY to fall
@@ -735,7 +736,7 @@ invariant "CORE_RESET is clear only over a status sent since the core reset"
   (rst_n & !CoreResetBit()) -> (!isundefined(status_copy.fresh) & status_copy.fresh);
 
 invariant "CORE_RESET is set within four pclk cycles of rst_n falling"
-  (!rst_n & core_reset_length = RESET_MINIMUM) -> CoreResetBit();
+  (!rst_n & core_reset_length >= REPORT_LIMIT) -> CoreResetBit();
 
 -- COVERAGE
 cover "a command runs"
