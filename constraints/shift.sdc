@@ -22,3 +22,11 @@ set bist_budget 4000
 foreach part {ingress egress apb test crossings} {
     source [file join $constraints $part.sdc]
 }
+
+# RESETS AND BIST REQUEST
+# The tester drives the resets and bist_enable too, so they take the tester budget of their own domain. The
+# set_max_delay and the hold cut of the crossing constraints still apply to them.
+set_input_delay {*}$core_edge -max $core_test_budget [get_ports {rst_n bist_enable}]
+set_input_delay {*}$core_edge -min 0 [get_ports {rst_n bist_enable}]
+set_input_delay {*}$apb_edge -max $apb_test_budget [get_ports presetn]
+set_input_delay {*}$apb_edge -min 0 [get_ports presetn]

@@ -105,11 +105,12 @@ foreach name [dict get $listed {partially unannotated}] {
 }
 
 # ENDPOINTS
-# Every endpoint must be timed. check_setup also lists a register input whose only arrival comes from an input
-# without input delay, although a set_max_delay bounds it (in shift, the inputs behind the test-mode reset
-# bypass). Such an input counts as timed when its worst path ends on that bound at a clocked register.
+# Every endpoint must be timed against a clock. An endpoint that check_setup lists fails even where a
+# set_max_delay bounds its worst path, because that bound alone means an input port without its input delay.
+# The two kinds are named apart to help the diagnosis.
 # Given the shift SDC written before the clock gates were left open (CHECK_SDC_DIR set to a copy of it), the check
-# fails with 13,149 unconstrained endpoints at SS and at FF.
+# fails with 13,149 unconstrained endpoints at SS and at FF. Given the release 1.1 shift SDC, it fails on the
+# three synchronizer first stages behind rst_n, presetn and bist_enable, which had no input delay there.
 with_output_to_variable setup_report {check_setup -verbose -unconstrained_endpoints}
 set listed {}
 set reported 0
@@ -155,6 +156,10 @@ foreach name $listed {
 }
 if {[llength $unconstrained]} {
   lappend problems "[llength $unconstrained] unconstrained endpoints, first [join [lrange $unconstrained 0 4] {, }]"
+}
+if {[dict size $bounded]} {
+  lappend problems "[dict size $bounded] endpoints bounded by set_max_delay only, first\
+    [join [lrange [dict keys $bounded] 0 4] {, }]"
 }
 
 # WORST PATHS
