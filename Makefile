@@ -169,6 +169,9 @@ include eco/sources.mk
 # RELEASE 1.2
 include grade/grade.mk
 
+# Bench checks on the patched RTL that the sign-off bench cannot hold
+include tests/bench/bench.mk
+
 # SIGN-OFF
 # From a clean checkout this builds every stage to the GDS, ECO included, runs the sign-off command and then
 # the project's own checks on the final layout: scan shift, the four-state reset run, the SLVT share and the
