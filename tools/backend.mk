@@ -53,7 +53,7 @@ BACKEND_STAMPS = $(BACKEND_DIR)/stamps
 CTS_STEPS ?=
 
 $(BACKEND_STAMPS)/cts: $(PLACED_DB) $(FLOW)/cts.tcl $(CTS_STEPS) $(BACKEND_INPUTS) FORCE
-	$(call stamp,$(filter-out FORCE,$^),$(CTS_ARGS) $(HOLD_REPAIR_ARGS))
+	$(call stamp,$(filter-out FORCE,$^),$(CTS_ARGS) $(HOLD_REPAIR_ARGS)$(if $(HOTSPOT_MEANS), $(HOTSPOT_MEANS)))
 
 $(BACKEND_RESULTS)/4_cts.odb: $(BACKEND_STAMPS)/cts
 	$(call backend_stage,$(PLACED_DB),cts.tcl)
