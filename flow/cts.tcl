@@ -440,9 +440,11 @@ foreach inst [$block getInsts] {
     dict lappend padded 1 $name
   }
 }
-dict for {sites names} $padded {
-  set_placement_padding -instances [get_cells $names] -left $sites -right $sites
-  puts "cts: $sites free sites each side of [llength $names] clock and hold cells"
+if {![info exists ::env(HOTSPOT_MEANS)] || $::env(HOTSPOT_MEANS)} {
+  dict for {sites names} $padded {
+    set_placement_padding -instances [get_cells $names] -left $sites -right $sites
+    puts "cts: $sites free sites each side of [llength $names] clock and hold cells"
+  }
 }
 detailed_placement
 check_placement -verbose

@@ -124,6 +124,10 @@ pdngen
 set north_span 36
 set tech [ord::get_db_tech]
 
+# HOTSPOT_MEANS=0 leaves out the local and band straps, for a layout to compare the hot spots against.
+set hotspot_means [expr {![info exists ::env(HOTSPOT_MEANS)] || $::env(HOTSPOT_MEANS)}]
+set strap_macros [expr {$hotspot_means ? $macros : {}}]
+
 # Supply boxes and vias of the core grid
 set grid_boxes {}
 set grid_vias {}
@@ -163,7 +167,7 @@ set macro_top [tcl::mathfunc::max {*}[lmap macro $macros {[$macro getBBox] yMax}
 set north [expr {$macro_top - round($north_span * $dbu)}]
 set local_straps 0
 set local_vias 0
-foreach west [lrange $macros 0 end-1] east [lrange $macros 1 end] {
+foreach west [lrange $strap_macros 0 end-1] east [lrange $strap_macros 1 end] {
   if {[$west getOrient] ne "MY" || [$east getOrient] ne "R0"} {
     continue
   }
@@ -292,8 +296,10 @@ set band_depth 24
 set macro_bottom [tcl::mathfunc::min {*}[lmap macro $macros {[$macro getBBox] yMin}]]
 set band [list [$core xMin] [expr {$macro_bottom - round($band_depth * $dbu)}] \
   [expr {([$core xMin] + [$core xMax]) / 2}] $macro_bottom]
-lassign [add_m6_pairs $band {0.333 0.667}] straps vias
-puts "pdn: $straps M6 straps and $vias vias in the lane band under the western macros"
+if {$hotspot_means} {
+  lassign [add_m6_pairs $band {0.333 0.667}] straps vias
+  puts "pdn: $straps M6 straps and $vias vias in the lane band under the western macros"
+}
 
 write_db $::env(OUTPUT_DB)
 write_def [file rootname $::env(OUTPUT_DB)].def
