@@ -49,7 +49,7 @@ LAYER_SETTINGS = $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(MIN_CLK_ROUTING_LAY
 
 # POWER GRID
 export BUMP_PITCH = 50
-PDN_SETTINGS = $(BUMP_PITCH)
+PDN_SETTINGS = $(BUMP_PITCH)$(if $(HOTSPOT_MEANS), $(HOTSPOT_MEANS))
 
 # PLACEMENT
 export PLACE_DENSITY = 0.62
@@ -184,6 +184,7 @@ signoff: $(BACKEND_RESULTS)/7_final.gds $(SIM_NETLIST_RVT)
 	$(PYTHON) scripts/ir_worst.py $(SIGNOFF_DIR)/eag/ir
 	$(MAKE) handoff
 	$(MAKE) signoff-eco1
+	$(MAKE) signoff-1g
 
 # Release 1.1: the ECO on the release 1.0 database, its sign-off, the same checks on its netlist, its
 # equivalence with the changed RTL and its hand-off views.
@@ -207,6 +208,26 @@ equivalence-eco1: $(ECO_FINAL).v eco-synth
 	  SYNTH_DIR=$(ECO_DIR)/synth
 
 .PHONY: signoff-eco1 equivalence-eco1
+
+# Release 1.2: the 1.0 GHz grade laid out anew from the release 1.1 RTL, its sign-off, the same checks on its
+# netlist with the grade's own bounds (ingress_ready at least 20 ps, hold buffers at most release 1.1's), its
+# equivalence with that RTL, the bench checks outside sign-off at both periods, and its hand-off views.
+GRADE_SIGNOFF_CONFIG = signoff/eag-1g.toml
+GRADE_HOLD_BUFFERS_MAX = 2823
+
+signoff-1g: grade-layout
+	$(MAKE) -o $(GRADE_FINAL).odb $(GRADE_SIM_DIR)/eag_rvt.v
+	signoff run $(GRADE_SIGNOFF_CONFIG) -j $(SIGNOFF_CORES)
+	$(MAKE) -o $(GRADE_FINAL).def -o $(GRADE_SIM_DIR)/eag_rvt.v grade-scan-shift grade-xcheck grade-check-floorplan
+	$(PYTHON) scripts/slvt_share.py $(GRADE_FINAL).def
+	$(PYTHON) scripts/ir_worst.py $(SIGNOFF_DIR)/eag-1g/ir
+	$(PYTHON) scripts/port_slack.py $(SIGNOFF_DIR)/eag-1g --ready-min 0.020
+	$(PYTHON) scripts/hold_classes.py --def $(GRADE_FINAL).def --max $(GRADE_HOLD_BUFFERS_MAX)
+	$(MAKE) -o $(GRADE_FINAL).odb grade-equivalence
+	$(MAKE) eco-bench-checks
+	$(MAKE) handoff-1g
+
+.PHONY: signoff-1g
 
 # TARGETS
 layout: place check-floorplan picture

@@ -11,6 +11,10 @@ HANDOFF_DIR = $(BUILD)/handoff
 HANDOFF_LAYOUT = $(BACKEND_RESULTS)/7_final
 SIGNOFF_RUN = $(SIGNOFF_DIR)/eag
 
+# A grade's functional and BIST constraints stand in its own folder; shift mode is shared.
+HANDOFF_SDC_DIR = constraints
+handoff_sdc = $(firstword $(wildcard $(HANDOFF_SDC_DIR)/$(1).sdc) constraints/$(1).sdc)
+
 HANDOFF_LOGS = $(HANDOFF_DIR)/logs
 FINAL_DB = $(HANDOFF_LAYOUT).odb
 IR_REPORTS = $(foreach rail,VDD VSS,$(foreach kind,voltage.csv current.csv log,$(SIGNOFF_RUN)/ir/$(rail).$(kind)))
@@ -37,13 +41,14 @@ handoff: $(HANDOFF_LAYOUT).gds
 
 # Timing views, one session a corner
 	for corner in $(HANDOFF_CORNERS); do \
-	  VIEW_CORNER=$$corner VIEW_DIR=$(HANDOFF_DIR) START_DB=$(FINAL_DB) SDC_FILE=constraints/func.sdc \
+	  VIEW_CORNER=$$corner VIEW_DIR=$(HANDOFF_DIR) START_DB=$(FINAL_DB) SDC_FILE=$(call handoff_sdc,func) \
 	    $(ROUTER) -log $(HANDOFF_LOGS)/views_$$corner.log $(FLOW)/handoff.tcl || exit 1; \
 	done
 
 # Constraints, one flat file a mode
 	for mode in $(HANDOFF_MODES); do \
-	  VIEW_MODE=$$mode VIEW_DIR=$(HANDOFF_DIR) SDC_FILE=constraints/$$mode.sdc START_DB=$(FINAL_DB) \
+	  sdc=$(HANDOFF_SDC_DIR)/$$mode.sdc; test -f $$sdc || sdc=constraints/$$mode.sdc; \
+	  VIEW_MODE=$$mode VIEW_DIR=$(HANDOFF_DIR) SDC_FILE=$$sdc START_DB=$(FINAL_DB) \
 	    $(ROUTER) -log $(HANDOFF_LOGS)/sdc_$$mode.log $(FLOW)/write_sdc.tcl || exit 1; \
 	done
 
@@ -60,6 +65,15 @@ HANDOFF_ECO1 = HANDOFF_RELEASE=1.1 HANDOFF_GOAL=handoff-eco1 HANDOFF_DIR=$(BUILD
 handoff-eco1:
 	@test -n "$(ECO_FINAL)" || { echo "handoff-eco1: the ECO layout stage is not part of this build"; exit 1; }
 	$(MAKE) --no-print-directory handoff $(HANDOFF_ECO1)
+
+# RELEASE 1.2
+# The 1.0 GHz grade's views, timed at 1.000 ns from its own constraints and sign-off run.
+HANDOFF_GRADE = HANDOFF_RELEASE=1.2 HANDOFF_GOAL=handoff-1g HANDOFF_DIR=$(BUILD)/handoff-1g \
+  HANDOFF_LAYOUT=$(GRADE_FINAL) SIGNOFF_RUN=$(SIGNOFF_DIR)/eag-1g HANDOFF_SDC_DIR=$(GRADE_SDC_DIR) \
+  HOTSPOT_RECORD=$(GRADE_HOTSPOT_RECORD)
+
+handoff-1g:
+	$(MAKE) --no-print-directory -o $(GRADE_FINAL).gds handoff $(HANDOFF_GRADE)
 
 # STANDALONE SDC CHECK
 # Each hand-off SDC is read alone in the static timer with the hand-off netlist and parasitics, at each corner.
@@ -135,7 +149,8 @@ handoff-manifest:
 	  for mode in $(HANDOFF_MODES); do \
 	    echo "eag_$$mode.sdc"; \
 	    echo "    Constraints of the $$mode mode, one flat file that reads on its own (times in ps, capacitance in fF)."; \
-	    echo "    Written by make $(HANDOFF_GOAL) from constraints/$$mode.sdc on $(FINAL_DB) with sign-off's parasitics."; \
+	    sdc=$(HANDOFF_SDC_DIR)/$$mode.sdc; test -f $$sdc || sdc=constraints/$$mode.sdc; \
+	    echo "    Written by make $(HANDOFF_GOAL) from $$sdc on $(FINAL_DB) with sign-off's parasitics."; \
 	    grep -h '^Case analysis on ' $(HANDOFF_LOGS)/sdc_$$mode.log | fold -s -w 108 | sed 's/ *$$//; s/^/    /'; \
 	  done; \
 	  echo "$(patsubst $(SIGNOFF_RUN)/%,%,$(IR_REPORTS))"; \
@@ -151,4 +166,4 @@ handoff-manifest:
 	} > $(HANDOFF_DIR)/MANIFEST.txt
 	@cat $(HANDOFF_DIR)/MANIFEST.txt
 
-.PHONY: handoff handoff-eco1 check-handoff-sdc handoff-manifest
+.PHONY: handoff handoff-eco1 handoff-1g check-handoff-sdc handoff-manifest

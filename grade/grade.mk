@@ -10,6 +10,7 @@ GRADE_RESULTS = $(GRADE_DIR)/backend/results
 GRADE_FINAL = $(GRADE_RESULTS)/7_final
 GRADE_START_DEF = $(ECO_FINAL).def
 GRADE_FLOORPLAN_DEF = $(GRADE_DIR)/floorplan.def
+GRADE_HOTSPOT_RECORD = runs/grade-ir-1.rst
 
 # The inner make takes the floorplan DEF as built: with the grade's backend folder named, its rule would
 # lead back to the grade's own layout. The netlist is named too, since the outer make exports the 900 MHz one.
@@ -74,8 +75,19 @@ $(GRADE_FINAL).def $(GRADE_FINAL).odb $(GRADE_FINAL).gds $(GRADE_FINAL).v: | gra
 endif
 
 # EQUIVALENCE
-# The final netlist against the release 1.1 RTL. The inner make takes the netlist as built.
-grade-equivalence: $(GRADE_FINAL).v
+# The final netlist against the release 1.1 RTL. The proof starts from any power-up state, in which the copy of
+# the ready register may differ from the register for one cycle, and it finds no relation for the copy. So the
+# copy is first checked to take the register's next state, scan enable and clock root, and then folded back:
+# its readers go to the register, and the folded netlist is proved. The inner make takes that netlist as built.
+GRADE_FOLDED = $(GRADE_DIR)/fold/eag.v
+
+$(GRADE_FOLDED): $(GRADE_FINAL).odb $(FLOW)/fold_copy.tcl
+	@mkdir -p $(@D)
+	START_DB=$< OUTPUT_NETLIST=$@ COPY_NAME=u_ingress.ready_copy_reg COPY_SOURCE='u_ingress.ready_reg*' \
+	  $(ROUTER) -log $(@D)/fold.log $(FLOW)/fold_copy.tcl > /dev/null || { grep -h '^FAIL' $(@D)/fold.log; exit 1; }
+	@grep -h '^PASS\|^fold:' $(@D)/fold.log
+
+grade-equivalence: $(GRADE_FOLDED)
 	$(MAKE) --no-print-directory -o $< equivalence EQ_NETLIST=$< EQ_DIR=$(BUILD)/equivalence-grade \
 	  DESIGN_JSON=$(GRADE_DESIGN_JSON) SYNTH_DIR=$(GRADE_DIR)/synth
 

@@ -56,6 +56,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--prefix", default="hold")
+    parser.add_argument("--max", type=int, help="fail above this many hold buffers")
     args = parser.parse_args()
 
     try:
@@ -181,6 +182,11 @@ def main():
     print("| --- | --- | --- | --- |")
     for kind in CLASSES:
         print(f"| {kind} | {counts[kind]} | {len(endpoints[kind])} | {shared[kind]} |")
+    if args.max is not None:
+        if len(holds) > args.max:
+            print(f"FAIL hold buffers: {len(holds)}, above {args.max}")
+            return 1
+        print(f"PASS hold buffers: {len(holds)}, at most {args.max}")
     return 0
 
 
