@@ -148,15 +148,18 @@ lanes-check:
 	@for lanes in 5 6 7; do if $(LINT) -GLANES=$$lanes $(RTL_FILES) tb/models/*.v > /dev/null 2>&1; then echo "FAIL LANES=$$lanes elaborates"; exit 1; fi; done
 	@echo "PASS LANES 4 and 8 elaborate, 5 to 7 stop"
 
-test: model-check lanes-check bench eco-bench
+test: model-check lanes-check bench eco-bench grade-bench
 
-# The release 1.1 bench, on the patched RTL
+# The release 1.1 bench, on the patched RTL, and the same bench at the grade's 1.000 ns clock
 eco-bench: eco-sources
 	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench --out $(SIGNOFF_DIR)/bench-eco1
 
+grade-bench: eco-sources
+	signoff run $(GRADE_SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench --out $(SIGNOFF_DIR)/bench-1g
+
 # The landing checks: the bench, its coverage and its mutants, the flow through placement with its gates, the
 # equivalence of the placed netlist and the early sign-off run on it.
-ci: test mutants place gates check-floorplan equivalence-placed early
+ci: test mutants place gates check-floorplan equivalence-placed early grade-early
 
 # HAND-OFF VIEWS
 include flow/handoff.mk
@@ -216,6 +219,7 @@ GRADE_SIGNOFF_CONFIG = signoff/eag-1g.toml
 GRADE_HOLD_BUFFERS_MAX = 2823
 
 signoff-1g: grade-layout
+	$(MAKE) grade-floorplan-cut
 	$(MAKE) -o $(GRADE_FINAL).odb $(GRADE_SIM_DIR)/eag_rvt.v
 	signoff run $(GRADE_SIGNOFF_CONFIG) -j $(SIGNOFF_CORES)
 	$(MAKE) -o $(GRADE_FINAL).def -o $(GRADE_SIM_DIR)/eag_rvt.v grade-scan-shift grade-xcheck grade-check-floorplan

@@ -9,12 +9,11 @@ GRADE_SYNTH = $(GRADE_DIR)/synth/eag.v
 GRADE_RESULTS = $(GRADE_DIR)/backend/results
 GRADE_FINAL = $(GRADE_RESULTS)/7_final
 GRADE_START_DEF = $(ECO_FINAL).def
-GRADE_FLOORPLAN_DEF = $(GRADE_DIR)/floorplan.def
+GRADE_FLOORPLAN_DEF = grade/floorplan.def
 GRADE_HOTSPOT_RECORD = runs/grade-ir-1.rst
 
-# The inner make takes the floorplan DEF as built: with the grade's backend folder named, its rule would
-# lead back to the grade's own layout. The netlist is named too, since the outer make exports the 900 MHz one.
-GRADE_MAKE = $(MAKE) --no-print-directory -o $(GRADE_FLOORPLAN_DEF) GRADE_INNER=1 \
+# The netlist is named, since the outer make exports the 900 MHz one.
+GRADE_MAKE = $(MAKE) --no-print-directory GRADE_INNER=1 \
   SYNTH_DIR=$(GRADE_DIR)/synth DESIGN_JSON=$(GRADE_DESIGN_JSON) SYNTH_NETLIST_FILES=$(GRADE_SYNTH) \
   SYNTH_SDC=$(GRADE_SDC_DIR)/eag.sdc SYNTH_SDC_FILES="$(wildcard constraints/*.sdc $(GRADE_SDC_DIR)/*.sdc)" \
   SDC_FILE=$(GRADE_SDC_DIR)/eag.sdc LAYOUT_EXTRA_INPUTS="$(wildcard constraints/*.sdc) $(GRADE_FLOORPLAN_DEF)" \
@@ -27,15 +26,22 @@ GRADE_MAKE = $(MAKE) --no-print-directory -o $(GRADE_FLOORPLAN_DEF) GRADE_INNER=
 GRADE_GLOBAL_ROUTE_ARGS = -congestion_iterations 100
 
 # OUTLINE AND PINS
-# The outline, rows, tracks, macro row and signal pins of the release 1.1 final layout.
-$(GRADE_FLOORPLAN_DEF): $(GRADE_START_DEF) scripts/def_floorplan.py
+# The outline, rows, tracks, macro row and signal pins of the release 1.1 final layout, cut from its DEF. The
+# cut is committed, so that the grade places without the release 1.1 layout; it is cut again from that layout
+# and must come out the same.
+$(GRADE_DIR)/floorplan.def: $(GRADE_START_DEF) scripts/def_floorplan.py
 	@mkdir -p $(@D)
 	$(PYTHON) scripts/def_floorplan.py --def $< --macros fakeram_256x128 --output $@
+
+grade-floorplan-cut: $(GRADE_DIR)/floorplan.def
+	@cmp -s $< $(GRADE_FLOORPLAN_DEF) || { diff $< $(GRADE_FLOORPLAN_DEF) | head -20; \
+	  echo "grade-floorplan-cut: FAIL $(GRADE_FLOORPLAN_DEF) differs from the cut of $(GRADE_START_DEF)"; exit 1; }
+	@echo "grade-floorplan-cut: PASS $(GRADE_FLOORPLAN_DEF) is the cut of $(GRADE_START_DEF)"
 
 grade-synth: eco-sources
 	$(GRADE_MAKE) $(GRADE_SYNTH)
 
-grade-place: eco-sources $(GRADE_FLOORPLAN_DEF)
+grade-place: eco-sources
 	$(GRADE_MAKE) $(GRADE_DIR)/layout/results/3_place.odb
 
 grade-cts: grade-place
@@ -44,7 +50,7 @@ grade-cts: grade-place
 grade-layout: grade-place
 	$(GRADE_MAKE) $(GRADE_FINAL).gds
 
-.PHONY: grade-synth grade-place grade-cts grade-layout
+.PHONY: grade-synth grade-place grade-cts grade-layout grade-floorplan-cut
 
 # TRIAL
 # The placed netlist with the tree, timed at SS before any repair: failing paths by class and the slack of
@@ -93,3 +99,11 @@ grade-equivalence: $(GRADE_FOLDED)
 
 
 .PHONY: grade-check-floorplan grade-equivalence
+
+# EARLY SIGN-OFF
+# The grade placed from its own synthesis in the release 1.1 outline, and sign-off's early run on it, in CI.
+grade-early: grade-place
+	signoff run $(GRADE_SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --early $(GRADE_DIR)/layout/results/3_place.def \
+	  --out $(SIGNOFF_DIR)/early-1g
+
+.PHONY: grade-early
