@@ -5,7 +5,7 @@ The plan was reviewed against the requirements alone before the RTL was written,
 operation; limits, errors and mode changes; and the budgets. A later review of the plan added R-1 and R-2, and
 the findings from the signed-off layout of run signoff-4 are R-3 to R-5. Each row gives the failing case, its
 severity, the fix now in the design, and the test or run that covers it. Bench runs are named by their plusargs.
-The review of the release 1.1 ECO is in its own table below.
+The reviews of the release 1.1 ECO and of the release 1.2 speed grade are in their own tables below.
 
 .. list-table::
    :header-rows: 1
@@ -161,7 +161,8 @@ The review of the release 1.1 ECO is in its own table below.
 Release 1.1 ECO
 ---------------
 
-The ECO plan was read against the frozen RTL, bench, scripts and sign-off configuration of release 1.0.
+The ECO plan was read against the frozen RTL, bench, scripts and sign-off configuration of release 1.0. CR-9
+to CR-12 were found in the review of release 1.1 after its release.
 
 .. list-table::
    :header-rows: 1
@@ -223,3 +224,110 @@ The ECO plan was read against the frozen RTL, bench, scripts and sign-off config
      - The specification gives the share formula at both lane counts.
      - ``make eco-lanes4``, the register's run at four lanes
 
+   * - CR-9
+     - Found after release 1.1: the APB status copy loading in every ``pclk`` cycle but the toggle's samples the
+       core's status word while it may change, so 57 bits cross without the handshake, and no port shows it.
+     - Serious
+     - A check bound into the APB unit stops the bench when the copy changes at any edge but the one after a
+       new toggle leaves the synchronizer. Sign-off's bench cannot hold it (its ``design`` check refuses a
+       bench that reaches inside the design), so it runs with the locked bench at both grades' periods.
+     - ``make eco-status-copy``, 24 runs; all 12 runs stop on it with the mutant (run mutants-2). The mutant
+       stays a survivor of sign-off's draw.
+   * - CR-10
+     - Found after release 1.1: the count's saturation at 0xFFFFFF ran only at four lanes, outside the bench.
+     - Minor
+     - A bench of its own at eight lanes writes the count just below the limit, then checks the hold at
+       0xFFFFFF, the clear with ABANDONED and the carry into bit 23.
+     - ``make eco-stall-saturation`` at 1.111 and 1.0 ns; a counter without the hold and the no-clear fault
+       both fail it (run mutants-2)
+   * - CR-11
+     - Found after release 1.1: the README built a release with ``git checkout v1.0``, but a fresh clone carries
+       no tags.
+     - Minor
+     - The README gives each release's commit as the way to build it, with the tag beside it.
+     - README
+   * - CR-12
+     - Found after release 1.1: three shift-mode synchronizer first stages were bounded only by
+       ``set_max_delay`` from ``rst_n``, ``presetn`` and ``bist_enable``, which OpenSTA calls unconstrained.
+     - Minor
+     - In shift mode the three ports take the tester budget as input delay, and the hand-off SDC check fails
+       on any endpoint bounded only by ``set_max_delay``.
+     - The hand-off SDC check on releases 1.0 and 1.1, failing on the old shift SDC (run handoff-sdc-1), and on
+       every release's hand-off views in ``make signoff``
+
+Release 1.2 speed grade
+-----------------------
+
+The plan of the 1.0 GHz grade was read against the release 1.1 scripts, settings and run records. SR-1 to SR-4
+are its findings, SM-1 to SM-5 the minor points.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - SR-1
+     - The 900 MHz floorplan derives the die from the synthesized area in steps of eight rows and places the
+       pins twice, so the grade's larger netlist and a new placement would change the outline or the pin
+       order.
+     - Serious
+     - The grade's floorplan reads die, rows, tracks, macro row and every signal pin from a cut of the release
+       1.1 final DEF, locks the pins and places none. The cut is committed and checked against that DEF. The
+       grade's floorplan check bounds the starting utilization at 56% of the fixed core.
+     - ``frozen`` (ports, pins, pin order, outline) against release 1.1 and ``make grade-check-floorplan``
+       (54.6%), run grade-1; ``make grade-floorplan-cut``
+   * - SR-2
+     - The settings common to both grades held the 900 MHz scan budgets, BIST outputs and SRAM power
+       adjustment, which the grade's ``sdc`` and ``power`` would judge wrongly.
+     - Serious
+     - The modes, the scan budgets (40% of the period), the BIST outputs (500 and 450 ps) and the SRAM
+       adjustment (0.79 and 0.85 mW, each from its grade's own power run) stand in each grade's own file.
+     - ``sdc`` and ``power`` of ``eag-1g``; the instance report of run grade-1 (1.505 mW a macro); ``sdc``,
+       ``power`` and the early run of releases 1.0 and 1.1 give the same results as before the move
+   * - SR-3
+     - A tap at the ``clk`` pin puts a register about 127 ps ahead of the mean, far outside the 50 ps
+       port-register window, and moving the capture registers with it costs the ingress inputs and hold.
+     - Serious
+     - The ready and port-reset stage registers move beside the port gate on SLVT cells and take taps no
+       further ahead than the window less 5 ps. The capture registers keep their place, and their slot gate
+       trees take stronger buffers.
+     - ``clocks`` (port-register skew 26.0 ps) and ``scripts/port_slack.py`` (+40.1 ps at ``ingress_ready``),
+       hold buffers by class (port 1,211 to 879), run grade-1
+   * - SR-4
+     - The plan took the ``ingress_ready`` slack for the lane stage, and skew around the three-stage lane loop
+       sums to zero.
+     - Minor
+     - A trial at 1.000 ns counts the failing paths by class and gives each loop stage's slack before any
+       layout work. Synthesis at 1.000 ns closes every stage, so no skew is used.
+     - Run grade-trial-1
+   * - SM-1
+     - The port-reset stage register also launches ``ingress_ready``.
+     - Minor
+     - Both launch registers are moved and take their own taps.
+     - The tree stage's log (stage register at 205.3 ps, ready register at 206.8 ps, mean 241.9 ps); sign-off
+       times both, worst the ready register at +40.1 ps (run grade-1)
+   * - SM-2
+     - The grade's cell ceiling is twice the release 1.1 synthesis, 53,778.
+     - Minor
+     - None needed.
+     - ``size`` of ``eag-1g`` (27,294 cells)
+   * - SM-3
+     - The 65% ingress budget assumes that the path outside the block also closes at 1.0 GHz.
+     - Minor
+     - The integration notes state it as a condition of the grade.
+     - ``doc/integration.rst``, section The 1.0 GHz grade
+   * - SM-4
+     - The egress window shrinks by 61 ps, to 550 ps, and ``egress_ready`` was once the worst path.
+     - Minor
+     - None needed.
+     - Run grade-trial-1 (no egress path misses, +69.2 ps worst); ``slack`` of ``eag-1g``
+   * - SM-5
+     - The crossing model ran nine ``clk`` edges per ``pclk`` period, and the shortest reset passed with one
+       period to spare.
+     - Minor
+     - The model runs at nine and at ten edges; the reset length follows the ratio.
+     - ``make model``; at ten edges 39 edges pass and 38 fail (run crossing-2)

@@ -107,3 +107,9 @@ grade-early: grade-place
 	  --out $(SIGNOFF_DIR)/early-1g
 
 .PHONY: grade-early
+
+# PICTURE
+grade-picture: grade-layout
+	$(GRADE_MAKE) $(GRADE_DIR)/backend/reports/7_final.png
+
+.PHONY: grade-picture
