@@ -148,7 +148,7 @@ lanes-check:
 	@for lanes in 5 6 7; do if $(LINT) -GLANES=$$lanes $(RTL_FILES) tb/models/*.v > /dev/null 2>&1; then echo "FAIL LANES=$$lanes elaborates"; exit 1; fi; done
 	@echo "PASS LANES 4 and 8 elaborate, 5 to 7 stop"
 
-test: model-check lanes-check bench eco-bench grade-bench
+test: model-check lanes-check bench eco-bench grade-bench eco-stall-saturation
 
 # The release 1.1 bench, on the patched RTL, and the same bench at the grade's 1.000 ns clock
 eco-bench: eco-sources

@@ -10,17 +10,21 @@ is specified in the interface document, and the implementation plan explains how
 Views
 -----
 
-Two releases are handed over. Release 1.0 (tag ``v1.0``) is the signed-off tape-out database. Release 1.1 is a
-functional ECO on that database, which adds the STALL_CYCLES register and sets REVISION in CONFIG to 1 (see
-Registers in release 1.1 below); its ports, pins, outline and every start cell's place are those of release 1.0.
+Three databases are handed over. Release 1.0 (commit c0b31f2, tag ``v1.0``) is the signed-off tape-out database.
+Release 1.1 (commit de1205f, tag ``v1.1``) is a functional ECO on that database, which adds the STALL_CYCLES
+register and sets REVISION in CONFIG to 1 (see Registers in release 1.1 below); its ports, pins, outline and
+every start cell's place are those of release 1.0. Release 1.2 adds the 1.0 GHz grade of release 1.1, laid out
+anew in the same outline with the same pins (see The 1.0 GHz grade below). A clone carries no tags, so a release
+is built from its commit.
 
-``make handoff`` writes the views of release 1.0 into ``build/handoff``, and ``make handoff-eco1`` those of
-release 1.1 into ``build/handoff-eco1``, with the same files and names. ``make signoff`` ends with both. Nothing
-there is committed, since every view is rebuilt from the sources. The layout views are written from the final
-database.
+``make handoff`` writes the views of release 1.0 into ``build/handoff``, ``make handoff-eco1`` those of release
+1.1 into ``build/handoff-eco1`` and ``make handoff-1g`` those of the grade into ``build/handoff-1g``, with the
+same files and names. ``make signoff`` ends with all three. Nothing there is committed, since every view is
+rebuilt from the sources. The layout views are written from the final database.
 The parasitics and the IR reports are copied from the sign-off run, so that a view holds what sign-off judged.
 The target stops before it writes anything when that run is missing, when it judged another DEF or GDS than the
-final one, or when the hot-spot record (run hotspot-1) is not in the repository.
+final one, or when the hot-spot record (run hotspot-1 for the 900 MHz layouts, run grade-ir-1 for the grade) is
+not in the repository.
 
 .. list-table::
    :header-rows: 1
@@ -53,7 +57,7 @@ final one, or when the hot-spot record (run hotspot-1) is not in the repository.
      - ``ir/worst.txt``
      - The ten worst instances of each rail, fill and tap cells left out
    * - Hot-spot record
-     - ``hotspot-1.rst``
+     - ``hotspot-1.rst`` (``grade-ir-1.rst`` for the grade)
      - Copy of the committed record
    * - SDC check
      - ``sdc_check.txt``
@@ -70,11 +74,9 @@ unconstrained endpoint and on a crash. It prints the worst setup and hold slack 
 In OpenSTA the kit's clock gate cells pass no rising edge while their test enable is held at 1. The shift SDC
 therefore holds ``scan_en`` at 1 on the scan flops' SE pins and not on the port, and leaves the clock gates' SE
 pins free, so that the gates pass the clock and every register behind them is timed. No other pin takes another
-value than with the case analysis on the port. Three first stages of synchronizers (``u_apb.u_sync.stage1[2]``,
-``u_link.u_sync.stage1[2]`` and ``u_bist_sync.stage1``) are reached in shift only from ``rst_n``, ``presetn`` and
-``bist_enable`` through the test-mode reset bypass. Those ports have no input delay but a ``set_max_delay``
-bound, so OpenSTA's ``check_setup`` lists the three as unconstrained, and the check reports them apart as
-bounded.
+value than with the case analysis on the port. In shift mode ``rst_n``, ``presetn`` and ``bist_enable`` are
+tester pins with an input delay, so the synchronizer first stages that they reach through the test-mode reset
+bypass are timed, and the check fails on any endpoint that only a ``set_max_delay`` bounds.
 
 Registers in release 1.1
 ------------------------
@@ -89,6 +91,24 @@ source that offers a beat in every cycle, the stall share is STALL_CYCLES / (STA
 The one new load in the ingress window is the stall sample register beside the ``ingress_valid`` pin, which also
 reads the ready register's output. Nothing at the ports changed, and the port budgets of release 1.0 hold; the
 figures below give the slack of both releases.
+
+The 1.0 GHz grade
+-----------------
+
+The grade is release 1.1's RTL and function for tiles that run ``clk`` at 1.000 ns. Its ports, pins and pin
+order, outline and macro row equal release 1.1's, so it drops into the same slot. The registers do not tell
+the grades apart, and REVISION reads 1 in both. The grade is a property of the layout and its sign-off, so
+the chip's netlist must name which database stands in each tile.
+
+The port budgets keep their share of the period (see Port timing by mode): 650 ps for the ingress inputs and
+``ingress_ready``, 450 ps for the egress outputs, ``egress_ready`` and the BIST status, 40% of the period for
+the scan ports and 4 ns for APB. The uncertainties stay 33 ps for setup and 8 ps for hold, and ``pclk`` and
+the shift clocks stay at 10 ns. The 65% ingress share keeps the block's side of the path from the
+tensor-product unit in proportion, so the grade may be placed only where the path outside the block, across
+the die to that unit, also closes at 1.0 GHz. The same holds for the egress path to the node-update unit.
+
+The grade's Liberty views at SS and FF are timed at 1.000 ns from its functional SDC, one session a corner,
+and its SDC files are written per mode at the new period (``constraints/grade``; shift mode is shared).
 
 Outline, pins and keep-outs
 ---------------------------
@@ -229,50 +249,62 @@ Every port has its own buffer at the pin inside the block.
    :header-rows: 1
 
    * - Ports
-     - func and bist
+     - func and bist, 900 MHz
+     - func and bist, 1.0 GHz grade
      - shift
      - Counted from
    * - Ingress inputs
      - 722 ps
+     - 650 ps
      - 4 ns
      - Mean ``clk`` arrival
    * - ``ingress_ready``
      - 722 ps
+     - 650 ps
      - 4 ns
      - The ``clk`` pin in func and bist, the mean ``clk`` arrival in shift
    * - Egress outputs, ``egress_ready``
      - 500 ps
+     - 450 ps
      - 4 ns
      - Mean ``clk`` arrival
    * - APB inputs and outputs
      - 4 ns
      - 4 ns
+     - 4 ns
      - Mean ``pclk`` arrival
    * - ``scan_in[14:0]``, ``scan_out[14:0]``
      - 444 ps
+     - 400 ps
      - 4 ns
      - Mean ``clk`` arrival
    * - ``scan_in[15]``, ``scan_out[15]``
      - 4 ns
      - 4 ns
+     - 4 ns
      - Mean ``pclk`` arrival
    * - ``bist_done``, ``bist_fail``
      - 500 ps
+     - 450 ps
      - 4 ns
      - Mean ``clk`` arrival
    * - ``rst_n``
      - 1.111 ns to every endpoint, no hold check
-     - 10 ns, no hold check
-     - The pin
+     - 1.000 ns to every endpoint, no hold check
+     - 4 ns input delay, 10 ns to every endpoint, no hold check
+     - The pin; in shift the mean ``clk`` arrival
    * - ``presetn``
      - 10 ns to every endpoint, no hold check
-     - 10 ns, no hold check
-     - The pin
+     - 10 ns to every endpoint, no hold check
+     - 4 ns input delay, 10 ns to every endpoint, no hold check
+     - The pin; in shift the mean ``pclk`` arrival
    * - ``bist_enable``
      - Held at 0 in func and 1 in bist
-     - 10 ns to every endpoint, no hold check
-     - The pin
+     - Held at 0 in func and 1 in bist
+     - 4 ns input delay, 10 ns to every endpoint, no hold check
+     - The pin; in shift the mean ``clk`` arrival
    * - ``test_mode``, ``scan_en``
+     - Held at 0
      - Held at 0
      - Held at 1
      - Case analysis
@@ -289,7 +321,8 @@ Clocks and resets
    * - Port
      - Requirement
    * - ``clk``
-     - 1.111 ns (900 MHz) in func and bist, 10 ns in shift, rising edges only
+     - 1.111 ns (900 MHz), or 1.000 ns in the 1.0 GHz grade, in func and bist, 10 ns in shift, rising edges
+       only
    * - ``pclk``
      - 10 ns in every mode, asynchronous to ``clk``
    * - Both clocks

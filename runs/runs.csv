@@ -14,3 +14,6 @@ hotspot-1,cd90ca7,sign-off (final layout),44.3,0,8.7,0,0,32308,5254,44.3,0,8.7,5
 signoff-5,cd90ca7,"sign-off (clean rebuild, release 1.0)",44.3,0,8.7,0,0,32308,5254,44.3,0,8.7,5396.7,0,8.7,44.3,0,8.7,2811,signoff-5.rst
 eco1-1,cd90ca7 + eco d9c6b63,"sign-off (release 1.1 ECO on the release 1.0 database)",38.4,0,8.8,0,0,32775,5319,38.4,0,8.8,5312.1,0,8.8,38.4,0,8.8,2823,eco1-1.rst
 release-1.1,cd90ca7 + eco d9c6b63,"sign-off of both releases (clean rebuild of de1205f, release 1.1)",38.4,0,8.8,0,0,32775,5319,38.4,0,8.8,5312.1,0,8.8,38.4,0,8.8,2823,release-1.1.rst
+grade-trial-1,cd90ca7 + eco d9c6b63,"placement with the tree, no repair (1.0 GHz trial)",-144.0,-502.0,,,,,,-144.0,,,,,,,,,,grade-trial-1.rst
+grade-1,cd90ca7 + eco d9c6b63,"sign-off (release 1.2, the 1.0 GHz grade)",36.9,0,11.0,0,0,33110,5340,36.9,0,11.0,5091.3,0,11.0,36.9,0,11.0,2334,grade-1.rst
+grade-ir-1,cd90ca7 + eco d9c6b63,"timing, power and IR of the grade without the hot-spot means",24.8,0,10.7,0,,,,24.8,0,10.7,5122.1,0,10.7,24.8,0,10.7,2154,grade-ir-1.rst

@@ -154,6 +154,16 @@ module eag_stall_saturation_tb;
     #(CLK_DRIVE_NS);
   endtask
 
+  task automatic wait_ready(input int limit, input string after);
+    for (int wait_cycles = 0; ingress_ready !== 1'b1; wait_cycles++) begin
+      if (wait_cycles == limit) begin
+        fail($sformatf("ingress_ready still low %0d cycles after %s", limit, after));
+        break;
+      end
+      clk_wait(1);
+    end
+  endtask
+
   // Offers a beat at the next edges, each of which must refuse it
   task automatic offer_refused(input int edges, input string what);
     longint refused_before;
@@ -245,13 +255,7 @@ module eag_stall_saturation_tb;
     presetn = 1'b1;
     #(7.1);
     rst_n = 1'b1;
-    for (int wait_cycles = 0; ingress_ready !== 1'b1; wait_cycles++) begin
-      if (wait_cycles == 400) begin
-        fail("ingress_ready still low 400 cycles after power-up");
-        break;
-      end
-      clk_wait(1);
-    end
+    wait_ready(400, "power-up");
     for (int attempt = 0; attempt < 40; attempt++) begin
       apb_read(STATUS_ADDRESS, data);
       if (data[CORE_RESET_BIT] === 1'b0) break;
@@ -320,13 +324,7 @@ module eag_stall_saturation_tb;
     check_stall_cycles(24'h80_0001, "offers across bit 23");
 
     bist_enable = 1'b0;
-    for (int wait_cycles = 0; ingress_ready !== 1'b1; wait_cycles++) begin
-      if (wait_cycles == 8000) begin
-        fail("ingress_ready still low 8000 cycles after bist_enable fell");
-        break;
-      end
-      clk_wait(1);
-    end
+    wait_ready(8000, "bist_enable fell");
     check_stall_cycles(24'h80_0001, "after the memory test and its clear");
     $display("stall_saturation: %0d refusals counted at the ports, %0d cycles", refusals, cycle);
     finish_run();
