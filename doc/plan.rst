@@ -370,7 +370,7 @@ Crossing model
 --------------
 
 The second model follows the APB end and the core end of both crossings cycle by cycle: nine ``clk`` edges to a
-``pclk`` period, two-flop synchronizers that pass a change after two or three edges of their clock, both reset
+``pclk`` period at 900 MHz and ten in the 1.0 GHz grade, two-flop synchronizers that pass a change after two or three edges of their clock, both reset
 synchronizers, the two-edge wait of each end after its reset, the resend of the control word, COMMAND_BUSY,
 CLEAR_REFUSED and CORE_RESET, with an APB master that writes CONTROL or COMMAND at any time and one further reset
 of either side at any ``clk`` slot after power-up. The control unit is reduced to answering a command one cycle
@@ -385,7 +385,8 @@ the refusal while the APB end was still taking the acknowledge, and the acknowle
 level was taken as an acknowledge. The refusal now has no reset, and the APB end stops taking acknowledges as
 soon as it sees the core reset. The model then passes in 19.6 million states. It also shows that the 40 ns
 minimum reset is close to the bound: 35 ``clk`` periods pass and 34 fail, because the core end would resume
-before the APB end's reset has reached it.
+before the APB end's reset has reached it. At ten edges a ``pclk`` period, 39 pass and 38 fail, so the 40 ns
+reset keeps one period to spare at both clocks (run crossing-2).
 
 Release 1.1 ECO
 ---------------
@@ -414,3 +415,26 @@ an inverted output and needs an inverter for each use of its value.
 - **Spares.** A cluster of ten cells (two scan flops, NAND2, NOR2, two inverters, AO22, two buffers and a tie
   cell) goes into each 40 um tile of the core with a quarter of its area outside the macros: 13 clusters in
   about 17,000 um2 of core outside the macros.
+
+Release 1.2 speed grade
+-----------------------
+
+The 1.0 GHz grade lays release 1.1's sources out again for ``clk`` at 1.000 ns, in release 1.1's outline and with
+its pins. It has a design description, constraints, floorplan, tree steps and sign-off configuration of its own
+and runs the shared stages in its own build folder, so the 900 MHz databases rebuild as they were.
+
+- **Floorplan.** Die, rows, tracks, macro row and every signal pin come from a cut of the release 1.1 final DEF,
+  which is committed and checked against that DEF. The pins are locked and never placed. Soft blockages keep
+  global placement out of the top 8 um of each channel, where logic reaches its neighbours only through the
+  1 um strip above the macro row.
+- **Synthesis.** The same script at the new period. A trial with the tree, before repair, counts the failing
+  paths by class and gives each lane loop stage's slack; at 1.000 ns every stage keeps over 39 ps, so no skew
+  is used (run grade-trial-1).
+- **Ready path.** The stall sample reads a copy of the ready register, made in the floorplan. Before the tree,
+  the ready register and the port-reset stage register move beside the gate that drives ``ingress_ready`` and
+  take SLVT cells; after the first repair each takes a tap no further ahead of the mean arrival than 5% of the
+  period less 5 ps.
+- **Slot gates.** The buffers that feed the two slot gates and the buffers of their gated trees take the next
+  stronger cell, so that the ingress capture registers are clocked earlier at FF and need fewer hold buffers.
+- **Sign-off settings.** The modes, scan and BIST budgets and the SRAM power adjustment stand in each grade's
+  file; the SRAM model at 1.0 GHz is 0.3 mW plus 4.11 mW an access a cycle.

@@ -4,31 +4,36 @@ Damselfish-EAG is the edge-to-node scatter aggregator of one spatial-domain tile
 accelerator. Each cycle it takes one feature row of one edge (eight BF16 message components and their radial
 weights), multiplies them in eight lanes and adds the products into FP32 accumulators for 256 nodes x 4 rows,
 held in four node banks of two 256x128 SRAMs each. At the end of a pass it streams every node to the
-node-update unit and clears the banks. It is one flat block, `eag`, in ASAP7 at 900 MHz.
+node-update unit and clears the banks. It is one flat block, `eag`, in ASAP7 at 900 MHz, with a 1.0 GHz grade
+of the same function, footprint and pins.
 
 ![Final layout, cells only: the eight SRAMs along the north edge, lanes below them, ingress at the west edge, egress at the east](doc/layout.png)
 
 The picture is the final layout of release 1.0 (run signoff-5), with wiring and fill hidden. The release 1.1
-layout is the same with 467 cells added; `runs/eco1-1_layout.png` highlights them.
+layout is the same with 467 cells added (`runs/eco1-1_layout.png`), and the 1.0 GHz grade is laid out anew in
+the same outline (`runs/grade-1_layout.png`).
 
-**Status: two releases, each with SIGNOFF PASS.**
+**Status: three databases, each with SIGNOFF PASS.** A clone carries no tags, so each release is built from its
+commit (`git checkout COMMIT`, then `make signoff`); the tag stands beside it.
 
-- **Release 1.0** (commit c0b31f2, tag `v1.0`) is the tape-out database. `make signoff` on a clean clone of that
-  commit, with an empty home folder, rebuilt the RTL (cd90ca7) to the GDS and gave SIGNOFF PASS (30 passed, 4 not
-  applicable), with the project's own checks passing on the same layout (run signoff-5).
+- **Release 1.0** (commit c0b31f2, tag `v1.0`) is the tape-out database at 900 MHz. `make signoff` on a clean
+  clone of that commit, with an empty home folder, rebuilt the RTL (cd90ca7) to the GDS and gave SIGNOFF PASS
+  (30 passed, 4 not applicable), with the project's own checks passing on the same layout (run signoff-5).
 - **Release 1.1** (commit de1205f, tag `v1.1`) adds the STALL_CYCLES register and CONFIG REVISION = 1 as a
   functional ECO on the release 1.0 database: no start cell moved, removed or resized, and ports, pins and
-  outline are unchanged. Its sign-off configuration `signoff/eag-eco1.toml` holds the same limits, a `[frozen]`
-  table against the release 1.0 layout, and the ECO's own goals on `frozen`'s figures and on timing. `make
-  signoff` on a clean clone of that commit, with an empty home folder, gave SIGNOFF PASS for `eag` (30 passed)
-  and for `eag-eco1` (31 passed, `frozen`, `record` and 13 of 13 goals among them, 3 not applicable), with the
-  project's own checks passing on both layouts (run release-1.1). The release 1.1 figures below come from run
-  eco1-1, which that rebuild reproduced byte for byte.
+  outline are unchanged. `signoff/eag-eco1.toml` holds the same limits, a `[frozen]` table against the release
+  1.0 layout and the ECO's own goals. The clean rebuild of that commit gave SIGNOFF PASS for `eag` and
+  `eag-eco1` (run release-1.1); the figures come from run eco1-1.
+- **Release 1.2** (commit RELEASE_COMMIT, tag `v1.2`) adds `eag-1g`, the 1.0 GHz grade of release 1.1: the same
+  RTL and function laid out again for `clk` at 1.000 ns, with release 1.1's outline, pins and pin order
+  (`frozen` passes against it). `signoff/eag-1g.toml` includes the locked 1.0 GHz limits. RELEASE_STATUS
 
 The frozen RTL and bench stay as they were, so `make` still rebuilds release 1.0 byte for byte. Release 1.1 is
 built on top of it: `eco/` holds the RTL and bench patches, which make applies to a copy in `build/eco1/src`,
-and the netlist patch, which the ECO stages (`flow/eco1_*.tcl`) apply to the release 1.0 final database.
-`make signoff` builds and signs off both.
+and the netlist patch, which the ECO stages (`flow/eco1_*.tcl`) apply to the release 1.0 final database. The
+grade (`grade/`, `constraints/grade/`, `flow/grade_*.tcl`) synthesizes those patched sources at 1.000 ns and
+runs the shared layout stages in `build/grade`, from a committed cut of the release 1.1 final DEF
+(`grade/floorplan.def`). `make signoff` builds and signs off all three.
 
 ## Targets
 
@@ -52,7 +57,30 @@ and the netlist patch, which the ECO stages (`flow/eco1_*.tcl`) apply to the rel
 | Cells | about 26,000 at synthesis (first estimate 48,000) | 26,254 at synthesis, 32,308 placed, 2,811 of them hold buffers | 26,889 at synthesis of the changed RTL; 32,775 placed, 2,823 of them hold buffers |
 | Power, power virus at TT | (no limit) | 36.6 mW, of which SRAMs 17.3 mW (estimate) | 36.7 mW, of which SRAMs 17.2 mW (estimate) |
 
-Figures that rest on the SRAM power model or on its typical-only timing view are estimates.
+Figures that rest on the SRAM power model or on its typical-only timing view are estimates. The shift-mode
+figures of releases 1.0 and 1.1 are those of runs signoff-5 and eco1-1; since then the resets and `bist_enable`
+take an input delay in shift mode, which run release-1.2 times (see What is closed and open).
+
+### The 1.0 GHz grade (run grade-1)
+
+| Target | Specification or goal | Release 1.1 (run eco1-1) | Grade (run grade-1) |
+| --- | --- | --- | --- |
+| Setup at SS, func and bist | WNS at least 0 at 1.000 ns, TNS 0 | +38.4 ps at 1.111 ns | +36.9 ps (ingress inputs); TNS 0 |
+| Setup at SS, shift | met at 10 ns | +5312.1 ps | +5091.3 ps |
+| Hold at FF, every mode | WNS at least 0, TNS 0 | +8.8 ps | +11.0 ps; TNS 0 |
+| `ingress_ready` | 650 ps outside, insertion counted; at least +20 ps | +38.4 ps (722 ps) | +40.1 ps |
+| Ingress inputs, setup / hold | 650 ps outside | +75.0 / +13.4 ps (722 ps) | +36.9 / +13.6 ps |
+| Egress outputs, `egress_ready` | 450 ps outside | met (500 ps) | met (sign-off `slack`) |
+| SLVT share | at most 35% of cells | 7.02% | 6.55% of 33,110 |
+| Hold buffers | at most 2,823, by class | 2,823 (macro 418, scan 1,186, port 1,211, register 8) | 2,334 (436, 1,005, 879, 14) |
+| Port-register skew; clock slew | at most 50 ps; at most 60 ps | 29.1 ps; 41.8 ps | 26.0 ps; 34.7 ps |
+| Static IR, power virus at its own power | at most 2.4% a rail; SRAMs at 0.3 mW + 4.11 mW an access a cycle | 1.60% / 1.52% | 1.79% / 1.70%; 2.00% / 1.98% without the hot-spot means (run grade-ir-1) |
+| Power at TT, power virus | (no limit) | 36.7 mW, leakage 1.09 mW (1.43 mW at SS) | 40.6 mW, leakage 1.09 mW (1.44 mW at SS) |
+| Sustained stall share | at most 10% | 3.07% | 3.07% |
+| Outline, pins | equal to release 1.1 | | `frozen` passes (ports, pins, pin order, outline) |
+| DRC, LVS, antenna | as release 1.0 | 0 violations; LVS clean | 0 violations; LVS clean; the kit has no antenna rules |
+| Cells | at most 53,778 at synthesis | 26,889 | 27,294 at synthesis, 33,110 placed |
+
 
 ## What release 1.1 changed and cost
 
@@ -66,48 +94,65 @@ Figures that rest on the SRAM power model or on its typical-only timing view are
   from +48.5 to +38.4 ps, now the worst path; every other figure moved by 0.2 ps or less. Hold buffers rose by
   12 (2,811 to 2,823). The longest scan chain grew from 526 to 574 flops.
 
+## What the 1.0 GHz grade changed and cost
+
+- **Lane loop:** synthesis at 1.000 ns closes it. A trial placement with the tree, before repair, left every
+  stage of the loop over 39 ps, where the 900 MHz synthesis had missed the add stage by up to 39.4 ps, so no
+  skew is used (run grade-trial-1). The synthesis has 1.5% more cells than release 1.1's.
+- **`ingress_ready`:** the stall sample reads a copy of the ready register, so the register drives the port gate
+  alone; the ready and port-reset stage registers sit beside that gate on SLVT cells and take taps that stay
+  inside the port-register window. +40.1 ps against +38.4 ps at 900 MHz.
+- **Ingress capture:** the slot gate trees take stronger buffers, and the ingress hold buffers fell from 1,211
+  to 879. The ingress inputs, at +36.9 ps, are now the worst path.
+- **Routing:** soft blockages keep the top 8 um of each channel free of logic, where the egress read logic
+  had overflowed the strip above the macro row.
+- **Cost:** 33,110 placed cells (+335), SLVT 6.55% (7.02%), 2,334 hold buffers (2,823), 40.6 mW at TT on the
+  power virus (+10.5%, the SRAM model's share with the clock), the same leakage, and VDD 1.79% / VSS 1.70% of
+  static drop (1.60% / 1.52%). Releases 1.0 and 1.1 rebuild byte for byte from the shared scripts (run
+  release-1.2).
+
 ## What is closed and open
 
 Closed:
 
 - Specification (`doc/interface.rst`), plan (`doc/plan.rst`), integration notes and review table, with the
-  release 1.1 register and the ECO review (CR-1 to CR-8).
-- Bit-exact reference model and its generated cases; Murphi models of the ordering and of the APB
-  crossing (`make model`).
+  release 1.1 register, the ECO review (CR-1 to CR-12) and the speed grade review (SR-1 to SR-4, SM-1 to SM-5).
+- Bit-exact reference model and its generated cases; Murphi models of the ordering and of the APB crossing, the
+  latter at nine and ten `clk` edges per `pclk` period (`make model`, run crossing-2).
 - RTL of every unit at full size, eight lanes (four also builds), frozen (cd90ca7); release 1.1 as a patch.
-- Self-checking testbench, eleven runs in release 1.0 and twelve in release 1.1 (`+test=stall_count`);
-  coverage and mutants meet their bars in CI on both; the register's runs at four lanes (`make eco-lanes4`).
-- Constraints by mode, synthesis, equivalence, floorplan, grid, scan, placement, clock tree, routing, ECO and GDS.
-- All eight macros share one clock leaf with their port registers, and the hold buffers fell from 3,819 to
-  2,811, each class with its cause (run dr16-2).
-- IR hot spots cleared by clock buffer spacing and M6 straps along the macros' south edge (run hotspot-1).
-- A planted fault for each of the project's own checks and for the bench, in both releases; sign-off's
-  `faults` check passes (10 in release 1.0, 14 in release 1.1).
-- Release 1.1 as a scripted ECO on the release 1.0 database: `frozen` passes against it, the ECO's goals are met,
-  `equiv` and `rtl` prove the ECO netlist against the changed RTL, and the project's own equivalence proof of the
-  ECO netlist passes (`make equivalence-eco1`).
-- SIGNOFF PASS on both layouts, the scan shift and reset runs on both netlists, and the hand-off views of both
-  releases with their manifests (`doc/integration.rst`). Each hand-off SDC is read alone in the static timer at
-  SS and FF, and every endpoint is timed in every mode.
+- Self-checking testbench, locked; eleven runs in release 1.0 and twelve in release 1.1 and the grade, whose
+  bench runs at 1.000 ns; coverage and mutants meet their bars. The count's saturation at eight lanes and the
+  status copy's crossing are checked outside sign-off's bench (run mutants-2).
+- Constraints by mode for both periods, synthesis, equivalence, floorplan, grid, scan, placement, clock tree,
+  routing, ECO and GDS.
+- Release 1.1 as a scripted ECO on the release 1.0 database, and the grade as a layout of its own in release
+  1.1's outline and pins, each with `frozen`, its goals, `equiv` and `rtl`, and the project's own equivalence
+  proof.
+- IR hot spots cleared by clock buffer spacing and local straps at both periods (runs hotspot-1, grade-ir-1).
+- A planted fault for each of the project's own checks and for the bench, in every configuration; sign-off's
+  `faults` passes (10 in release 1.0, 14 in release 1.1, 12 in the grade).
+- Hand-off views of all three databases with their manifests (`doc/integration.rst`). Each hand-off SDC is read
+  alone in the static timer at SS and FF, and every endpoint is timed in every mode, the reset and BIST ports in
+  shift mode included (run handoff-sdc-1).
 
 Open:
 
-- 1,211 hold buffers serve the ingress inputs, whose 0 ps minimum delay meets capture registers clocked about
-  35 ps after the tree's mean at FF behind the slot gates; stronger slot subtrees or an earlier tap would remove
-  most of them (run dr16-2).
-- The worst IR spots, 1.60% and 1.52%, are still led by gate roots in the channel between the second and third
-  low macros; M6 straps along the channels overflowed the global route (run hotspot-1).
-- Three synchronizer first stages are reached in shift mode only from reset and BIST ports that a
-  `set_max_delay` bounds without an input delay; the hand-off SDC check lists them apart as bounded, and
-  OpenSTA's `check_setup` reports them as unconstrained (`doc/integration.rst`).
-- Three mutants survive in release 1.0; each was shown to change nothing at the ports (`runs/mutants-1.rst`).
-- In release 1.1 the count and status registers lie about 30 um north of the link logic, since the nearer rows
-  are full, and hang on six lane leaves; the ready register's output carries the one new load of the ingress
-  window (run eco1-1).
-- A fourth mutant survives in release 1.1: the APB status copy loading in every cycle but the toggle's, which
-  shows the same values earlier than the handshake and no port sees within the specified 8 `pclk` cycles. The
-  count's saturation takes 16.8 million cycles and runs only at four lanes (`make eco-lanes4`), outside the
-  sign-off bench (run eco1-1).
+- The project's equivalence proof of the grade runs on the final netlist with the ready register's copy folded
+  back, after a check that the copy takes the register's cell, next state, scan enable and clock. On the
+  unfolded netlist the proof found no relation for the copy from power-up (run grade-1). Sign-off's `equiv` and
+  `rtl` take the unfolded netlist.
+- Mutant 90 of release 1.1 (the APB status copy loading in every cycle but the toggle's) still survives sign-off's
+  mutant draw: the check that catches it reaches inside the design, which sign-off's bench refuses, so it runs
+  in `make eco-status-copy`, outside CI. The three mutants of release 1.0 also survive (`runs/mutants-1.rst`).
+- In the 900 MHz layouts the ingress inputs keep 1,211 hold buffers and the IR spots of run hotspot-1; the grade
+  has 879 and its own spots.
+- The shift budget that sign-off's configuration gives the reset and BIST ports did not bind in a trial with a
+  larger value; the SDC's input delays are checked by the hand-off SDC check.
+- The ECO stages and the grade's floorplan repeat some lines of the frozen scripts, which `duplicates` shows;
+  they stay copies so that the frozen scripts keep their release 1.0 content. The saturation bench repeats the
+  locked bench's port list.
+
+No limit was found that misstates the requirements, and `signoff/pending` is empty.
 
 ## Using it
 
@@ -115,17 +160,20 @@ The test command, which CI runs:
 
     make ci
 
-It runs the model checks, the lane-count check, the testbench of both releases (release 1.1 on the patched
-copy) and the coverage and mutants of release 1.0 under the sign-off command, the flow through placement with
-its gates, the floorplan check, the equivalence proof of the placed netlist and the early sign-off run.
+It runs the model checks, the lane-count check, the testbench of all three configurations (release 1.1 and the
+grade on the patched copy), the count's saturation at eight lanes, the coverage and mutants of release 1.0 under
+the sign-off command, the flow through placement with its gates, the floorplan check, the equivalence proof of
+the placed netlist and the early sign-off run, and the grade's placement with its early sign-off run.
 
 `make signoff` builds everything from a clean checkout to the GDS, runs the whole sign-off with its planted
 faults and the project's own checks, and writes the hand-off views (GDS, LEF, Liberty per corner, netlist, SPEF
 per corner, SDC per mode, IR reports and the hot-spot record, with a manifest) into `build/handoff`. It then
-runs the release 1.1 ECO on that database, signs it off with `signoff/eag-eco1.toml`, runs the same checks on
-its netlist with its equivalence proof, and writes its views into `build/handoff-eco1`. Release 1.0 alone is
-`make handoff` (or `git checkout v1.0` and `make signoff`); release 1.1 alone from a built release 1.0 is
-`make signoff-eco1`. `make model` runs the Murphi models outside CI.
+runs the release 1.1 ECO on that database and signs it off with `signoff/eag-eco1.toml` (views in
+`build/handoff-eco1`), and lays out and signs off the grade with `signoff/eag-1g.toml` (views in
+`build/handoff-1g`), each with the same checks, its equivalence proof and the bench checks outside sign-off.
+Release 1.0 alone is `make handoff`; release 1.1 alone from a built release 1.0 is `make signoff-eco1`, and the
+grade from a built release 1.1 `make signoff-1g`. To build an older release, check out its commit (above) and run
+`make signoff`. `make model` runs the Murphi models outside CI.
 
 Needed on the machine: the sign-off command `signoff` (the project's sign-off), the synthesis, layout, simulation
 and equivalence tools named in `tools/README.rst`, OpenROAD, KLayout, Verilator, Python 3 with NumPy, and the
@@ -137,12 +185,13 @@ ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`. `build/` may be a link 
 | --- | --- |
 | `rtl/` | The RTL of release 1.0, one module per file |
 | `eco/` | Release 1.1: RTL and bench patches, patch logic, netlist patch and the ECO's make rules |
+| `grade/` | Release 1.2: the 1.0 GHz grade's design description, make rules and floorplan cut |
 | `tb/` | Testbench and simulation models |
 | `model/` | Reference model, case generator, Murphi models |
-| `tests/` | Generated cases, scan shift and reset benches |
-| `constraints/` | SDC by mode |
+| `tests/` | Generated cases, scan shift and reset benches, bench checks outside sign-off, planted faults |
+| `constraints/` | SDC by mode; the grade's in `constraints/grade` |
 | `flow/` | Layout scripts by stage |
-| `signoff/` | Sign-off configurations of both releases and the limits |
+| `signoff/` | Sign-off configurations of the three databases and the limits |
 | `scripts/` | Checks and helpers of the flow |
 | `tools/` | Everything that names the tools |
 | `doc/` | Specification, plan, integration notes, review |
