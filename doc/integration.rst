@@ -383,7 +383,9 @@ Figures of the current layout
 -----------------------------
 
 Every figure in these notes that moves with the layout stands in this table and nowhere else. Release 1.0's come
-from run signoff-5 and release 1.1's from run eco1-1, from their sign-off reports unless the row says otherwise.
+from run signoff-5, release 1.1's from run eco1-1 and the grade's from run grade-1, from their sign-off reports
+unless the row says otherwise. The SDC check rows of releases 1.0 and 1.1 predate the shift-mode input delays of
+the resets and ``bist_enable``, which run release-1.2 times.
 The table is refreshed from the report of each run that changes a layout.
 
 .. list-table::
@@ -392,47 +394,61 @@ The table is refreshed from the report of each run that changes a layout.
    * - Figure
      - Release 1.0, run signoff-5
      - Release 1.1, run eco1-1
+     - 1.0 GHz grade, run grade-1
    * - Worst setup slack, SS, func and bist
      - +44.3 ps (lane 1, align to add); ``ingress_ready`` +48.5 ps
      - +38.4 ps (``ingress_ready``); lane 1 align to add +44.5 ps
+     - +36.9 ps (ingress inputs); ``ingress_ready`` +40.1 ps
    * - Worst hold slack, FF
      - +8.7 ps
      - +8.8 ps
+     - +11.0 ps
    * - Ingress inputs, worst setup at SS / hold at FF
      - +74.7 / +13.3 ps
      - +75.0 / +13.4 ps
+     - +36.9 / +13.6 ps
    * - Mean ``clk`` arrival at the registers, SS / TT / FF
      - 195.0 / 149.5 / 126.4 ps
      - 197.4 / 151.1 / 127.6 ps
+     - 191.5 / 146.8 / 124.1 ps
    * - Mean ``pclk`` arrival at the registers, SS / TT / FF
      - 57.5 / 43.8 / 37.0 ps
      - 62.5 / 47.7 / 40.3 ps
-   * - Spread of the port registers about the mean, worst corner (limit 55.6 ps)
+     - 55.9 / 43.2 / 36.9 ps
+   * - Spread of the port registers about the mean, worst corner (limit 55.6 ps at 900 MHz)
      - 29.0 ps
      - 29.1 ps
+     - 26.0 ps (limit 50 ps)
    * - Clock slew at register pins, TT (limit 60 ps)
      - 41.8 ps
      - 41.8 ps
+     - 34.7 ps
    * - Static drop at the power-virus power, VDD / VSS (limit 2.4% of the 0.7 V analysis supply)
      - 1.60% (11.2 mV) / 1.52% (10.6 mV)
      - 1.60% (11.2 mV) / 1.52% (10.7 mV)
+     - 1.79% (12.5 mV) / 1.70% (11.9 mV)
    * - Worst IR instance of each rail
      - ``clkbuf_0__09110_`` at (18.0, 52.6) um on VDD, ``clkbuf_0__09065_`` at (83.7, 86.9) um on VSS
      - the same instances
+     - ``clkbuf_0__09134_`` at (11.2, 52.6) um on VDD, ``_42322_`` at (55.1, 36.7) um on VSS
    * - Power on the power-virus run, SRAMs included (estimate)
      - 36.6 mW, of which the SRAMs 17.3 mW
      - 36.7 mW, of which the SRAMs 17.2 mW
+     - 40.6 mW, of which the SRAMs 18.8 mW
    * - Placed cells, of which hold buffers
      - 32,308, of which 2,811
      - 32,775, of which 2,823, with 130 spare cells in 13 clusters
+     - 33,110, of which 2,334
    * - Scan chain lengths (scan shift run, all non-inverting)
      - chains 0 to 14: 526; chain 15: 88
      - chain 0: 527; chain 2: 574; the other ``clk`` chains 526; chain 15: 112
+     - ``clk`` chains 529 or 530 (nine inverting); chain 15: 112
    * - SDC check of the hand-off, worst setup / hold per mode at SS and FF
      - func and bist +44.3 / +36.2 ps at SS and +162.5 / +8.7 ps at FF, shift +5,396.8 / +36.2 ps at SS and
        +5,691.9 / +8.7 ps at FF; no unconstrained endpoint
      - func and bist +38.4 / +36.0 ps at SS and +161.1 / +8.8 ps at FF, shift +5,312.1 / +36.0 ps at SS and
        +5,649.5 / +8.8 ps at FF; no unconstrained endpoint
+     - GRADE_SDC_CHECK
 
 Known limits
 ------------
@@ -450,7 +466,12 @@ Known limits
 - Release 1.1 adds 13 clusters of spare cells (``spare_*``: two scan flops, NAND2, NOR2, two inverters, AO22
   and two buffers, inputs tied low by a tie cell of their own, outputs open), about one in every 40 x 40 um of
   the core outside the macros, for a later metal-only fix. Their flops are on no scan chain.
-- The ingress inputs take 1,211 hold buffers: their 0 ps minimum delay meets capture registers that are clocked
-  about 35 ps after the tree's mean at FF (run dr16-2). A neighbour that launches ingress data later than its
-  mean clock arrival gives the block more hold margin there than the SDC assumes.
-- Three mutants survive, and each was shown to change nothing at the ports (run mutants-1, surviving mutants).
+- The ingress inputs take 1,211 hold buffers in releases 1.0 and 1.1 and 879 in the grade: their 0 ps minimum
+  delay meets capture registers that are clocked after the tree's mean at FF (run dr16-2). A neighbour that
+  launches ingress data later than its mean clock arrival gives the block more hold margin there than the SDC
+  assumes.
+- The grade has no spare cells. Its stall sample reads a copy of the ingress ready register
+  (``u_ingress.ready_copy_reg``), which is on a scan chain like any flop.
+- Three mutants survive, and each was shown to change nothing at the ports (run mutants-1, surviving mutants). A
+  fourth, in the APB status copy of release 1.1 and the grade, is caught only by a check outside sign-off's bench
+  (run mutants-2).
