@@ -13,6 +13,20 @@ eag,setup_slack_ns,0.044329
 eag,synth_cells,26254
 eag,timed_endpoints,52481
 eag,wire_length_um,310099
+eag-1g,bench_sustained_stall_pct,3.07
+eag-1g,cell_area_um2,5340.07
+eag-1g,core_area_um2,28252.5
+eag-1g,die_area_um2,29002.4
+eag-1g,excepted_endpoints,878
+eag-1g,exceptions,17
+eag-1g,hold_slack_ns,0.01102
+eag-1g,max_delays_ns,11
+eag-1g,period_ns,1
+eag-1g,power_mw,40.561
+eag-1g,setup_slack_ns,0.036946
+eag-1g,synth_cells,27294
+eag-1g,timed_endpoints,52925
+eag-1g,wire_length_um,313838
 eag-eco1,bench_sustained_stall_pct,3.07
 eag-eco1,cell_area_um2,5318.84
 eag-eco1,core_area_um2,28252.5
