@@ -448,7 +448,8 @@ The table is refreshed from the report of each run that changes a layout.
        +5,691.9 / +8.7 ps at FF; no unconstrained endpoint
      - func and bist +38.4 / +36.0 ps at SS and +161.1 / +8.8 ps at FF, shift +5,312.1 / +36.0 ps at SS and
        +5,649.5 / +8.8 ps at FF; no unconstrained endpoint
-     - GRADE_SDC_CHECK
+     - func and bist +37.8 / +34.0 ps at SS and +140.5 / +11.0 ps at FF, shift +5,092.2 / +34.0 ps at SS and
+       +5,511.4 / +11.0 ps at FF; no unconstrained endpoint and none bounded only by ``set_max_delay``
 
 Known limits
 ------------
