@@ -37,6 +37,47 @@ in the order they were taken.
   did there. The flow's paths from ``scan_en`` to the scan enables, which sign-off does not time in ``func``
   and ``bist``, missed by up to 28.7 ps in the trial and close in repair.
 
+Cost by stage
+-------------
+
+Setup is the router's figure at each stage (estimated wires up to the tree, the router's extraction after
+routing), cells count taps and, at the end, fill-free final cells, and the SLVT share is that of
+``scripts/slvt_share.py``. The share falls at the end because the hold buffers are RVT.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Worst setup
+     - Cells
+     - SLVT
+     - Hold buffers
+   * - Synthesis at 1.000 ns
+     - met by synthesis' estimate, 0 ps to spare
+     - 27,302
+     - 2.58%
+     - 0
+   * - Placement, clocks ideal
+     - -15.2 ps (``ingress_ready``)
+     - 29,692
+     - 7.25%
+     - 0
+   * - Tree, ready taps, slot trees, first repair
+     - +24.1 ps
+     - 31,268
+     - 6.91%
+     - 492
+   * - Route, with repair on the global routes
+     - +23.1 ps
+     - 31,269
+     - 6.91%
+     - 493
+   * - ECO repair of hold on extracted wires, fill
+     - +37.6 ps (sign-off +36.9 ps)
+     - 33,110
+     - 6.55%
+     - 2,334
+
 Figures
 -------
 
