@@ -151,6 +151,31 @@ Worst paths at sign-off::
 Sign-off lists five paths a clock group, so no path between registers of ``clk`` is within 41.4 ps of the
 period; the slack of each lane loop stage after repair was not read out separately.
 
+Lines of the recording sign-off run (``signoff run signoff/eag-1g.toml --record``)::
+
+    PASS  frozen       4 of 4 items passed, 105 s
+    PASS  slack        63 of 63 items passed, 106 s
+    PASS  equiv        6 of 6 items passed, 153 s
+    PASS  clocks       24 of 24 items passed, 293 s
+    PASS  rtl          7 of 7 items passed, 456 s
+    PASS  drc          3 of 3 items passed, 570 s
+    PASS  ir           2 of 2 items passed, 622 s
+    PASS  gatesim      24 of 24 items passed, 630 s
+    PASS  goals        8 of 8 items passed, 0 s
+    PASS  faults       12 of 12 items passed, 219 s
+    SIGNOFF PASS eag-1g: 30 passed; not applicable: antenna, rebuilt, levels, record
+
+``gatesim`` runs the bench's twelve runs, among them the three memory test runs in ``bist`` mode, on the
+synthesized and the final netlist with ``clk`` at 1.000 ns. The project's own checks on the same layout::
+
+    scan shift: 16 passed, 0 failed (clk chains of 529 and 530 flops, chain 15 of 112)
+    netlist: result PASS (four-state reset run; ingress_ready rose 260 cycles after the release)
+    7 passed, 0 failed (floorplan and scan check, utilization 54.6% against the grade's bound of 56%)
+    port_slack: PASS ingress_ready keeps 20 ps of setup slack in func, bist (+40.1 ps)
+    PASS hold buffers: 2334, at most 2823
+    PASS fold: u_ingress.ready_copy_reg takes its pins from the nets of u_ingress.ready_reg$_SDFF_PP0_
+    Verdict: EQUIVALENT (exit 0)
+
 What failed on the way
 ----------------------
 
