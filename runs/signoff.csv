@@ -3,7 +3,7 @@ eag,bench_sustained_stall_pct,3.07
 eag,cell_area_um2,5253.51
 eag,core_area_um2,28252.5
 eag,die_area_um2,29002.4
-eag,excepted_endpoints,678
+eag,excepted_endpoints,682
 eag,exceptions,17
 eag,hold_slack_ns,0.008709
 eag,max_delays_ns,11.111
@@ -31,7 +31,7 @@ eag-eco1,bench_sustained_stall_pct,3.07
 eag-eco1,cell_area_um2,5318.84
 eag-eco1,core_area_um2,28252.5
 eag-eco1,die_area_um2,29002.4
-eag-eco1,excepted_endpoints,872
+eag-eco1,excepted_endpoints,876
 eag-eco1,exceptions,17
 eag-eco1,hold_slack_ns,0.008811
 eag-eco1,max_delays_ns,11.111
