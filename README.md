@@ -24,9 +24,13 @@ commit (`git checkout COMMIT`, then `make signoff`); the tag stands beside it.
   outline are unchanged. `signoff/eag-eco1.toml` holds the same limits, a `[frozen]` table against the release
   1.0 layout and the ECO's own goals. The clean rebuild of that commit gave SIGNOFF PASS for `eag` and
   `eag-eco1` (run release-1.1); the figures come from run eco1-1.
-- **Release 1.2** (commit RELEASE_COMMIT, tag `v1.2`) adds `eag-1g`, the 1.0 GHz grade of release 1.1: the same
+- **Release 1.2** (commit 8f4e789, tag `v1.2`) adds `eag-1g`, the 1.0 GHz grade of release 1.1: the same
   RTL and function laid out again for `clk` at 1.000 ns, with release 1.1's outline, pins and pin order
-  (`frozen` passes against it). `signoff/eag-1g.toml` includes the locked 1.0 GHz limits. RELEASE_STATUS
+  (`frozen` passes against it). `signoff/eag-1g.toml` includes the locked 1.0 GHz limits. `make signoff` on a clean clone of that commit, with
+  an empty home folder, gave SIGNOFF PASS for `eag` (30 passed), `eag-eco1` (31 passed) and `eag-1g` (31 passed,
+  `frozen`, `record` and 8 of 8 goals among them), with the project's own checks passing on all three layouts and
+  the three layouts byte for byte those of runs signoff-5, eco1-1 and grade-1 (run release-1.2). The grade's
+  figures below come from run grade-1.
 
 The frozen RTL and bench stay as they were, so `make` still rebuilds release 1.0 byte for byte. Release 1.1 is
 built on top of it: `eco/` holds the RTL and bench patches, which make applies to a copy in `build/eco1/src`,
@@ -58,8 +62,8 @@ runs the shared layout stages in `build/grade`, from a committed cut of the rele
 | Power, power virus at TT | (no limit) | 36.6 mW, of which SRAMs 17.3 mW (estimate) | 36.7 mW, of which SRAMs 17.2 mW (estimate) |
 
 Figures that rest on the SRAM power model or on its typical-only timing view are estimates. The shift-mode
-figures of releases 1.0 and 1.1 are those of runs signoff-5 and eco1-1; since then the resets and `bist_enable`
-take an input delay in shift mode, which run release-1.2 times (see What is closed and open).
+figures of releases 1.0 and 1.1 are those of runs signoff-5 and eco1-1; since the resets and `bist_enable` take an
+input delay in shift mode, sign-off reads +5212.3 and +5037.5 ps (run release-1.2), all else unchanged.
 
 ### The 1.0 GHz grade (run grade-1)
 
