@@ -384,8 +384,8 @@ Figures of the current layout
 
 Every figure in these notes that moves with the layout stands in this table and nowhere else. Release 1.0's come
 from run signoff-5, release 1.1's from run eco1-1 and the grade's from run grade-1, from their sign-off reports
-unless the row says otherwise. The SDC check rows of releases 1.0 and 1.1 predate the shift-mode input delays of
-the resets and ``bist_enable``, which run release-1.2 times.
+unless the row says otherwise. The SDC check rows of releases 1.0 and 1.1 come from run release-1.2, which times
+the shift-mode input delays of the resets and ``bist_enable``.
 The table is refreshed from the report of each run that changes a layout.
 
 .. list-table::
@@ -444,10 +444,10 @@ The table is refreshed from the report of each run that changes a layout.
      - chain 0: 527; chain 2: 574; the other ``clk`` chains 526; chain 15: 112
      - ``clk`` chains 529 or 530 (nine inverting); chain 15: 112
    * - SDC check of the hand-off, worst setup / hold per mode at SS and FF
-     - func and bist +44.3 / +36.2 ps at SS and +162.5 / +8.7 ps at FF, shift +5,396.8 / +36.2 ps at SS and
-       +5,691.9 / +8.7 ps at FF; no unconstrained endpoint
-     - func and bist +38.4 / +36.0 ps at SS and +161.1 / +8.8 ps at FF, shift +5,312.1 / +36.0 ps at SS and
-       +5,649.5 / +8.8 ps at FF; no unconstrained endpoint
+     - func and bist +44.3 / +36.2 ps at SS and +162.5 / +8.7 ps at FF, shift +5,212.7 / +36.2 ps at SS and
+       +5,574.5 / +8.7 ps at FF; no unconstrained endpoint (run release-1.2)
+     - func and bist +38.4 / +36.0 ps at SS and +161.1 / +8.8 ps at FF, shift +5,037.4 / +36.0 ps at SS and
+       +5,507.5 / +8.8 ps at FF; no unconstrained endpoint (run release-1.2)
      - func and bist +37.8 / +34.0 ps at SS and +140.5 / +11.0 ps at FF, shift +5,092.2 / +34.0 ps at SS and
        +5,511.4 / +11.0 ps at FF; no unconstrained endpoint and none bounded only by ``set_max_delay``
 
