@@ -38,18 +38,22 @@ GRADE_SIM_DIR = $(BUILD)/scan-grade
 GRADE_SIM_DB = $(BUILD)/grade/backend/results/7_final.odb
 LP_SIM_DIR = $(BUILD)/scan-lp
 LP_SIM_DB = $(BUILD)/lp/backend/results/7_final.odb
+ECO2_SIM_DIR = $(BUILD)/scan-eco2
+ECO2_SIM_DB = $(BUILD)/eco2/results/eco2_final.odb
 
 $(SIM_NETLIST): $(SIM_DB)
 $(ECO_SIM_DIR)/eag.v: $(ECO_SIM_DB)
 $(GRADE_SIM_DIR)/eag.v: $(GRADE_SIM_DB)
 $(LP_SIM_DIR)/eag.v: $(LP_SIM_DB)
-$(SIM_NETLIST) $(ECO_SIM_DIR)/eag.v $(GRADE_SIM_DIR)/eag.v $(LP_SIM_DIR)/eag.v:
+$(ECO2_SIM_DIR)/eag.v: $(ECO2_SIM_DB)
+$(SIM_NETLIST) $(ECO_SIM_DIR)/eag.v $(GRADE_SIM_DIR)/eag.v $(LP_SIM_DIR)/eag.v $(ECO2_SIM_DIR)/eag.v:
 	@mkdir -p $(@D)
 	printf 'read_db %s\nwrite_verilog %s\n' $(abspath $<) $(abspath $@) > $(@D)/write_netlist.tcl
 	$(NETLIST_WRITER) -log $(@D)/write_netlist.log $(@D)/write_netlist.tcl > /dev/null
 
 # The kit has models of its RVT cells alone, and the LVT and SLVT cells have the same functions.
-$(SIM_NETLIST_RVT) $(ECO_SIM_DIR)/eag_rvt.v $(GRADE_SIM_DIR)/eag_rvt.v $(LP_SIM_DIR)/eag_rvt.v: %/eag_rvt.v: %/eag.v
+$(SIM_NETLIST_RVT) $(ECO_SIM_DIR)/eag_rvt.v $(GRADE_SIM_DIR)/eag_rvt.v $(LP_SIM_DIR)/eag_rvt.v \
+  $(ECO2_SIM_DIR)/eag_rvt.v: %/eag_rvt.v: %/eag.v
 	sed -E 's/(_ASAP7_75t)_(L|SL)\>/\1_R/g' $< > $@
 
 # RUNS
@@ -59,7 +63,8 @@ scan-shift: $(SIM_NETLIST_RVT) $(GATE_MODELS)
 eco-scan-shift: $(ECO_SIM_DIR)/eag_rvt.v $(GATE_MODELS)
 grade-scan-shift: $(GRADE_SIM_DIR)/eag_rvt.v $(GATE_MODELS)
 lp-scan-shift: $(LP_SIM_DIR)/eag_rvt.v $(GATE_MODELS)
-scan-shift eco-scan-shift grade-scan-shift lp-scan-shift:
+eco2-scan-shift: $(ECO2_SIM_DIR)/eag_rvt.v $(GATE_MODELS)
+scan-shift eco-scan-shift grade-scan-shift lp-scan-shift eco2-scan-shift:
 	$(PYTHON) scripts/scan_shift.py --netlist $< --cells $(CELL_MODELS) --models $(PROJECT_MODELS) \
 	  --bench tests/scan_shift_tb.sv --chains $(SCAN_CHAINS) --work $(<D)/scan_shift --sim '$(SIM_GATES)'
 
@@ -70,8 +75,11 @@ grade-xcheck: $(GRADE_SIM_DIR)/eag_rvt.v eco-sources $(GATE_MODELS)
 grade-xcheck: private DESIGN_JSON = $(GRADE_DESIGN_JSON)
 lp-xcheck: $(LP_SIM_DIR)/eag_rvt.v eco-sources $(GATE_MODELS)
 lp-xcheck: private DESIGN_JSON = $(ECO_DESIGN_JSON)
-xcheck eco-xcheck grade-xcheck lp-xcheck:
+eco2-xcheck: $(ECO2_SIM_DIR)/eag_rvt.v eco2-sources $(GATE_MODELS)
+eco2-xcheck: private DESIGN_JSON = $(ECO2_DESIGN_JSON)
+xcheck eco-xcheck grade-xcheck lp-xcheck eco2-xcheck:
 	scripts/xcheck.sh --work $(<D)/xcheck --sim '$(SIM)' --sim-gates '$(SIM_GATES)' \
 	  --rtl '$(RTL_FILES)' --netlist $< --cells '$(CELL_MODELS)' --models '$(PROJECT_MODELS)'
 
-.PHONY: scan-shift xcheck eco-scan-shift eco-xcheck grade-scan-shift grade-xcheck lp-scan-shift lp-xcheck
+.PHONY: scan-shift xcheck eco-scan-shift eco-xcheck grade-scan-shift grade-xcheck lp-scan-shift lp-xcheck \
+  eco2-scan-shift eco2-xcheck

@@ -74,4 +74,17 @@ $(ECO_PATCH_LOGIC): $(ECO_PATCH_DIR)/inputs.stamp
 	SYNTH_THREADS=4 PLATFORM_DIR=$(PLATFORM_DIR) $(GATESYN) tools/synth_patch.tcl $(ECO_PATCH_DIR) eco/patch_logic.v \
 	  eco/patch_logic.sdc > $(ECO_PATCH_DIR)/synth.log 2>&1 || (tail -20 $(ECO_PATCH_DIR)/synth.log; exit 1)
 
+# RELEASE 1.4 PATCH LOGIC
+ECO2_PATCH_DIR = $(BUILD)/eco2/patch
+ECO2_PATCH_LOGIC = $(ECO2_PATCH_DIR)/patch_logic.v
+
+$(ECO2_PATCH_DIR)/inputs.stamp: tools/synth_patch.tcl eco2/patch_logic.v eco2/patch_logic.sdc FORCE
+	$(call stamp,$(filter-out FORCE,$^),$(PLATFORM_DIR))
+
+$(ECO2_PATCH_LOGIC): $(ECO2_PATCH_DIR)/inputs.stamp
+	@mkdir -p $(ECO2_PATCH_DIR)
+	PATCH_TOP=eag_eco2_logic SYNTH_THREADS=4 PLATFORM_DIR=$(PLATFORM_DIR) $(GATESYN) tools/synth_patch.tcl \
+	  $(ECO2_PATCH_DIR) eco2/patch_logic.v eco2/patch_logic.sdc > $(ECO2_PATCH_DIR)/synth.log 2>&1 \
+	  || (tail -20 $(ECO2_PATCH_DIR)/synth.log; exit 1)
+
 .PHONY: synth equivalence

@@ -15,7 +15,7 @@ set_register_policy keep
 set_keep_registers
 
 # DESIGN
-read_rtl -top eag_eco1_logic $source
+read_rtl -top [expr {[info exists env(PATCH_TOP)] ? $env(PATCH_TOP) : "eag_eco1_logic"}] $source
 read_sdc $constraints
 
 # SYNTHESIS
