@@ -306,8 +306,9 @@ address not in the table completes with ``pslverr`` high, reads 0 and writes not
 register completes with ``pslverr`` high and changes nothing.
 
 Release 1.1 adds the STALL_CYCLES register and the REVISION field of CONFIG. Release 1.0 reads REVISION as 0 and
-has no register at 0x018, so an access there completes with ``pslverr`` high. Nothing else in the register map or
-at the ports differs between the two releases.
+has no register at 0x018, so an access there completes with ``pslverr`` high. Releases 1.1 to 1.3 read REVISION
+as 1, and release 1.4 reads it as 2. Nothing else in the register map or at the ports differs between the
+releases.
 
 .. list-table::
    :header-rows: 1
@@ -321,8 +322,8 @@ at the ports differs between the two releases.
      - CONFIG
      - RO
      - see contents
-     - [7:0] LANES (8 or 4), [11:8] banks (4), [15:12] REVISION (0 in release 1.0, 1 in release 1.1),
-       [31:16] nodes (256)
+     - [7:0] LANES (8 or 4), [11:8] banks (4), [15:12] REVISION (0 in release 1.0, 1 in releases 1.1 to
+       1.3, 2 in release 1.4), [31:16] nodes (256)
    * - 0x004
      - CONTROL
      - RW
@@ -352,7 +353,7 @@ at the ports differs between the two releases.
      - STALL_CYCLES
      - RO
      - 0x0
-     - Release 1.1 only. [23:0] ``clk`` cycles in which a beat was offered and refused, since the last core
+     - From release 1.1. [23:0] ``clk`` cycles in which a beat was offered and refused, since the last core
        reset or CLEAR_FLAGS, holding at 0xFFFFFF (see Stall count). Other bits read 0
 
 STATUS fields:
@@ -419,7 +420,7 @@ Writes that follow each other faster reach the core in order, and the core ends 
 Stall count
 ~~~~~~~~~~~
 
-In release 1.1, STALL_CYCLES counts the rising edges of ``clk`` at which ``ingress_valid`` is high and
+From release 1.1, STALL_CYCLES counts the rising edges of ``clk`` at which ``ingress_valid`` is high and
 ``ingress_ready`` is low, whatever holds ``ingress_ready`` low: the clear, a drain, the memory test, a full
 input buffer or, at ``LANES`` = 4, the lanes themselves. An edge at which ``ingress_valid`` is low never counts,
 so a clear, a drain or a memory test with no beat offered leaves the count as it is. A source that withdraws a
@@ -436,6 +437,56 @@ refused beat is counted only for the edges at which it offered it.
   cycles, about 18.6 ms at 900 MHz.
 - An APB reset leaves the count alone, and refusals during it are counted.
 
+Revision in metal
+~~~~~~~~~~~~~~~~~
+
+From release 1.4, the value of REVISION is set in the layout and not by logic. Each of its four bits is a net
+driven by one of two tie cells of the RVT library, a TIEHI (``TIEHIx1_ASAP7_75t_R``) and a TIELO
+(``TIELOx1_ASAP7_75t_R``), placed side by side next to the APB read register. The net's one load is the gate that
+passes the bit into the read register on a CONFIG read, and the pair sits in the same row as that gate. The
+output of the unused cell is left open, and an M2 access over it is kept free of other nets.
+
+A bit is changed by moving its net from one tie cell to the other. The change touches V1 and M2 only. No cell
+is placed, moved or removed, and V2 and every layer above it stay as they are, so a new revision needs new V1
+and M2 masks alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - REVISION bit
+     - CONFIG bit
+     - TIEHI cell
+     - TIELO cell
+     - Net
+     - Value in release 1.4
+   * - 0
+     - 12
+     - ``eco2_revision_0_high``
+     - ``eco2_revision_0_low``
+     - ``eco2_revision_0``
+     - 0 (TIELO)
+   * - 1
+     - 13
+     - ``eco2_revision_1_high``
+     - ``eco2_revision_1_low``
+     - ``eco2_revision_1``
+     - 1 (TIEHI)
+   * - 2
+     - 14
+     - ``eco2_revision_2_high``
+     - ``eco2_revision_2_low``
+     - ``eco2_revision_2``
+     - 0 (TIELO)
+   * - 3
+     - 15
+     - ``eco2_revision_3_high``
+     - ``eco2_revision_3_low``
+     - ``eco2_revision_3``
+     - 0 (TIELO)
+
+The metal-only rehearsal on the release 1.4 database moves bit 0 to its TIEHI, so that REVISION reads 3. That
+database tests the metal path and is not a release, so 3 is never a release's value of REVISION.
+
 Resets
 ------
 
@@ -451,7 +502,7 @@ Each reset is asynchronous in assertion and synchronous in release, through its 
    * - ``rst_n``
      - 40 ns (four ``pclk`` periods)
      - The whole core: input buffer, pipeline, drain, memory test and its mask, flags, PASS_COUNT,
-       STALL_CYCLES (release 1.1), the core side of both crossings. Then the clear runs. The APB registers
+       STALL_CYCLES (from release 1.1), the core side of both crossings. Then the clear runs. The APB registers
        keep their values.
    * - ``presetn``
      - 40 ns (four ``pclk`` periods)
