@@ -148,7 +148,7 @@ lanes-check:
 	@for lanes in 5 6 7; do if $(LINT) -GLANES=$$lanes $(RTL_FILES) tb/models/*.v > /dev/null 2>&1; then echo "FAIL LANES=$$lanes elaborates"; exit 1; fi; done
 	@echo "PASS LANES 4 and 8 elaborate, 5 to 7 stop"
 
-test: model-check lanes-check bench eco-bench grade-bench eco-stall-saturation
+test: model-check lanes-check bench eco-bench grade-bench eco-stall-saturation eco2-bench
 
 # The release 1.1 bench, on the patched RTL, and the same bench at the grade's 1.000 ns clock
 eco-bench: eco-sources
@@ -175,6 +175,14 @@ include grade/grade.mk
 
 # RELEASE 1.3
 include lp/lp.mk
+
+# RELEASE 1.4
+# The spare cells and the metal-programmable revision, as an ECO on the release 1.3 database, and the metal-only
+# rehearsal on its result.
+include eco2/sources.mk
+include eco2/eco2.mk
+-include eco2/ties.mk
+-include eco2/checks.mk
 
 # Bench checks on the patched RTL that the sign-off bench cannot hold
 include tests/bench/bench.mk

@@ -52,7 +52,7 @@ set fillers {}
 foreach vt {R L SL} {
   lappend fillers FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
 }
-filler_placement -prefix ECO1_FILLER_ $fillers
+filler_placement -prefix [expr {[info exists ::env(FILL_PREFIX)] ? $::env(FILL_PREFIX) : {ECO1_FILLER_}}] $fillers
 check_placement -verbose
 
 # SUPPLIES
@@ -63,7 +63,7 @@ check_power_grid -net VSS
 # REPORTS
 report_design_area
 report_cell_usage
-check_antennas -report_file $reports/eco1_final_antennas.rpt
+check_antennas -report_file $reports/[file rootname [file tail $::env(OUTPUT_DB)]]_antennas.rpt
 
 write_db $::env(OUTPUT_DB)
 write_def [file rootname $::env(OUTPUT_DB)].def
