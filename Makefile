@@ -158,9 +158,11 @@ grade-bench: eco-sources
 	signoff run $(GRADE_SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench --out $(SIGNOFF_DIR)/bench-1g
 
 # The landing checks: the bench, its coverage and its mutants, the flow through placement with its gates, the
-# equivalence of the placed netlist and the early sign-off run on it, the early run on the grade's placement, and
-# the chain check and the early run on release 1.3's placement.
-ci: test mutants place gates check-floorplan equivalence-placed early grade-early lp-check-placed lp-early
+# equivalence of the placed netlist and the early sign-off run on it, the early run on the grade's placement, the
+# chain check and the early run on release 1.3's placement, and release 1.4's patch, tie pairs and floorplan
+# with the rehearsal's tie pairs, which take release 1.3's layout to its end.
+ci: test mutants place gates check-floorplan equivalence-placed early grade-early lp-check-placed lp-early \
+  eco2-patch eco2-check-ties metal-check-ties eco2-synth eco2-check-floorplan
 
 # HAND-OFF VIEWS
 include flow/handoff.mk
@@ -187,12 +189,30 @@ include eco2/eco2.mk
 # Bench checks on the patched RTL that the sign-off bench cannot hold
 include tests/bench/bench.mk
 
+# DISK
+# A whole sign-off fills about 30 GB of build folders, and each planted fault works in a copy of the project of
+# about 0.4 GB in the temporary folder, as many at once as sign-off has cores. The build stops before it starts
+# when either place has less than SIGNOFF_DISK_GB free.
+SIGNOFF_DISK_GB ?= 60
+SIGNOFF_TEMP = $(firstword $(wildcard /var/tmp) /tmp)
+
+disk-check:
+	@mkdir -p $(BUILD)
+	@for place in $(BUILD)/ $(SIGNOFF_TEMP); do \
+	  free=$$(df -Pk $$place | awk 'NR == 2 {print int($$4 / 1048576)}'); \
+	  if [ "$$free" -lt $(SIGNOFF_DISK_GB) ]; then \
+	    echo "disk-check: FAIL $$free GB free in $$place, below $(SIGNOFF_DISK_GB) GB"; exit 1; fi; \
+	  echo "disk-check: $$free GB free in $$place"; \
+	done
+
+.PHONY: disk-check
+
 # SIGN-OFF
 # From a clean checkout this builds every stage to the GDS, ECO included, runs the sign-off command and then
 # the project's own checks on the final layout: scan shift, the four-state reset run, the SLVT share and the
 # ten worst IR instances of each rail, and writes the hand-off views. The scan netlist is written first, because
 # the planted faults of the scan shift and reset runs read it.
-signoff: $(BACKEND_RESULTS)/7_final.gds $(SIM_NETLIST_RVT)
+signoff: disk-check $(BACKEND_RESULTS)/7_final.gds $(SIM_NETLIST_RVT)
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES)
 	$(MAKE) scan-shift xcheck
 	$(PYTHON) scripts/slvt_share.py $(BACKEND_RESULTS)/7_final.def
@@ -265,6 +285,7 @@ signoff-lp: lp-layout eco-synth
 	$(PYTHON) scripts/hold_classes.py --def $(LP_FINAL).def --max $(LP_HOLD_BUFFERS_MAX) --scan-max $(LP_SCAN_HOLD_BUFFERS_MAX)
 	$(MAKE) -o $(LP_FINAL).odb lp-equivalence
 	$(MAKE) handoff-lp
+	$(MAKE) signoff-eco2
 
 .PHONY: signoff-lp
 

@@ -83,6 +83,16 @@ HANDOFF_LP = HANDOFF_RELEASE=1.3 HANDOFF_GOAL=handoff-lp HANDOFF_DIR=$(BUILD)/ha
 handoff-lp:
 	$(MAKE) --no-print-directory -o $(LP_FINAL).gds handoff $(HANDOFF_LP)
 
+# RELEASE 1.4
+# The ECO's views, from its own sign-off run, in release 1.3's slot and constraints. The ECO keeps release 1.3's
+# placement and power grid, so the hot-spot record is release 1.3's.
+HANDOFF_ECO2 = HANDOFF_RELEASE=1.4 HANDOFF_GOAL=handoff-eco2 HANDOFF_DIR=$(BUILD)/handoff-eco2 \
+  HANDOFF_LAYOUT=$(ECO2_FINAL) SIGNOFF_RUN=$(SIGNOFF_DIR)/eag-eco2 HOTSPOT_RECORD=$(LP_HOTSPOT_RECORD)
+
+handoff-eco2:
+	@test -n "$(ECO2_FINAL)" || { echo "handoff-eco2: the release 1.4 layout stage is not part of this build"; exit 1; }
+	$(MAKE) --no-print-directory -o $(ECO2_FINAL).gds handoff $(HANDOFF_ECO2)
+
 # STANDALONE SDC CHECK
 # Each hand-off SDC is read alone in the static timer with the hand-off netlist and parasitics, at each corner.
 # Any message from reading it, a loaded net without parasitics, an unconstrained endpoint or a crash fails.
@@ -174,4 +184,4 @@ handoff-manifest:
 	} > $(HANDOFF_DIR)/MANIFEST.txt
 	@cat $(HANDOFF_DIR)/MANIFEST.txt
 
-.PHONY: handoff handoff-eco1 handoff-1g handoff-lp check-handoff-sdc handoff-manifest
+.PHONY: handoff handoff-eco1 handoff-1g handoff-lp handoff-eco2 check-handoff-sdc handoff-manifest

@@ -115,6 +115,7 @@ LP_POWER_DEF ?= $(LP_FINAL).def
 LP_POWER_MACRO_MW ?= 0.79
 LP_POWER_DIR = $(SIGNOFF_DIR)/power-$(LP_POWER_NAME)
 LP_POWER_CORES ?= 4
+LP_POWER_LEAKAGE_MAX ?=
 
 lp-power:
 	@mkdir -p $(LP_POWER_DIR)
@@ -131,7 +132,8 @@ lp-power:
 	$(PYTHON) scripts/power_classes.py --tsv $(LP_POWER_DIR)/virus/power/instances.tsv --def $(LP_POWER_DEF) \
 	  --leakage-tsv $(LP_POWER_DIR)/ss/power/instances.tsv --report $(LP_POWER_DIR)/virus/report.json \
 	  --macro-mw $(LP_POWER_MACRO_MW) --title "power virus at TT, cells' leakage at SS beside" \
-	  > $(LP_POWER_DIR)/virus.classes
+	  $(if $(LP_POWER_LEAKAGE_MAX),--leakage-max $(LP_POWER_LEAKAGE_MAX)) > $(LP_POWER_DIR)/virus.classes \
+	  || { cat $(LP_POWER_DIR)/virus.classes; exit 1; }
 	$(PYTHON) scripts/power_classes.py --tsv $(LP_POWER_DIR)/sustained/power/instances.tsv --def $(LP_POWER_DEF) \
 	  --report $(LP_POWER_DIR)/sustained/report.json --macro-mw $(LP_POWER_MACRO_MW) \
 	  --title "sustained workload at TT" > $(LP_POWER_DIR)/sustained.classes

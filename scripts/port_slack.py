@@ -41,6 +41,9 @@ def main():
     parser.add_argument("run", help="the sign-off run folder, holding timing/MODE/CORNER/sta.tsv")
     parser.add_argument("--modes", nargs="+", default=["func", "bist"])
     parser.add_argument("--ready-min", type=float, default=0.030)
+    parser.add_argument("--reference", type=float, nargs=3, metavar=("INPUT_SETUP", "INPUT_HOLD", "READY_SETUP"),
+                        help="another run's ingress input setup and hold and ingress_ready setup, in ps")
+    parser.add_argument("--within", type=float, default=2.0, help="allowed distance from --reference, in ps")
     args = parser.parse_args()
 
     def is_input(end, start):
@@ -62,13 +65,20 @@ def main():
         elif figures[2] < args.ready_min:
             failed.append(f"{mode}: ingress_ready has {figures[2] * 1000:.1f} ps of setup slack, "
                           f"below {args.ready_min * 1000:.0f} ps")
+        elif args.reference:
+            names = ["ingress input setup", "ingress input hold", "ingress_ready setup"]
+            for name, value, reference in zip(names, [figures[0], figures[1], figures[2]], args.reference):
+                if abs(value * 1000 - reference) > args.within:
+                    failed.append(f"{mode}: {name} is {value * 1000:+.1f} ps, more than {args.within:.0f} ps "
+                                  f"from {reference:+.1f} ps")
         print(f"{mode:6} " + " ".join(f"{value * 1000:>+17.1f} ps" for value in figures))
     for message in failed:
         print(f"port_slack: FAIL {message}")
     if failed:
         sys.exit(1)
     print(f"port_slack: PASS ingress_ready keeps {args.ready_min * 1000:.0f} ps of setup slack in "
-          f"{', '.join(args.modes)}")
+          f"{', '.join(args.modes)}"
+          + (f", each figure within {args.within:.0f} ps of the reference" if args.reference else ""))
 
 
 if __name__ == "__main__":

@@ -69,6 +69,7 @@ def main():
     parser.add_argument("--report", help="sign-off's report.json of the same run, for the group figures")
     parser.add_argument("--macro-mw", type=float, default=0.0, help="sign-off's adjustment per macro")
     parser.add_argument("--title", default="")
+    parser.add_argument("--leakage-max", type=float, help="bound in mW on the cells' leakage at the other corner")
     args = parser.parse_args()
 
     try:
@@ -233,6 +234,15 @@ def main():
     print(f"cells without the macros: {cells_only:.3f} mW; leakage {(totals[3] - sums['macro'][3]) * 1e3:.4f} mW"
           + (f", other corner {(totals[5] - sums['macro'][5]) * 1e3:.4f} mW" if leak_rows is not None else ""))
     print(f"macro adjustment outside the report: {macros} x {args.macro_mw} mW = {macros * args.macro_mw:.2f} mW")
+    if args.leakage_max is not None:
+        if leak_rows is None:
+            print("FAIL a bound on the other corner's leakage needs --leakage-tsv")
+            return 1
+        leakage = (totals[5] - sums["macro"][5]) * 1e3
+        if leakage > args.leakage_max:
+            print(f"FAIL cells' leakage at the other corner: {leakage:.4f} mW, above {args.leakage_max} mW")
+            return 1
+        print(f"PASS cells' leakage at the other corner: {leakage:.4f} mW, at most {args.leakage_max} mW")
     if args.report:
         try:
             figures = json.load(open(args.report))["figures"]

@@ -135,6 +135,82 @@ def pad_scan(lines, args):
     return f"{len(nets)} hold buffers put in front of scan inputs"
 
 
+def tie_pair(lines, bit):
+    # The used and unused cells of one REVISION pair, read from the bit net's connections.
+    first, last = section(lines, "NETS")
+    start, end = statement(lines, first, last, f"eco2_revision_{bit}")
+    head = " ".join(lines[start:end + 1]).split(" + ", 1)[0]
+    connections = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head)
+    high, low = f"eco2_revision_{bit}_high", f"eco2_revision_{bit}_low"
+    if (high, "H") in connections:
+        used, unused = high, low
+    elif (low, "L") in connections:
+        used, unused = low, high
+    else:
+        raise DamageError(f"net eco2_revision_{bit} is on neither tie cell")
+    gates = [inst for inst, pin in connections if inst not in (high, low, "PIN")]
+    return used, unused, gates
+
+
+def placement(lines, name):
+    first, last = section(lines, "COMPONENTS")
+    start, end = statement(lines, first, last, name)
+    match = re.search(r"\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", " ".join(lines[start:end + 1]))
+    if match is None:
+        raise DamageError(f"{name} is not placed")
+    return int(match.group(1)), int(match.group(2))
+
+
+def drop_tie(lines, args):
+    _, unused, _ = tie_pair(lines, args.bit)
+    first, last = section(lines, "COMPONENTS")
+    start, end = statement(lines, first, last, unused)
+    del lines[start:end + 1]
+    count = re.match(r"^COMPONENTS (\d+) ;", lines[first])
+    lines[first] = f"COMPONENTS {int(count.group(1)) - 1} ;"
+    return f"{unused}, the unused tie cell of bit {args.bit}, removed"
+
+
+def cover_tie(lines, args):
+    # One M2 wire of a neighbouring net on every M2 track inside the unused cell's row, across its width,
+    # so that no track over its output pin is left free.
+    used, unused, gates = tie_pair(lines, args.bit)
+    x, y = placement(lines, unused)
+    width = abs(placement(lines, used)[0] - x)
+    rows = sorted({int(match.group(1)) for line in lines
+                   for match in [re.match(r"^ROW \S+ \S+ -?\d+ (-?\d+) ", line)] if match})
+    height = min((row - y for row in rows if row > y), default=None)
+    if height is None:
+        raise DamageError(f"no row above {unused}")
+    tracks = []
+    for line in lines:
+        match = re.match(r"^TRACKS Y (-?\d+) DO (\d+) STEP (\d+) LAYER M2 ;", line)
+        if match:
+            start, count, step = (int(value) for value in match.groups())
+            tracks += [start + step * index for index in range(count) if y < start + step * index < y + height]
+    if not tracks:
+        raise DamageError(f"no M2 track inside the row of {unused}")
+    first, last = section(lines, "NETS")
+    net = None
+    for index in range(first + 1, last):
+        match = re.match(r"^\s*-\s+(\S+)\s", lines[index])
+        if match and match.group(1) != f"eco2_revision_{args.bit}" \
+                and any(f"( {gate} " in lines[index] for gate in gates):
+            net = match.group(1)
+            break
+    if net is None:
+        raise DamageError(f"no other net on the gate of bit {args.bit}")
+    start, end = statement(lines, first, last, net)
+    routed = any("ROUTED" in lines[index] for index in range(start, end + 1))
+    wires = " ".join(f"NEW M2 ( {x} {track} ) ( {x + width} * )" for track in sorted(set(tracks)))
+    if not routed:
+        wires = "+ ROUTED" + wires[3:]
+    line = lines[end]
+    at = line.rstrip().rfind(";")
+    lines[end] = line[:at] + wires + " " + line[at:]
+    return f"net {net} given M2 over {unused} on {len(set(tracks))} tracks"
+
+
 def main():
     parser = argparse.ArgumentParser(description="Plants one fault in a DEF, in place.")
     parser.add_argument("def_file")
@@ -152,10 +228,15 @@ def main():
     actions.add_parser("drop-nets")
     pad = actions.add_parser("pad-scan")
     pad.add_argument("--count", type=int, default=600)
+    drop = actions.add_parser("drop-tie")
+    drop.add_argument("--bit", type=int, default=0)
+    cover = actions.add_parser("cover-tie")
+    cover.add_argument("--bit", type=int, default=2)
     args = parser.parse_args()
 
     damage = {"turn-macro": turn_macro, "move-pin": move_pin, "route-top": route_top, "swap-vt": swap_vt,
-              "drop-nets": drop_nets, "pad-scan": pad_scan}[args.action]
+              "drop-nets": drop_nets, "pad-scan": pad_scan,
+              "drop-tie": drop_tie, "cover-tie": cover_tie}[args.action]
     try:
         with open(args.def_file) as source:
             lines = source.read().split("\n")
