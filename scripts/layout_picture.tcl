@@ -11,6 +11,11 @@ read_def $::env(LAYOUT_DEF)
 # grid would hide the placement.
 gui::set_display_controls "Layers/*" visible false
 gui::set_display_controls "Instances/Physical/*" visible false
+if {[info exists ::env(LAYOUT_LAYERS)]} {
+  foreach layer $::env(LAYOUT_LAYERS) {
+    gui::set_display_controls "Layers/$layer" visible true
+  }
+}
 
 set block [ord::get_db_block]
 
@@ -35,5 +40,9 @@ set width 900
 if {[info exists ::env(LAYOUT_WIDTH)]} {
   set width $::env(LAYOUT_WIDTH)
 }
-save_image -width $width -area [list [expr {[$die xMin] / double($dbu)}] [expr {[$die yMin] / double($dbu)}] \
-  [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]] $::env(LAYOUT_PNG)
+set area [list [expr {[$die xMin] / double($dbu)}] [expr {[$die yMin] / double($dbu)}] \
+  [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]]
+if {[info exists ::env(LAYOUT_AREA)]} {
+  set area $::env(LAYOUT_AREA)
+}
+save_image -width $width -area $area $::env(LAYOUT_PNG)
