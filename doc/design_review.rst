@@ -5,7 +5,8 @@ The plan was reviewed against the requirements alone before the RTL was written,
 operation; limits, errors and mode changes; and the budgets. A later review of the plan added R-1 and R-2, and
 the findings from the signed-off layout of run signoff-4 are R-3 to R-5. Each row gives the failing case, its
 severity, the fix now in the design, and the test or run that covers it. Bench runs are named by their plusargs.
-The reviews of the release 1.1 ECO and of the release 1.2 speed grade are in their own tables below.
+The reviews of the release 1.1 ECO, the release 1.2 speed grade, the release 1.3 power recovery and the release 1.4
+revision in metal are in their own tables below.
 
 .. list-table::
    :header-rows: 1
@@ -414,3 +415,59 @@ to LR-5 are its findings, LM-1 to LM-5 the minor points.
      - Minor
      - The layout is built once more without the hot-spot means and both are compared.
      - Run lp-ir-1
+
+Release 1.4 spare cells and metal-programmable revision
+--------------------------------------------------------
+
+The plan of release 1.4 was read against the requirements, the release 1.1 patch, the release 1.3 record and the
+sign-off command's description of ``frozen``, ``equiv`` and ``rtl``. MR-1 to MR-5 are its findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - MR-1
+     - Synthesis folded REVISION = 1 out of release 1.3's netlist. Bits 15:13 of the APB read register have no
+       CONFIG term, and bit 12's is merged with other registers' read terms, so a patch that ORs new terms in
+       would read 3 and ignore a flip of bit 0.
+     - Major
+     - The patch decodes a CONFIG read itself and passes each tie net into its bit through one AO32 gate, which
+       takes the old read data only when the read is not a CONFIG read. The folded term is masked on all four
+       bits, and these gates count among the added cells.
+     - ``equiv`` and ``rtl`` of ``eag-eco2`` at REVISION 2 and of ``eag-metal`` at 3, the project's equivalence
+       proof of both, the bench's CONFIG check and its planted fault ``revision_stale`` (runs eco2-1, metal-1)
+   * - MR-2
+     - Keeping ``clock_tree`` may fail on the spare flops, whose clock pins sit on their clusters' tie cells.
+     - Minor
+     - ``frozen`` alone on the first ECO database listed the 26 spare flops as new clock pins (run
+       eco2-frozen-1), so ``except = ["spare_*"]`` stands in ``eag-eco2`` with its reason. The insertion, skew
+       and slew goals judge the tree. The rehearsal's table has no exception.
+     - ``frozen`` and ``goals`` of ``eag-eco2`` and ``eag-metal`` (runs eco2-1, metal-1)
+   * - MR-3
+     - The rehearsal cannot show zero cells added and removed, since a tie cell with an open output has no
+       connection in the written netlist.
+     - Minor
+     - ``base_layers`` proves that no cell was placed, moved or removed. The goals allow one cell added and one
+       removed, and the configuration names them (``eco2_revision_0_high`` and ``eco2_revision_0_low``).
+     - ``frozen`` and ``goals`` of ``eag-metal`` (run metal-1)
+   * - MR-4
+     - A rehearsal that may route on any layer proves one pin only, other nets' M2 may cover the other unused
+       tie outputs, and the release would not wait for the rehearsal.
+     - Major
+     - Each pair abuts its gate in one row with the used cell outermost, so the bit net's M2 runs over the open
+       output. The rehearsal routes the flipped net alone, and ``layers`` keeps V2 to V9 and M3 to M9. A project
+       check finds the four pairs, each bit net on one cell and on M1, V1 and M2 alone, and a free M2 access over
+       every unused output. Release 1.4 is the part of record only once ``eag-metal`` passes.
+     - ``frozen`` with ``layers`` in ``eag-metal``, ``make eco2-check-ties`` and ``make metal-check-ties`` with
+       their planted faults ``tie_unused_removed`` and ``tie_access_covered`` (runs eco2-1, metal-1)
+   * - MR-5
+     - The power windows were not derived and gave back part of release 1.3's saving.
+     - Major
+     - Logic power at most 18.10 mW (a goal of ``eag-eco2``) and the cells' leakage at SS at most 0.289 mW
+       (``make eco2-power``, which fails above it), with any larger change traced to its cells.
+     - The power by class of run eco2-1 against run lp-1

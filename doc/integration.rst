@@ -15,19 +15,20 @@ Release 1.1 (commit de1205f, tag ``v1.1``) is a functional ECO on that database,
 register and sets REVISION in CONFIG to 1 (see Registers in release 1.1 below); its ports, pins, outline and
 every start cell's place are those of release 1.0. Release 1.2 adds the 1.0 GHz grade of release 1.1, laid out
 anew in the same outline with the same pins (see The 1.0 GHz grade below). Release 1.3 lays release 1.1's
-function out again at 900 MHz for lower power and takes release 1.1's place in the tile slot; it is the 900 MHz
-database of record (see Release 1.3, the power-recovered layout, below). A clone carries no tags, so a release
-is built from its commit.
+function out again at 900 MHz for lower power and takes release 1.1's place in the tile slot (see Release 1.3,
+the power-recovered layout, below). Release 1.4 adds spare cells and a REVISION of 2 that is set in metal, as a
+functional ECO on the release 1.3 database, and is the 900 MHz database of record (see Release 1.4, spare cells
+and the revision in metal, below). A clone carries no tags, so a release is built from its commit.
 
 ``make handoff`` writes the views of release 1.0 into ``build/handoff``, ``make handoff-eco1`` those of release
 1.1 into ``build/handoff-eco1``, ``make handoff-1g`` those of the grade into ``build/handoff-1g`` and ``make
-handoff-lp`` those of release 1.3 into ``build/handoff-lp``, with the same files and names. ``make signoff`` ends
-with all four. Nothing there is committed, since every view is
+handoff-lp`` those of release 1.3 into ``build/handoff-lp`` and ``make handoff-eco2`` those of release 1.4 into
+``build/handoff-eco2``, with the same files and names. ``make signoff`` ends with all five. Nothing there is committed, since every view is
 rebuilt from the sources. The layout views are written from the final database.
 The parasitics and the IR reports are copied from the sign-off run, so that a view holds what sign-off judged.
 The target stops before it writes anything when that run is missing, when it judged another DEF or GDS than the
 final one, or when the hot-spot record (run hotspot-1 for releases 1.0 and 1.1, run grade-ir-1 for the grade,
-run lp-ir-1 for release 1.3) is not in the repository.
+run lp-ir-1 for releases 1.3 and 1.4) is not in the repository.
 
 .. list-table::
    :header-rows: 1
@@ -128,6 +129,112 @@ What differs for the chip: on the power virus the block draws 18.08 mW of logic 
 at its registers is 195.9 ps at SS (197.4 ps in release 1.1), the ready path keeps +56.4 ps and the ingress
 inputs +46.3 ps of setup and +13.1 ps of hold (run lp-1). The scan chains keep their ports; their lengths and
 order differ (516 to 537 flops on ``clk``, 112 on ``pclk``), and the netlist in the views gives the order.
+
+Release 1.4, spare cells and the revision in metal
+--------------------------------------------------
+
+Release 1.4 is release 1.3's database with 149 cells added in free sites and nothing else moved: 13 clusters of
+spare cells, four REVISION tie pairs and 11 gates that read the ties on a CONFIG read. Its ports, pins, pin
+order, outline, placement and clock tree are release 1.3's (sign-off's ``frozen`` passes against the release
+1.3 layout), and so are its constraints and port budgets, so it drops into the same slot. REVISION reads 2, so
+software and production test can tell it from releases 1.1 to 1.3, which read 1. Its views are in
+``build/handoff-eco2``. The timing, power and IR figures at the ports are release 1.3's within 0.2 ps and
+0.001 mW (run eco2-1), and the IR hot spots are those of run lp-ir-1.
+
+Each REVISION bit is a net on one cell of a TIEHI and TIELO pair, which abut in the row of the AO32 gate that
+takes the bit beside the APB read register. The used cell lies outermost, so the bit net runs on one M2 track
+from its V1 over the unused cell's output to the gate. A bit is changed by moving the net's V1 from one cell's
+output to the other's and cutting or extending that M2 stub. V2 and every layer above it stay, and no cell is
+placed or moved, so a new value needs new V1 and M2 masks alone. The rehearsal database of run metal-1 made
+exactly this change on bit 0 and passed sign-off with V2 to V9 and M3 to M9 frozen. Places are the cells' lower
+left corners in um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bit (CONFIG)
+     - TIEHI, place
+     - TIELO, place
+     - Row, orientation
+     - Gate
+     - Release 1.4
+   * - 0 (12)
+     - ``eco2_revision_0_high``, 102.222, 6.210
+     - ``eco2_revision_0_low``, 102.060, 6.210
+     - ROW_19, FS
+     - ``eco2_15``
+     - 0, on the TIELO
+   * - 1 (13)
+     - ``eco2_revision_1_high``, 102.276, 5.130
+     - ``eco2_revision_1_low``, 102.438, 5.130
+     - ROW_15, FS
+     - ``eco2_16``
+     - 1, on the TIEHI
+   * - 2 (14)
+     - ``eco2_revision_2_high``, 101.790, 6.480
+     - ``eco2_revision_2_low``, 101.628, 6.480
+     - ROW_20, N
+     - ``eco2_17``
+     - 0, on the TIELO
+   * - 3 (15)
+     - ``eco2_revision_3_high``, 101.790, 5.670
+     - ``eco2_revision_3_low``, 101.628, 5.670
+     - ROW_17, FS
+     - ``eco2_18``
+     - 0, on the TIELO
+
+Every spare cluster holds two scan flops (``SDFHx1``), a NAND2, a NOR2, two inverters, an AO22 and two BUFx2,
+with a TIELO of its own that ties every input, the flops' clock, scan enable and scan input included. The
+outputs are open and the flops are on no chain. The cells are named ``spare_N_KIND`` (``flop_0``, ``flop_1``,
+``nand``, ``nor``, ``inv_0``, ``inv_1``, ``ao22``, ``buffer_0``, ``buffer_1``, ``tie_low``). A metal fix takes a
+cell's input off the tie net and onto its new driver. The clusters lie in a 40 um grid over the core outside
+the macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cluster
+     - Tie cell (um)
+     - Cells within (um)
+   * - 0
+     - 20.196, 20.790
+     - 19.980, 20.250 to 22.518, 21.330
+   * - 1
+     - 26.406, 60.210
+     - 26.082, 60.210 to 28.188, 61.290
+   * - 2
+     - 26.568, 100.710
+     - 26.082, 99.900 to 27.918, 101.250
+   * - 3
+     - 61.128, 20.520
+     - 59.940, 19.980 to 61.560, 21.330
+   * - 4
+     - 60.264, 51.570
+     - 56.376, 51.030 to 61.560, 52.650
+   * - 5
+     - 100.440, 20.520
+     - 99.090, 20.250 to 101.250, 21.330
+   * - 6
+     - 100.440, 51.300
+     - 100.170, 51.300 to 102.600, 52.110
+   * - 7
+     - 140.292, 21.060
+     - 140.022, 19.710 to 142.398, 21.600
+   * - 8
+     - 133.488, 61.020
+     - 133.056, 60.210 to 135.000, 61.290
+   * - 9
+     - 133.488, 100.980
+     - 131.976, 98.010 to 133.974, 101.790
+   * - 10
+     - 180.414, 20.520
+     - 179.928, 20.250 to 181.926, 21.330
+   * - 11
+     - 180.144, 60.480
+     - 178.308, 60.210 to 181.926, 61.290
+   * - 12
+     - 180.900, 100.170
+     - 179.874, 100.170 to 181.926, 101.520
 
 Outline, pins and keep-outs
 ---------------------------

@@ -484,3 +484,31 @@ means and the saving that the baseline led us to expect of each:
 What each means gave is measured in run lp-steps-1: 1.18 mW for the tree with the slot leaves and port
 buffers, 0.19 mW for the chains by leaf and 0.02 mW (0.025 mW of leakage at SS) for the recovery of size and
 threshold, 18.08 mW of logic power in all (run lp-1).
+
+Release 1.4 spare cells and revision in metal
+---------------------------------------------
+
+Release 1.4 is a functional ECO on the release 1.3 final database, made as release 1.1 was made on release 1.0.
+It adds spare clusters by release 1.1's rule, so that the next fix can be metal-only, and sets REVISION to 2 in
+a way that a metal change can alter. The RTL and bench are release 1.1's with a second patch whose REVISION
+value make writes in (2 for the release, 3 for the rehearsal), and ``eco2/`` holds it with the patch logic, the
+netlist patch and the make rules. The stages are in ``flow/eco2_patch.tcl`` and release 1.1's route, repair and
+fill stages, whose fill prefix and report names are settings.
+
+Synthesis folded REVISION out of release 1.3's netlist, so the patch cannot OR new terms into the read logic.
+It decodes a CONFIG read from the APB ports and the ready register, and before bits 15:12 of the read register
+an AO32 takes the tie net on a CONFIG read and the old data otherwise. That is 11 gates. Each tie net has one
+load, and its pair is placed by hand beside the gate in the free sites nearest the gate's target, the used cell
+outermost, so the router's M2 from the used output crosses the unused one. Both cells are then held through the
+legalization of the other new cells. The spare clusters take the free point nearest each 40 um square's centre,
+and the stage stops if a cluster ends more than 10 um outside its square.
+
+The new paths are in the ``pclk`` domain and start at the APB ports, which have 4 ns of budget in a 10 ns
+period, so the repair stage has nothing to do and the ``clk`` figures should not move. Release 1.1's 355 cells
+drew 0.001 mW and leaked 0.4 uW at SS, and this ECO adds 149 cells with tied inputs or APB-rate activity, so the
+power windows are 0.02 mW of logic power and 2 uW of leakage at SS.
+
+The rehearsal moves bit 0 to its TIEHI on the release 1.4 final database and routes that one net again. A flip
+routed with the detailed router limited to M2 stops in pin access (the macro and port pins lie on M4 and
+above), so the net is routed with the layers unchanged and sign-off's ``frozen`` with ``layers`` shows what
+changed.

@@ -23,3 +23,6 @@ lp-steps-1,cd90ca7 + eco d9c6b63,"release 1.3 without chains by leaf and recover
 lp-steps-1,cd90ca7 + eco d9c6b63,"release 1.3 without the recovery in the ECO (scan)",50.0,0,11.3,0,,31459,,50.0,0,11.3,4957.3,0,11.3,50.0,0,11.3,1178,lp-steps-1.rst
 lp-ir-1,cd90ca7 + eco d9c6b63,"release 1.3 without the hot-spot means (before)",36.7,0,10.4,0,,,,36.7,0,10.4,5016.6,0,10.4,36.7,0,10.4,1179,lp-ir-1.rst
 release-1.3,cd90ca7 + eco d9c6b63,"sign-off of the four databases (clean rebuild of d18fab5, release 1.3)",44.0,0,11.5,0,0,31457,5148,44.0,0,11.5,4959.2,0,11.5,44.0,0,11.5,1176,release-1.3.rst
+eco2-frozen-1,cd90ca7 + eco d9c6b63 + eco2 685ceba,"frozen alone on the first release 1.4 database (clock_tree listed the 26 spare flops)",,,,,,,,,,,,,,,,,,eco2-1.rst
+eco2-1,cd90ca7 + eco d9c6b63 + eco2 685ceba,"sign-off (release 1.4, spare cells and the revision in metal)",44.0,0,11.5,,0,31606,5167,44.0,0,11.5,4959.3,0,11.5,44.0,0,11.5,1176,eco2-1.rst
+metal-1,cd90ca7 + eco d9c6b63 + eco2 685ceba at REVISION 3,"sign-off of the metal-only rehearsal on release 1.4 (not a release)",44.0,0,11.5,,0,31606,5167,44.0,0,11.5,4959.3,0,11.5,44.0,0,11.5,1176,metal-1.rst

@@ -41,6 +41,22 @@ eag-eco1,setup_slack_ns,0.038423
 eag-eco1,synth_cells,26889
 eag-eco1,timed_endpoints,52919
 eag-eco1,wire_length_um,314287
+eag-eco2,bench_sustained_stall_pct,3.07
+eag-eco2,cell_area_um2,5166.69
+eag-eco2,core_area_um2,28252.5
+eag-eco2,die_area_um2,29002.4
+eag-eco2,excepted_endpoints,876
+eag-eco2,exceptions,17
+eag-eco2,hold_slack_ns,0.011458
+eag-eco2,logic_power_eco2_mw,18.0815
+eag-eco2,logic_power_mw,18.0815
+eag-eco2,max_delays_ns,11.111
+eag-eco2,period_ns,1.111
+eag-eco2,power_mw,35.3323
+eag-eco2,setup_slack_ns,0.043987
+eag-eco2,synth_cells,26588
+eag-eco2,timed_endpoints,52919
+eag-eco2,wire_length_um,310162
 eag-lp,bench_sustained_stall_pct,3.07
 eag-lp,cell_area_um2,5148.21
 eag-lp,core_area_um2,28252.5
@@ -56,3 +72,18 @@ eag-lp,setup_slack_ns,0.043987
 eag-lp,synth_cells,26889
 eag-lp,timed_endpoints,52919
 eag-lp,wire_length_um,310015
+eag-metal,bench_sustained_stall_pct,3.07
+eag-metal,cell_area_um2,5166.69
+eag-metal,core_area_um2,28252.5
+eag-metal,die_area_um2,29002.4
+eag-metal,excepted_endpoints,876
+eag-metal,exceptions,17
+eag-metal,hold_slack_ns,0.011458
+eag-metal,logic_power_mw,18.0815
+eag-metal,max_delays_ns,11.111
+eag-metal,period_ns,1.111
+eag-metal,power_mw,35.3323
+eag-metal,setup_slack_ns,0.043987
+eag-metal,synth_cells,26770
+eag-metal,timed_endpoints,52919
+eag-metal,wire_length_um,310162

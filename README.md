@@ -5,16 +5,17 @@ accelerator. Each cycle it takes one feature row of one edge (eight BF16 message
 weights), multiplies them in eight lanes and adds the products into FP32 accumulators for 256 nodes x 4 rows,
 held in four node banks of two 256x128 SRAMs each. At the end of a pass it streams every node to the
 node-update unit and clears the banks. It is one flat block, `eag`, in ASAP7 at 900 MHz, with a 1.0 GHz grade
-of the same function, footprint and pins, and a power-recovered 900 MHz layout of that function (release 1.3),
-which is now the 900 MHz part of record.
+of the same function, footprint and pins, a power-recovered 900 MHz layout of that function (release 1.3), and
+that layout with spare cells and a REVISION set in metal (release 1.4), which is now the 900 MHz part of record.
 
 ![Final layout, cells only: the eight SRAMs along the north edge, lanes below them, ingress at the west edge, egress at the east](doc/layout.png)
 
 The picture is the final layout of release 1.0 (run signoff-5), with wiring and fill hidden. The release 1.1
 layout is the same with 467 cells added (`runs/eco1-1_layout.png`); the 1.0 GHz grade (`runs/grade-1_layout.png`)
-and release 1.3 (`runs/lp-1_layout.png`) are laid out anew in the same outline.
+and release 1.3 (`runs/lp-1_layout.png`) are laid out anew in the same outline, and release 1.4 is release 1.3
+with 149 cells added (`runs/eco2-1_layout.png`).
 
-**Status: four databases, each with SIGNOFF PASS.** A clone carries no tags, so each release is built from its
+**Status: five databases and a metal-only rehearsal, each with SIGNOFF PASS.** A clone carries no tags, so each release is built from its
 commit (`git checkout COMMIT`, then `make signoff`); the tag stands beside it.
 
 - **Release 1.0** (commit c0b31f2, tag `v1.0`) is the tape-out database at 900 MHz. `make signoff` on a clean
@@ -43,6 +44,14 @@ commit (`git checkout COMMIT`, then `make signoff`); the tag stands beside it.
   releases 1.0 to 1.2 came out byte for byte those of runs signoff-5, eco1-1 and grade-1, and release 1.3's
   that of run lp-1. The disk filled during the grade's planted faults, so after space was freed `make
   signoff-1g` continued the same build from there (run release-1.3). The figures below come from run lp-1.
+- **Release 1.4** adds `eag-eco2`: 13 spare clusters and a REVISION of 2 set by
+  four tie pairs, as a functional ECO on the release 1.3 database, with placement, clock tree, ports, pins and
+  outline kept (`frozen` passes against release 1.3). Its metal-only rehearsal `eag-metal` moves REVISION bit 0
+  from its TIELO to its TIEHI on V1 and M2 alone and passes with V2 to V9 and M3 to M9 frozen, so **release 1.4
+  is now the 900 MHz part of record**. Every timing, clock and power figure is release 1.3's within 0.2 ps and
+  0.001 mW. `signoff/eag-eco2.toml` and `signoff/eag-metal.toml` include release 1.3's locked limits. The
+  figures below come from runs eco2-1 and metal-1, on the layout of commit 1aa3d2d. The clean rebuild of the
+  release commit is still to run, and its commit and tag are added here once it has passed.
 
 The frozen RTL and bench stay as they were, so `make` still rebuilds release 1.0 byte for byte. Release 1.1 is
 built on top of it: `eco/` holds the RTL and bench patches, which make applies to a copy in `build/eco1/src`,
@@ -51,8 +60,11 @@ grade (`grade/`, `constraints/grade/`, `flow/grade_*.tcl`) synthesizes those pat
 runs the shared layout stages in `build/grade`, from a committed cut of the release 1.1 final DEF
 (`grade/floorplan.def`). Release 1.3 (`lp/`, `flow/lp_*.tcl`) runs the same shared stages in `build/lp` from
 release 1.1's own synthesis and the same floorplan cut, with tree, scan-order and ECO steps and settings of its
-own that the shared stages read with release 1.0's values as their defaults. `make signoff` builds and signs
-off all four.
+own that the shared stages read with release 1.0's values as their defaults. Release 1.4 (`eco2/`,
+`flow/eco2_patch.tcl`, `flow/metal_flip.tcl`) patches a second copy of release 1.1's sources with REVISION as a
+value of the patch, and runs its patch stage and release 1.1's route, repair and fill stages on the release 1.3
+final database in `build/eco2`; the rehearsal flips one net of that result in `build/metal`. `make signoff`
+builds and signs off all five databases and the rehearsal.
 
 ## Targets
 
@@ -120,6 +132,40 @@ input delay in shift mode, sign-off reads +5212.3 and +5037.5 ps (run release-1.
 | DRC, LVS | clean | 0 violations; LVS clean | 0 violations; LVS clean |
 | Scan | 16 chains with their ports, none over 574 flops | longest 574 | 516 to 537 flops on `clk`, 112 on `pclk` |
 | Cells | at most 53,778 at synthesis | 26,889 | 26,889 (release 1.1's synthesis), 31,457 placed |
+
+### Release 1.4, spare cells and the revision in metal (runs eco2-1, metal-1)
+
+| Target | Goal | Release 1.3 (run lp-1) | Release 1.4 (run eco2-1) |
+| --- | --- | --- | --- |
+| Cells moved, removed; resized; added | 0, 0; at most 10; at most 250 | | 0, 0; 0; 145 (149 placed, the 4 open tie cells not in the netlist view) |
+| Nets rerouted | at most 500 | | 55 (28 new, 18 touched, 9 neighbours) |
+| Setup at SS, func and bist | within 2 ps | +44.0 ps | +44.0 ps; TNS 0 |
+| `ingress_ready`; ingress inputs setup / hold | within 2 ps | +56.4; +46.3 / +13.1 ps | +56.4; +46.3 / +13.1 ps |
+| Hold at FF, every mode | at least +10 ps | +11.5 ps | +11.5 ps; TNS 0 |
+| Mean `clk` insertion at SS; port-register skew; clock slew | within 1 ps | 195.9; 45.1; 33.1 ps | 195.9; 45.1; 33.1 ps |
+| Logic power, power virus at TT; cells' leakage at SS | at most 18.10 mW; at most 0.289 mW | 18.08 mW; 0.287 mW | 18.08 mW; 0.288 mW (0.2876) |
+| Hold buffers | at most 1,200 | 1,176 | 1,176 |
+| IR; stall share; SLVT; DRC, LVS | within the limits; clean | 1.54 / 1.41%; 3.07%; 5.70%; clean | 1.54 / 1.41%; 3.07%; 5.67% of 31,606; clean |
+| REVISION | 2, each bit set in metal | 1 (folded by synthesis) | 2; `equiv`, `rtl` and the bench at 2 |
+
+| Rehearsal (run metal-1) | Goal | Result |
+| --- | --- | --- |
+| `frozen` against release 1.4 | `base_layers`, ports, pins, pin order, outline, clock tree; V2 to V9 and M3 to M9 unchanged | 21 of 21 items, 0 changes each |
+| Cells added, removed; resized, moved | at most the two tie cells of bit 0; 0, 0 | 1 (`eco2_revision_0_high`), 1 (`eco2_revision_0_low`); 0, 0 |
+| Nets rerouted | at most 10 | 1 (`eco2_revision_0`), its V1 and M2 stub |
+| Function | `equiv` and `rtl` at REVISION 3 | pass; the bench at 3 passes |
+| Timing, DRC, LVS | pass | pass, with release 1.4's figures |
+
+## What release 1.4 added
+
+- **Revision:** synthesis had folded REVISION out of release 1.3's read logic, so 11 patch gates decode a CONFIG
+  read and pass each tie net through an AO32 into its bit of the APB read register, masking the old term on all
+  four bits. Each pair abuts its AO32 in one row, the used cell outermost, so the bit net's M2 runs over the
+  open output of the other cell and a flip touches V1 and M2 alone (`make eco2-check-ties` checks it).
+- **Spares:** 13 clusters of two scan flops, NAND2, NOR2, two inverters, AO22, two buffers and a TIELO, one in
+  each 40 um square with a quarter of its area outside the macros, every input tied, on no chain.
+- **Cost:** 0.2 uW of leakage at SS from the new cells (0.18 uW in the spares) and nothing measurable at TT.
+  The new read paths keep +5,342.1 ps of setup and +34.7 ps of hold; nothing else moved by more than 0.2 ps.
 
 ## What release 1.3 changed and saved against release 1.1
 
@@ -193,12 +239,18 @@ Closed:
   proof.
 - IR hot spots cleared by clock buffer spacing and local straps at both periods (runs hotspot-1, grade-ir-1).
 - A planted fault for each of the project's own checks and for the bench, in every configuration; sign-off's
-  `faults` passes (10 in release 1.0, 14 in release 1.1, 12 in the grade, 14 in release 1.3).
+  `faults` passes (10 in release 1.0, 14 in release 1.1, 12 in the grade, 14 in release 1.3, 15 in release
+  1.4 and 3 in the rehearsal).
 - Release 1.3 (`eag-lp`): every target of its plan is met on release 1.1's function, outline and pins, with
   `frozen`, `equiv` and `rtl` against release 1.1, the project's checks with its own bounds (`ingress_ready` at
   least +30 ps, hold buffers at most 1,900 with the scan class at most 593), its baseline, steps, trials and hot
   spots recorded (runs lp-baseline, lp-steps-1, lp-1, lp-ir-1), and review rows LR-1 to LR-5 and LM-1 to LM-5.
-- Hand-off views of all four databases with their manifests (`doc/integration.rst`). Each hand-off SDC is read
+- Release 1.4 (`eag-eco2`): every target of its plan is met on release 1.3's layout, with `frozen` (placement
+  and clock tree kept), `equiv` and `rtl` at REVISION 2, the project's checks with its own bounds (hold buffers
+  at most 1,200, the ingress window within 2 ps of release 1.3's, the cells' leakage at SS at most 0.289 mW),
+  the tie-pair check, and review rows MR-1 to MR-5 (runs eco2-1, eco2-frozen-1). Its rehearsal `eag-metal`
+  passes with `base_layers` and V2 to V9 and M3 to M9 frozen, at REVISION 3 (run metal-1).
+- Hand-off views of all five databases with their manifests (`doc/integration.rst`). Each hand-off SDC is read
   alone in the static timer at SS and FF, and every endpoint is timed in every mode, the reset and BIST ports in
   shift mode included (run handoff-sdc-1).
 
@@ -225,6 +277,16 @@ Open:
   they stay copies so that the frozen scripts keep their release 1.0 content. The saturation bench repeats the
   locked bench's port list.
 
+- Release 1.4's tie-pair check meets on release 1.4 only the plain case of its access rule: the bit net's own
+  M2 runs over each open output, so the free span is empty. A span of some length (0.139 um) is judged only on
+  the rehearsal's bit 0. The check reads M2 alone at the access point; V1 spacing and M1 enclosure there are
+  left to the rehearsal's DRC.
+- `make signoff-lp` and `make signoff-1g` write the scan netlist with `-o` on the final database, so in an
+  incremental build after a layout change the scan shift and reset runs could read a netlist of the older
+  layout. A clean build is not affected; release 1.4's targets write it without `-o`.
+- Release 1.4's patch stage repeats the helper procedures and the spare-cluster step of release 1.1's, which
+  `duplicates` shows; release 1.1's script stays as it is so that release 1.1 is not rebuilt.
+
 No limit was found that misstates the requirements, and `signoff/pending` is empty.
 
 ## Using it
@@ -233,22 +295,28 @@ The test command, which CI runs:
 
     make ci
 
-It runs the model checks, the lane-count check, the testbench of all three configurations (release 1.1 and the
-grade on the patched copy), the count's saturation at eight lanes, the coverage and mutants of release 1.0 under
-the sign-off command, the flow through placement with its gates, the floorplan check, the equivalence proof of
-the placed netlist and the early sign-off run, the grade's placement with its early sign-off run, and release
-1.3's placement with its chain check and early sign-off run.
+It runs the model checks, the lane-count check, the testbench of all four configurations (release 1.1 and the
+grade on the patched copy, release 1.4 on its own), the count's saturation at eight lanes, the coverage and
+mutants of release 1.0 under the sign-off command, the flow through placement with its gates, the floorplan
+check, the equivalence proof of the placed netlist and the early sign-off run, the grade's placement with its
+early sign-off run, release 1.3's placement with its chain check and early sign-off run, and then release 1.3's
+layout to its end with release 1.4's ECO and the rehearsal on it: the netlist patch against its sources, the
+tie pairs of both and release 1.4's floorplan check.
 
 `make signoff` builds everything from a clean checkout to the GDS, runs the whole sign-off with its planted
 faults and the project's own checks, and writes the hand-off views (GDS, LEF, Liberty per corner, netlist, SPEF
 per corner, SDC per mode, IR reports and the hot-spot record, with a manifest) into `build/handoff`. It then
 runs the release 1.1 ECO on that database and signs it off with `signoff/eag-eco1.toml` (views in
 `build/handoff-eco1`), lays out and signs off the grade with `signoff/eag-1g.toml` (views in
-`build/handoff-1g`) and release 1.3 with `signoff/eag-lp.toml` (views in `build/handoff-lp`, and its power by
-class in `build/signoff/power-lp`), each with the same checks, its equivalence proof and the bench checks outside
-sign-off.
+`build/handoff-1g`), release 1.3 with `signoff/eag-lp.toml` (views in `build/handoff-lp`, and its power by
+class in `build/signoff/power-lp`) and release 1.4 with `signoff/eag-eco2.toml` (views in `build/handoff-eco2`,
+power by class in `build/signoff/power-eco2`), each with the same checks, its equivalence proof and the bench
+checks outside sign-off, and last the rehearsal with `signoff/eag-metal.toml`. It first checks that 60 GB are
+free for the build folders and the planted faults' copies (`make disk-check`).
 Release 1.0 alone is `make handoff`; release 1.1 alone from a built release 1.0 is `make signoff-eco1`, and the
-grade from a built release 1.1 `make signoff-1g`, and release 1.3 `make signoff-lp`. To build an older release, check out its commit (above) and run
+grade from a built release 1.1 `make signoff-1g`, release 1.3 `make signoff-lp`, release 1.4 from a built
+release 1.3 `make signoff-eco2` (which ends with the rehearsal, `make signoff-metal`), and its project checks
+alone `make eco2-checks` and `make metal-checks`. To build an older release, check out its commit (above) and run
 `make signoff`. `make model` runs the Murphi models outside CI.
 
 Needed on the machine: the sign-off command `signoff` (the project's sign-off), the synthesis, layout, simulation
@@ -263,12 +331,13 @@ ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`. `build/` may be a link 
 | `eco/` | Release 1.1: RTL and bench patches, patch logic, netlist patch and the ECO's make rules |
 | `grade/` | Release 1.2: the 1.0 GHz grade's design description, make rules and floorplan cut |
 | `lp/` | Release 1.3: the power-recovered layout's make rules and settings |
+| `eco2/` | Release 1.4: RTL and bench patches, patch logic, netlist patch, make rules of the ECO, rehearsal and checks |
 | `tb/` | Testbench and simulation models |
 | `model/` | Reference model, case generator, Murphi models |
 | `tests/` | Generated cases, scan shift and reset benches, bench checks outside sign-off, planted faults |
 | `constraints/` | SDC by mode; the grade's in `constraints/grade` |
 | `flow/` | Layout scripts by stage |
-| `signoff/` | Sign-off configurations of the four databases and the limits |
+| `signoff/` | Sign-off configurations of the five databases and the rehearsal, and the limits |
 | `scripts/` | Checks and helpers of the flow |
 | `tools/` | Everything that names the tools |
 | `doc/` | Specification, plan, integration notes, review |
