@@ -61,7 +61,7 @@ run lp-ir-1 for releases 1.3 and 1.4) is not in the repository.
      - ``ir/worst.txt``
      - The ten worst instances of each rail, fill and tap cells left out
    * - Hot-spot record
-     - ``hotspot-1.rst`` (``grade-ir-1.rst`` for the grade)
+     - ``hotspot-1.rst`` (``grade-ir-1.rst`` for the grade, ``lp-ir-1.rst`` for releases 1.3 and 1.4)
      - Copy of the committed record
    * - SDC check
      - ``sdc_check.txt``

@@ -484,7 +484,8 @@ and M2 masks alone.
      - ``eco2_revision_3``
      - 0 (TIELO)
 
-The metal-only rehearsal on the release 1.4 database moves bit 0 to its TIEHI, so that REVISION reads 3. That
+The integration notes give the place of each cell. The metal-only rehearsal on the release 1.4 database moves
+bit 0 to its TIEHI, so that REVISION reads 3. That
 database tests the metal path and is not a release, so 3 is never a release's value of REVISION.
 
 Resets

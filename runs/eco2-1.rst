@@ -64,6 +64,30 @@ spare flops ``spare_0_flop_0`` to ``spare_12_flop_1``, whose clock pins lie on t
 configuration now excepts ``spare_*`` from the comparison with that reason, and the insertion, skew and slew
 goals judge the tree.
 
+The tie pairs and spare clusters as placed, from ``scripts/check_tie_pairs.py --list --spares`` on the final
+DEF (places are lower left corners in um; every cluster holds 10 cells and lies within its 40 um square)::
+
+    | Bit | CONFIG bit | TIEHI | x, y (um) | TIELO | x, y (um) | Used |
+    | --- | --- | --- | --- | --- | --- | --- |
+    | 0 | 12 | eco2_revision_0_high | 102.222, 6.210 | eco2_revision_0_low | 102.060, 6.210 | eco2_revision_0_low |
+    | 1 | 13 | eco2_revision_1_high | 102.276, 5.130 | eco2_revision_1_low | 102.438, 5.130 | eco2_revision_1_high |
+    | 2 | 14 | eco2_revision_2_high | 101.790, 6.480 | eco2_revision_2_low | 101.628, 6.480 | eco2_revision_2_low |
+    | 3 | 15 | eco2_revision_3_high | 101.790, 5.670 | eco2_revision_3_low | 101.628, 5.670 | eco2_revision_3_low |
+    spare cluster 0: tie cell at (20.196, 20.790), cells in (19.980, 20.250) to (22.518, 21.330) um, 10 cells
+    spare cluster 1: tie cell at (26.406, 60.210), cells in (26.082, 60.210) to (28.188, 61.290) um, 10 cells
+    spare cluster 2: tie cell at (26.568, 100.710), cells in (26.082, 99.900) to (27.918, 101.250) um, 10 cells
+    spare cluster 3: tie cell at (61.128, 20.520), cells in (59.940, 19.980) to (61.560, 21.330) um, 10 cells
+    spare cluster 4: tie cell at (60.264, 51.570), cells in (56.376, 51.030) to (61.560, 52.650) um, 10 cells
+    spare cluster 5: tie cell at (100.440, 20.520), cells in (99.090, 20.250) to (101.250, 21.330) um, 10 cells
+    spare cluster 6: tie cell at (100.440, 51.300), cells in (100.170, 51.300) to (102.600, 52.110) um, 10 cells
+    spare cluster 7: tie cell at (140.292, 21.060), cells in (140.022, 19.710) to (142.398, 21.600) um, 10 cells
+    spare cluster 8: tie cell at (133.488, 61.020), cells in (133.056, 60.210) to (135.000, 61.290) um, 10 cells
+    spare cluster 9: tie cell at (133.488, 100.980), cells in (131.976, 98.010) to (133.974, 101.790) um, 10 cells
+    spare cluster 10: tie cell at (180.414, 20.520), cells in (179.928, 20.250) to (181.926, 21.330) um, 10 cells
+    spare cluster 11: tie cell at (180.144, 60.480), cells in (178.308, 60.210) to (181.926, 61.290) um, 10 cells
+    spare cluster 12: tie cell at (180.900, 100.170), cells in (179.874, 100.170) to (181.926, 101.520) um, 10 cells
+    check_tie_pairs: PASS four pairs read REVISION 2, each abutting in its gate's row; M1, V1 and M2 wiring, a free M2 access over every unused output
+
 The four patch inputs from release 1.3 are the ports ``psel``, ``penable``, ``pwrite`` and ``paddr[11:2]``
 through their port buffers, and the QN of ``u_apb.ready_reg``. The D inputs of ``u_apb.read_reg[15:12]`` moved
 to the AO32 outputs.
@@ -169,6 +193,9 @@ Cells and other figures
 - Hold buffers 1,176 (at most 1,200): macro 160, scan 75, port 921, register 20, as in release 1.3.
 - SLVT 5.67% of 31,606 cells (release 1.3: 5.70% of 31,457); the ECO added no SLVT cell.
 - Stall share 3.07% on the sustained workload; DRC 0, LVS clean; ``faults`` 15 of 15.
+- ``gatesim`` runs the bench's twelve runs, among them the memory test runs ``bist_drain``, ``bist_pass`` and
+  ``bist_fail`` in ``bist`` mode, on the synthesized and on the final netlist (24 of 24 passed). That is the
+  BIST run on the final netlist; the project's scan shift and four-state reset runs are above.
 - The synthesis of release 1.4's RTL, the reference of ``equiv``, has 26,588 cells (release 1.1's: 26,889).
 
 Picture

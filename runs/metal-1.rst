@@ -34,9 +34,9 @@ the two tie cells swap their connection, and nothing else changes::
 M2 (``scripts/layout_picture.tcl`` with ``LAYOUT_AREA`` and ``LAYOUT_LAYERS``).
 
 A first version of the stage limited the detailed router to M2. It stopped in pin access, because the macro
-and port pins lie on M4 and above (DRT-0073), and global routing limited to M2 stopped with no vertical layer
-(GRT-0229). The stage therefore routes the one net with the layers unchanged, and ``frozen`` shows where the
-wires changed.
+and port pins lie on M4 and above, and global routing limited to M2 stopped with no vertical layer (the
+messages are in the tools notes). The stage therefore routes the one net with the layers unchanged, and
+``frozen`` shows where the wires changed.
 
 Sign-off
 --------

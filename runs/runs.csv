@@ -26,3 +26,4 @@ release-1.3,cd90ca7 + eco d9c6b63,"sign-off of the four databases (clean rebuild
 eco2-frozen-1,cd90ca7 + eco d9c6b63 + eco2 685ceba,"frozen alone on the first release 1.4 database (clock_tree listed the 26 spare flops)",,,,,,,,,,,,,,,,,,eco2-1.rst
 eco2-1,cd90ca7 + eco d9c6b63 + eco2 685ceba,"sign-off (release 1.4, spare cells and the revision in metal)",44.0,0,11.5,,0,31606,5167,44.0,0,11.5,4959.3,0,11.5,44.0,0,11.5,1176,eco2-1.rst
 metal-1,cd90ca7 + eco d9c6b63 + eco2 685ceba at REVISION 3,"sign-off of the metal-only rehearsal on release 1.4 (not a release)",44.0,0,11.5,,0,31606,5167,44.0,0,11.5,4959.3,0,11.5,44.0,0,11.5,1176,metal-1.rst
+release-1.4,cd90ca7 + eco d9c6b63 + eco2 685ceba,"sign-off of the five databases and the rehearsal (clean rebuild of 21eb9d9, release 1.4)",44.0,0,11.5,,0,31606,5167,44.0,0,11.5,4959.3,0,11.5,44.0,0,11.5,1176,release-1.4.rst

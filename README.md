@@ -44,14 +44,17 @@ commit (`git checkout COMMIT`, then `make signoff`); the tag stands beside it.
   releases 1.0 to 1.2 came out byte for byte those of runs signoff-5, eco1-1 and grade-1, and release 1.3's
   that of run lp-1. The disk filled during the grade's planted faults, so after space was freed `make
   signoff-1g` continued the same build from there (run release-1.3). The figures below come from run lp-1.
-- **Release 1.4** adds `eag-eco2`: 13 spare clusters and a REVISION of 2 set by
+- **Release 1.4** (commit 21eb9d9, tag `v1.4`) adds `eag-eco2`: 13 spare clusters and a REVISION of 2 set by
   four tie pairs, as a functional ECO on the release 1.3 database, with placement, clock tree, ports, pins and
   outline kept (`frozen` passes against release 1.3). Its metal-only rehearsal `eag-metal` moves REVISION bit 0
   from its TIELO to its TIEHI on V1 and M2 alone and passes with V2 to V9 and M3 to M9 frozen, so **release 1.4
   is now the 900 MHz part of record**. Every timing, clock and power figure is release 1.3's within 0.2 ps and
   0.001 mW. `signoff/eag-eco2.toml` and `signoff/eag-metal.toml` include release 1.3's locked limits. The
-  figures below come from runs eco2-1 and metal-1, on the layout of commit 1aa3d2d. The clean rebuild of the
-  release commit is still to run, and its commit and tag are added here once it has passed.
+  figures below come from runs eco2-1 and metal-1, on the layout of commit 1aa3d2d. One uninterrupted `make
+  signoff` on a clean clone of the release commit, with an empty home folder, gave SIGNOFF PASS for `eag` (30
+  passed), `eag-eco1`, `eag-1g`, `eag-lp`, `eag-eco2` and `eag-metal` (31 each), with the project's own checks
+  passing, the hand-off views of the five databases written, and all six layouts byte for byte those of their
+  runs (run release-1.4, which also explains why the disk filled in run release-1.3).
 
 The frozen RTL and bench stay as they were, so `make` still rebuilds release 1.0 byte for byte. Release 1.1 is
 built on top of it: `eco/` holds the RTL and bench patches, which make applies to a copy in `build/eco1/src`,
@@ -281,6 +284,10 @@ Open:
   M2 runs over each open output, so the free span is empty. A span of some length (0.139 um) is judged only on
   the rehearsal's bit 0. The check reads M2 alone at the access point; V1 spacing and M1 enclosure there are
   left to the rehearsal's DRC.
+- Early in a clean `make signoff` the planted faults of release 1.1 and the grade work in whole copies of the
+  project, 1.8 to 2.9 GB each, until it passes sign-off's 3 GB bound (run release-1.4). That explanation rests
+  on the measured sizes, not on sign-off's own count. The release run keeps within the disk by the disk check,
+  eight sign-off cores and a disk cleared of trial folders.
 - `make signoff-lp` and `make signoff-1g` write the scan netlist with `-o` on the final database, so in an
   incremental build after a layout change the scan shift and reset runs could read a netlist of the older
   layout. A clean build is not affected; release 1.4's targets write it without `-o`.
