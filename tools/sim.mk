@@ -83,3 +83,36 @@ xcheck eco-xcheck grade-xcheck lp-xcheck eco2-xcheck:
 
 .PHONY: scan-shift xcheck eco-scan-shift eco-xcheck grade-scan-shift grade-xcheck lp-scan-shift lp-xcheck \
   eco2-scan-shift eco2-xcheck
+
+# RELEASE 1.5
+# The four-macro derivative's netlist, from its own final database. Its macro is the 256x256, so the project's
+# model of that macro takes the place of the 256x128 one, and its chains are held to the derivative's bound.
+W256_SIM_DIR = $(BUILD)/scan-w256
+W256_SIM_DB = $(BUILD)/w256/backend/results/7_final.odb
+W256_PROJECT_MODELS = $(filter-out tb/models/fakeram_256x128.v,$(sort $(wildcard tb/models/*.v))) \
+  w256/models/fakeram7_256x256.v $(GATE_MODELS)
+
+# The derivative's RTL places the REVISION tie cells itself, so its four-state run reads the kit's models of
+# them beside the RTL.
+W256_RTL_CELLS = $(wildcard $(CELL_MODEL_DIR)/asap7sc7p5t_SIMPLE_RVT_*.v)
+
+$(W256_SIM_DIR)/eag.v: $(W256_SIM_DB)
+	@mkdir -p $(@D)
+	printf 'read_db %s\nwrite_verilog %s\n' $(abspath $<) $(abspath $@) > $(@D)/write_netlist.tcl
+	$(NETLIST_WRITER) -log $(@D)/write_netlist.log $(@D)/write_netlist.tcl > /dev/null
+
+$(W256_SIM_DIR)/eag_rvt.v: $(W256_SIM_DIR)/eag.v
+	sed -E 's/(_ASAP7_75t)_(L|SL)\>/\1_R/g' $< > $@
+
+w256-scan-shift: $(W256_SIM_DIR)/eag_rvt.v $(GATE_MODELS)
+	$(PYTHON) scripts/scan_shift.py --netlist $< --cells $(CELL_MODELS) --models $(W256_PROJECT_MODELS) \
+	  --bench tests/scan_shift_tb.sv --chains $(SCAN_CHAINS) --chain-max $(W256_CHAIN_MAX) \
+	  --work $(<D)/scan_shift --sim '$(SIM_GATES)'
+
+w256-xcheck: $(W256_SIM_DIR)/eag_rvt.v w256-sources $(GATE_MODELS)
+w256-xcheck: private DESIGN_JSON = $(W256_DESIGN_JSON)
+w256-xcheck:
+	scripts/xcheck.sh --work $(<D)/xcheck --sim '$(SIM)' --sim-gates '$(SIM_GATES)' \
+	  --rtl '$(RTL_FILES) $(W256_RTL_CELLS)' --netlist $< --cells '$(CELL_MODELS)' --models '$(W256_PROJECT_MODELS)'
+
+.PHONY: w256-scan-shift w256-xcheck

@@ -11,7 +11,8 @@ RTL_INCLUDES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$
 LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
 CELL_LIBS = $(foreach vt,LVT RVT SLVT,$(foreach family,AO INVBUF OA SEQ SIMPLE,\
   $(wildcard $(LIB_DIR)/asap7sc7p5t_$(family)_$(vt)_SS_nldm_*.lib*)))
-SRAM_LIB = $(LIB_DIR)/fakeram_256x128.lib
+SYNTH_SRAM ?= fakeram_256x128
+SRAM_LIB = $(LIB_DIR)/$(SYNTH_SRAM).lib
 
 # SYNTHESIS
 SYNTH_DIR ?= $(BUILD)/synth
@@ -24,10 +25,14 @@ GATESYN = nice -n 10 gatesyn
 # synthesis names the constraints folder as the design folder, below which the SDC may read.
 SYNTH_SDC ?=
 SYNTH_SDC_FILES ?= $(wildcard constraints/*.sdc)
-SYNTH_ENV = $(if $(SYNTH_SDC),SYNTH_SDC=$(SYNTH_SDC) DESIGN_DIR=$(CURDIR)/constraints)
+SYNTH_ENV = $(if $(SYNTH_SDC),SYNTH_SDC=$(SYNTH_SDC) DESIGN_DIR=$(CURDIR)/constraints) SYNTH_SRAM=$(SYNTH_SRAM) \
+  SYNTH_DONT_TOUCH='$(SYNTH_DONT_TOUCH)'
+# The derivative's macro and kept cells join the settings only when named, so that other stamps stay as they are.
+SYNTH_DONT_TOUCH ?=
+SYNTH_SETTINGS = $(SYNTH_THREADS) $(PLATFORM_DIR)$(if $(filter-out fakeram_256x128,$(SYNTH_SRAM)), $(SYNTH_SRAM))$(if $(SYNTH_DONT_TOUCH), $(SYNTH_DONT_TOUCH))
 
 $(SYNTH_DIR)/inputs.stamp: tools/synth.tcl $(DESIGN_JSON) $(RTL_FILES) $(SYNTH_SDC_FILES) FORCE
-	$(call stamp,$(filter-out FORCE,$^),$(SYNTH_THREADS) $(PLATFORM_DIR))
+	$(call stamp,$(filter-out FORCE,$^),$(SYNTH_SETTINGS))
 
 $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.stamp
 	@mkdir -p $(SYNTH_DIR)

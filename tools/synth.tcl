@@ -3,12 +3,17 @@ set sources [lrange $argv 1 end]
 set_thread_count $env(SYNTH_THREADS)
 
 # LIBRARIES
-# The first file sets the units (ps, fF), so the SRAM's Liberty, in ns and pF, comes last.
+# The first file sets the units (ps, fF), so the SRAM's Liberty, in ns and pF, comes last. SYNTH_SRAM names
+# another macro of the kit (the four-macro derivative's).
 set lib_dir $env(PLATFORM_DIR)/lib/NLDM
 foreach vt {LVT RVT SLVT} {
     read_liberty [lsort [glob $lib_dir/asap7sc7p5t_{AO,INVBUF,OA,SEQ,SIMPLE}_${vt}_SS_nldm_*.lib*]]
 }
-read_liberty $lib_dir/fakeram_256x128.lib
+set sram fakeram_256x128
+if {[info exists env(SYNTH_SRAM)] && $env(SYNTH_SRAM) ne ""} {
+    set sram $env(SYNTH_SRAM)
+}
+read_liberty $lib_dir/$sram.lib
 
 # DFFHQx4 is the only rising-edge flop with no scan twin, and scan swaps every flop later.
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
@@ -29,6 +34,11 @@ if {[info exists env(SYNTH_SDC)]} {
     set sdc $env(SYNTH_SDC)
 }
 read_sdc -read_dir /opt/signoff $sdc
+
+# Cells and nets that every stage keeps, such as the derivative's revision tie pairs and their bit nets
+if {[info exists env(SYNTH_DONT_TOUCH)] && $env(SYNTH_DONT_TOUCH) ne ""} {
+    set_dont_touch $env(SYNTH_DONT_TOUCH)
+}
 
 # SYNTHESIS
 synthesize -effort high -stages $out_dir/stages
