@@ -308,7 +308,8 @@ register completes with ``pslverr`` high and changes nothing.
 Release 1.1 adds the STALL_CYCLES register and the REVISION field of CONFIG. Release 1.0 reads REVISION as 0 and
 has no register at 0x018, so an access there completes with ``pslverr`` high. Releases 1.1 to 1.3 read REVISION
 as 1, and release 1.4 reads it as 2. Nothing else in the register map or at the ports differs between the
-releases.
+releases. The four-macro derivative (release 1.5) reads REVISION as 8 and has a BIST_MASK of four bits (see
+Four-macro derivative).
 
 .. list-table::
    :header-rows: 1
@@ -323,7 +324,7 @@ releases.
      - RO
      - see contents
      - [7:0] LANES (8 or 4), [11:8] banks (4), [15:12] REVISION (0 in release 1.0, 1 in releases 1.1 to
-       1.3, 2 in release 1.4), [31:16] nodes (256)
+       1.3, 2 in release 1.4, 8 in release 1.5), [31:16] nodes (256)
    * - 0x004
      - CONTROL
      - RW
@@ -590,3 +591,138 @@ cells. There are 16 scan chains, 15 on ``clk`` and one on ``pclk``. Chain i runs
 ``scan_out[i]``. The reset synchronizers' stages are not in any chain. Scan cells hold their complement on
 their output, so a chain may invert; the chain table in the integration notes gives each chain's length and
 polarity.
+
+Four-macro derivative
+---------------------
+
+Release 1.5 is a derivative of release 1.4 built from the PDK's wider SRAM, ``fakeram7_256x256`` (256 words of
+256 bits, single port, no write mask). Its ports, port timing, register map and arithmetic are release 1.4's,
+and so are the sums it sends. This section gives what differs. The other sections hold for the derivative
+wherever this one is silent.
+
+Memory
+~~~~~~
+
+Each node bank is one 256x256 macro, ``g_bank[r].u_bank.u_macro``. Bank r holds row r of every node at the
+node's address. A word holds all eight channels of that row, channel c at bits [32c+31:32c], so bits 127:0 hold
+what an eight-macro part keeps in the bank's low macro and bits 255:128 what it keeps in the high macro. Every
+beat reads and writes exactly one macro, in the same cycles as on the eight-macro parts. The hazard and
+forwarding rules and the latencies do not change. A beat reaches its bank write 10 cycles after it is taken,
+and a sum is forwarded to a later beat of the same node and row from a distance of 3 cycles on. The drain and
+the clear write +0 as before.
+
+The bank wrapper keeps the eight-macro parts' port structure around its one macro: the BIST multiplexer, the
+enable registers on the free-running clock, the address and data registers behind their access clock gates,
+the macro's clock gate, enabled by the access, and the gated read register.
+
+Memory test
+~~~~~~~~~~~
+
+The controller runs the same March C- elements, with the solid and then the checkerboard background, on the
+four macros at once. The test takes the same 5,120 macro accesses. The checkerboard alternates along the
+256-bit word and between adjacent addresses, as it does on each 128-bit macro of the other parts.
+
+BIST_MASK has one bit per macro:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bit
+     - Macro
+   * - 0
+     - Bank 0 (row 0)
+   * - 1
+     - Bank 1 (row 1)
+   * - 2
+     - Bank 2 (row 2)
+   * - 3
+     - Bank 3 (row 3)
+   * - 7:4
+     - None, read 0
+
+With BIST_INVERT set every macro fails and BIST_MASK reads 0x0F. Note that BIST_MASK cannot tell the parts
+apart, because it reads 0 on every part after a core reset and after a test that passes.
+
+Revision
+~~~~~~~~
+
+CONFIG[15:12] REVISION reads 8. Bit 3 marks the four-macro part, and its later metal revisions count up from 8.
+The eight-macro parts keep the values 0 to 7. Software tells the parts apart by this field alone.
+
+The value comes from four tie pairs at the top level, by the rule of release 1.4 (see Revision in metal). The
+pairs are part of the RTL and are kept by synthesis and layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - REVISION bit
+     - CONFIG bit
+     - TIEHI cell
+     - TIELO cell
+     - Net
+     - Value in release 1.5
+   * - 0
+     - 12
+     - ``w256_revision_0_high``
+     - ``w256_revision_0_low``
+     - ``w256_revision_0``
+     - 0 (TIELO)
+   * - 1
+     - 13
+     - ``w256_revision_1_high``
+     - ``w256_revision_1_low``
+     - ``w256_revision_1``
+     - 0 (TIELO)
+   * - 2
+     - 14
+     - ``w256_revision_2_high``
+     - ``w256_revision_2_low``
+     - ``w256_revision_2``
+     - 0 (TIELO)
+   * - 3
+     - 15
+     - ``w256_revision_3_high``
+     - ``w256_revision_3_low``
+     - ``w256_revision_3``
+     - 1 (TIEHI)
+
+Lane count
+~~~~~~~~~~
+
+The derivative is built at ``LANES`` = 8 only, and CONFIG[7:0] always reads 8. This departs, for this part
+alone, from the range of 4 to 8 that the requirements accept. Counting edges from the one that takes a beat,
+four lanes pass a beat in two halves and a bank takes a beat every 8 cycles. The macro has no write mask, so
+the whole word could only be written at edge 11, after the sum of the high half, which is the edge at which the
+next beat to that bank reads it (3 + 8). A write at edge 12 would break the 11-cycle limit on the bank write,
+and a later read would change the forwarding distances. Every other value of ``LANES`` therefore stops
+elaboration, and the four-lane build stays with the eight-macro parts.
+
+SRAM power for IR
+~~~~~~~~~~~~~~~~~
+
+The requirements give the SRAM power for the 256x128 macro. A 256x256 macro has twice the bit columns and
+twice the cells, so for IR analysis we take twice each figure:
+
+- 0.6 mW when idle and 8 mW when accessed in every cycle, that is 0.6 mW plus 7.4 mW times the accesses per
+  cycle;
+- 4.3 mW in the power virus, which accesses each macro in half the cycles.
+
+The four macros then draw what the eight macros of the other parts drew. Every figure that rests on this model
+is an estimate.
+
+Testbench changes
+~~~~~~~~~~~~~~~~~
+
+The derivative's testbench is release 1.4's with a patch that touches only what the memory changes:
+
+- The expected REVISION is 8, checked at every CONFIG read.
+- The expected BIST_MASK is four bits wide, bank r's macro at bit r, and bits 7:4 are checked to read 0 in
+  every check of the registers.
+- After the memory test with BIST_INVERT, BIST_MASK must read 0x0F, so that the inverted compare is seen to
+  reach each of the four macros.
+- Simulation takes the project's model of the 256x256 macro, in which a write replaces the word and an idle
+  cycle holds the output. The PDK's model ORs a write into the old word and reads X in an idle cycle. The
+  testbench itself names no macro model.
+- The testbench reaches no instance inside the design, so no instance path changes.
+
+Every other run and check is unchanged.
