@@ -39,7 +39,8 @@ export EAST_EDGE_CELLS = u_egress*
 export EDGE_REGION_DENSITY = 0.35
 FLOORPLAN_SETTINGS = $(CORE_UTILIZATION) $(DIE_ASPECT_RATIO) $(CORE_MARGIN) $(MACRO_CHANNEL) \
   $(MACRO_ROWS_HALO_X) $(MACRO_ROWS_HALO_Y) $(PLACE_SITE) $(TAP_CELL_NAME) $(TAP_DISTANCE) $(MACRO_GROUPS) \
-  $(SCAN_EXCLUDE) $(WEST_EDGE_CELLS) $(EAST_EDGE_CELLS) $(EDGE_REGION_DENSITY)$(if $(READY_COPY), READY_COPY=$(READY_COPY))
+  $(SCAN_EXCLUDE) $(WEST_EDGE_CELLS) $(EAST_EDGE_CELLS) $(EDGE_REGION_DENSITY)$(if $(READY_COPY), READY_COPY=$(READY_COPY))$(if $(MACRO_CHANNEL_WIDTH), \
+  MACRO_CHANNEL_WIDTH=$(MACRO_CHANNEL_WIDTH))
 
 # ROUTING LAYERS
 export MIN_ROUTING_LAYER = M2
@@ -49,13 +50,15 @@ LAYER_SETTINGS = $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(MIN_CLK_ROUTING_LAY
 
 # POWER GRID
 export BUMP_PITCH = 50
-PDN_SETTINGS = $(BUMP_PITCH)$(if $(HOTSPOT_MEANS), $(HOTSPOT_MEANS))
+PDN_SETTINGS = $(BUMP_PITCH)$(if $(HOTSPOT_MEANS), $(HOTSPOT_MEANS))$(if $(PIN_ACCESS_STRIP), \
+  PIN_ACCESS_STRIP=$(PIN_ACCESS_STRIP) STRAP_PERIOD_SHARES=$(STRAP_PERIOD_SHARES) BAND_FULL_CROSSINGS=$(BAND_FULL_CROSSINGS))
 
 # PLACEMENT
 export PLACE_DENSITY = 0.62
 export SCAN_CHAINS = clk 15 pclk 1
 export SCAN_SYNC_FIRST_STAGES = *sync.stage1*
-PLACE_SETTINGS = $(PLACE_DENSITY) $(SCAN_CHAINS) $(SCAN_SYNC_FIRST_STAGES) $(SCAN_EXCLUDE)
+PLACE_SETTINGS = $(PLACE_DENSITY) $(SCAN_CHAINS) $(SCAN_SYNC_FIRST_STAGES) $(SCAN_EXCLUDE)$(if $(MACRO_PIN_STRIP), \
+  MACRO_PIN_STRIP=$(MACRO_PIN_STRIP))
 
 # CONTENT STAMPS
 # A stamp is rewritten only when the hashes of its inputs or its settings
@@ -77,7 +80,7 @@ $(STAMPS)/floorplan: $(SYNTH_NETLIST_FILES) $(SETUP_INPUTS) $(FLOORPLAN_SCRIPT) 
 $(STAMPS)/pdn: $(RESULTS)/1_floorplan.odb $(SETUP_INPUTS) $(FLOW)/pdn.tcl FORCE
 	$(call stamp,$(filter-out FORCE,$^),$(PDN_SETTINGS))
 
-$(STAMPS)/place: $(RESULTS)/2_pdn.odb $(SETUP_INPUTS) $(FLOW)/place.tcl $(FLOW)/scan.tcl FORCE
+$(STAMPS)/place: $(RESULTS)/2_pdn.odb $(SETUP_INPUTS) $(FLOW)/place.tcl $(FLOW)/scan.tcl $(PLACE_STEPS) FORCE
 	$(call stamp,$(filter-out FORCE,$^),$(PLACE_SETTINGS))
 
 # STAGES
@@ -148,7 +151,7 @@ lanes-check:
 	@for lanes in 5 6 7; do if $(LINT) -GLANES=$$lanes $(RTL_FILES) tb/models/*.v > /dev/null 2>&1; then echo "FAIL LANES=$$lanes elaborates"; exit 1; fi; done
 	@echo "PASS LANES 4 and 8 elaborate, 5 to 7 stop"
 
-test: model-check lanes-check bench eco-bench grade-bench eco-stall-saturation eco2-bench
+test: model-check lanes-check bench eco-bench grade-bench eco-stall-saturation eco2-bench w256-lanes-check w256-bench
 
 # The release 1.1 bench, on the patched RTL, and the same bench at the grade's 1.000 ns clock
 eco-bench: eco-sources
@@ -160,9 +163,11 @@ grade-bench: eco-sources
 # The landing checks: the bench, its coverage and its mutants, the flow through placement with its gates, the
 # equivalence of the placed netlist and the early sign-off run on it, the early run on the grade's placement, the
 # chain check and the early run on release 1.3's placement, and release 1.4's patch, tie pairs and floorplan
-# with the rehearsal's tie pairs, which take release 1.3's layout to its end.
+# with the rehearsal's tie pairs, which take release 1.3's layout to its end, and the four-macro derivative's
+# placement with its floorplan, chain and tie-pair checks and the early run on it.
 ci: test mutants place gates check-floorplan equivalence-placed early grade-early lp-check-placed lp-early \
-  eco2-patch eco2-check-ties metal-check-ties eco2-synth eco2-check-floorplan
+  eco2-patch eco2-check-ties metal-check-ties eco2-synth eco2-check-floorplan \
+  w256-check-placed w256-check-ties-placed w256-early
 
 # HAND-OFF VIEWS
 include flow/handoff.mk
@@ -185,6 +190,13 @@ include eco2/sources.mk
 include eco2/eco2.mk
 -include eco2/ties.mk
 -include eco2/checks.mk
+
+# RELEASE 1.5
+# The four-macro derivative: its patched sources, synthesis, bench and lanes check, its layout in release 1.4's
+# outline and pins, and its checks.
+include w256/sources.mk
+include w256/w256.mk
+-include w256/checks.mk
 
 # Bench checks on the patched RTL that the sign-off bench cannot hold
 include tests/bench/bench.mk
@@ -220,6 +232,7 @@ signoff: disk-check $(BACKEND_RESULTS)/7_final.gds $(SIM_NETLIST_RVT)
 	$(MAKE) handoff
 	$(MAKE) signoff-eco1
 	$(MAKE) signoff-1g
+	$(MAKE) signoff-w256
 
 # Release 1.1: the ECO on the release 1.0 database, its sign-off, the same checks on its netlist, its
 # equivalence with the changed RTL and its hand-off views.
@@ -252,7 +265,7 @@ GRADE_HOLD_BUFFERS_MAX = 2823
 
 signoff-1g: grade-layout
 	$(MAKE) grade-floorplan-cut
-	$(MAKE) -o $(GRADE_FINAL).odb $(GRADE_SIM_DIR)/eag_rvt.v
+	$(MAKE) $(GRADE_SIM_DIR)/eag_rvt.v
 	signoff run $(GRADE_SIGNOFF_CONFIG) -j $(SIGNOFF_CORES)
 	$(MAKE) -o $(GRADE_FINAL).def -o $(GRADE_SIM_DIR)/eag_rvt.v grade-scan-shift grade-xcheck grade-check-floorplan
 	$(PYTHON) scripts/slvt_share.py $(GRADE_FINAL).def
@@ -275,7 +288,7 @@ LP_SCAN_HOLD_BUFFERS_MAX = 593
 
 signoff-lp: lp-layout eco-synth
 	$(MAKE) grade-floorplan-cut
-	$(MAKE) -o $(LP_FINAL).odb $(LP_SIM_DIR)/eag_rvt.v
+	$(MAKE) $(LP_SIM_DIR)/eag_rvt.v
 	$(MAKE) -o $(LP_FINAL).def lp-power
 	signoff run $(LP_SIGNOFF_CONFIG) -j $(SIGNOFF_CORES)
 	$(MAKE) -o $(LP_FINAL).def -o $(LP_SIM_DIR)/eag_rvt.v lp-scan-shift lp-xcheck lp-check-floorplan

@@ -10,8 +10,8 @@ set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
 # The SRAM has only a typical timing view, so its cells take 10% each way.
-set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x128]
-set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x128]
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram*]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram*]
 
 # BOUNDARY
 # The hand-off timing views are written without the driver, which would count into every arc.

@@ -11,6 +11,11 @@ set dbu [$block getDbUnitsPerMicron]
 read_def -floorplan_initialize $::env(FLOORPLAN_DEF)
 set_layout_routing_layers
 
+# A layout with macros of its own makes its rows and macro row here.
+if {[info exists ::env(FLOORPLAN_MACROS_TCL)]} {
+  source $::env(FLOORPLAN_MACROS_TCL)
+}
+
 set cell_area 0.0
 set macros {}
 foreach inst [$block getInsts] {

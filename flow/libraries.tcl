@@ -9,6 +9,10 @@ proc liberty_files {platform corner} {
       lappend files $platform/lib/NLDM/asap7sc7p5t_$name
     }
   }
-  lappend files $platform/lib/NLDM/fakeram_256x128.lib
+  set macro fakeram_256x128
+  if {[info exists ::env(MACRO_MASTER)]} {
+    set macro $::env(MACRO_MASTER)
+  }
+  lappend files $platform/lib/NLDM/$macro.lib
   return $files
 }

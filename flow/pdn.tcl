@@ -59,7 +59,31 @@ set pin_pitch [expr {[lindex $pin_rows 1] - [lindex $pin_rows 0]}]
 set m4_width 0.12
 set m4_pitch [expr {18 * $pin_pitch / double($dbu)}]
 set m4_centre [expr {([lindex $pin_rows 0] + $pin_pitch / 2.0) / $dbu}]
-add_pdn_stripe -grid core -layer M4 -width $m4_width -spacing [expr {$pin_pitch / double($dbu) - $m4_width}] \
+set m4_spacing [expr {$pin_pitch / double($dbu) - $m4_width}]
+
+# Macros whose pins stand on every M4 track leave no room between pin rows:
+# there the straps keep release 1.3's pitch and spacing and stay out of a strip
+# of PIN_ACCESS_STRIP um beside each pin edge, held by M4 obstructions while
+# the grid is made.
+set strip_blocks {}
+if {[info exists ::env(PIN_ACCESS_STRIP)] && $::env(PIN_ACCESS_STRIP) ne ""} {
+  set m4_pitch 5.184
+  set m4_spacing 0.168
+  set strip [expr {round($::env(PIN_ACCESS_STRIP) * $dbu)}]
+  foreach inst $macros {
+    set box [$inst getBBox]
+    if {[$inst getOrient] eq "MY"} {
+      set x0 [$box xMax]
+      set x1 [expr {[$box xMax] + $strip}]
+    } else {
+      set x0 [expr {[$box xMin] - $strip}]
+      set x1 [$box xMin]
+    }
+    lappend strip_blocks [odb::dbObstruction_create $block [[ord::get_db_tech] findLayer M4] \
+      $x0 [$box yMin] $x1 [$box yMax]]
+  }
+}
+add_pdn_stripe -grid core -layer M4 -width $m4_width -spacing $m4_spacing \
   -pitch $m4_pitch -offset [pair_offset $m4_centre $core_y $m4_pitch 0]
 
 # M5 and M7 pitches divide the period of the facing macro pairs, so that a pair
@@ -72,11 +96,20 @@ foreach west [lrange $macros 0 end-1] east [lrange $macros 1 end] {
   }
 }
 set period [expr {[lindex $channels 1] - [lindex $channels 0]}]
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.192 -pitch [expr {$period / 4}] \
-  -offset [pair_offset [lindex $channels 0] $core_x [expr {$period / 4}] 0.156]
+
+# Where the channels stand twice as far apart, STRAP_PERIOD_SHARES doubles the
+# shares, so that M5 and M7 keep release 1.3's densities.
+set shares 1
+if {[info exists ::env(STRAP_PERIOD_SHARES)] && $::env(STRAP_PERIOD_SHARES) ne ""} {
+  set shares $::env(STRAP_PERIOD_SHARES)
+}
+set m5_pitch [expr {$period / (4 * $shares)}]
+set m7_pitch [expr {$period / (2 * $shares)}]
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.192 -pitch $m5_pitch \
+  -offset [pair_offset [lindex $channels 0] $core_x $m5_pitch 0.156]
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.192 -pitch 10.8 -offset 5.4
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.256 -pitch [expr {$period / 2}] \
-  -offset [pair_offset [lindex $channels 0] $core_x [expr {$period / 2}] 0.4]
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.256 -pitch $m7_pitch \
+  -offset [pair_offset [lindex $channels 0] $core_x $m7_pitch 0.4]
 
 # M8 and M9 straps centred on the bump grid
 # Five pairs a bump pitch, with the bump rows and columns midway between a VDD
@@ -112,6 +145,9 @@ add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
 
 pdngen
+foreach obstruction $strip_blocks {
+  odb::dbObstruction_destroy $obstruction
+}
 
 # LOCAL STRAPS
 # The north ends of the channels lie beyond the last row of bumps and hold the
@@ -277,6 +313,11 @@ proc add_m6_pairs {window shares} {
     foreach {other_layer cut} {M5 M5 M7 M6} {
       foreach other [boxes_in $grid_boxes $net_name $other_layer [list $xl $yl $xh $yh]] {
         lassign $other oxl oyl oxh oyh
+        # A via where the pair ends part way across a strap would stand out of
+        # it; BAND_FULL_CROSSINGS leaves those out.
+        if {$::band_full_crossings && ($oxl < $xl || $oxh > $xh)} {
+          continue
+        }
         odb::dbSBox_create [dict get $local_wires $net_name] [dict get $cuts $cut] \
           [expr {(max($xl, $oxl) + min($xh, $oxh)) / 2}] [expr {($yl + $yh) / 2}] STRIPE
         incr vias
@@ -293,6 +334,7 @@ proc add_m6_pairs {window shares} {
 # The row buses leave that band northward on M5 and M7, so it takes two M6
 # pairs between each two of the core's.
 set band_depth 24
+set band_full_crossings [expr {[info exists ::env(BAND_FULL_CROSSINGS)] && $::env(BAND_FULL_CROSSINGS)}]
 set macro_bottom [tcl::mathfunc::min {*}[lmap macro $macros {[$macro getBBox] yMin}]]
 set band [list [$core xMin] [expr {$macro_bottom - round($band_depth * $dbu)}] \
   [expr {([$core xMin] + [$core xMax]) / 2}] $macro_bottom]

@@ -23,6 +23,13 @@ detailed_placement
 improve_placement
 check_placement -verbose
 
+# A layout's own placement steps (PLACE_STEPS), run on the legal placement
+if {[info exists ::env(PLACE_STEPS)]} {
+  foreach steps $::env(PLACE_STEPS) {
+    source $steps
+  }
+}
+
 # New buffers and scan cells take their supplies.
 global_connect
 

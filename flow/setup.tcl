@@ -1,5 +1,8 @@
 set platform $::env(PLATFORM_DIR)
 set macro_master fakeram_256x128
+if {[info exists ::env(MACRO_MASTER)]} {
+  set macro_master $::env(MACRO_MASTER)
+}
 
 # LIBRARIES
 # A hand-off view takes one corner a session, named by VIEW_CORNER.

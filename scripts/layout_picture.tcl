@@ -3,7 +3,9 @@ read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {R L SL} {
   read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
-read_lef $platform/lef/fakeram_256x128.lef
+foreach macro [expr {[info exists ::env(MACRO_MASTER)] ? $::env(MACRO_MASTER) : "fakeram_256x128"}] {
+  read_lef $platform/lef/$macro.lef
+}
 read_def $::env(LAYOUT_DEF)
 
 # VIEW
