@@ -70,7 +70,7 @@ if {[info exists ::env(PIN_ACCESS_STRIP)] && $::env(PIN_ACCESS_STRIP) ne ""} {
   set m4_pitch 5.184
   set m4_spacing 0.168
   set strip [expr {round($::env(PIN_ACCESS_STRIP) * $dbu)}]
-  foreach inst $macros {
+  foreach inst [expr {$strip > 0 ? $macros : {}}] {
     set box [$inst getBBox]
     if {[$inst getOrient] eq "MY"} {
       set x0 [$box xMax]
