@@ -52,6 +52,9 @@ def read_lef(paths):
                     pin = words[1]
                 elif words[0] == "DIRECTION" and pin is not None:
                     masters[name]["pins"][pin] = words[1]
+                elif words[0] == "RECT" and pin is not None and masters[name]["class"] == "BLOCK":
+                    numbers = [float(word) for word in words[1:] if re.fullmatch(r"-?\d+(\.\d*)?", word)]
+                    masters[name].setdefault("shapes", {}).setdefault(pin, []).append(tuple(numbers[-4:]))
                 elif words[0] == "END" and len(words) > 1 and words[1] == pin:
                     pin = None
     return masters, sites
@@ -69,8 +72,8 @@ def statements(lines):
         raise CheckError("unterminated DEF statement: " + " ".join(text)[:80])
 
 
-def read_def(path):
-    design = {"components": {}, "pins": {}, "nets": {}, "routed": {}, "special": {}, "rows": []}
+def read_def(path, special_wires=False):
+    design = {"components": {}, "pins": {}, "nets": {}, "routed": {}, "special": {}, "rows": [], "wires": []}
     with open(path) as handle:
         lines = handle.read().splitlines()
     section = None
@@ -92,7 +95,7 @@ def read_def(path):
                 section = words[0]
                 body = []
         elif words[0] == "END" and len(words) > 1 and words[1] == section:
-            parse_section(design, section, body)
+            parse_section(design, section, body, special_wires)
             section = None
         else:
             body.append(line)
@@ -104,7 +107,7 @@ def read_def(path):
     return design
 
 
-def parse_section(design, section, body):
+def parse_section(design, section, body, special_wires=False):
     for words in statements(body):
         if words[0] != "-":
             raise CheckError(f"unread {section} line: {' '.join(words)[:80]}")
@@ -142,6 +145,35 @@ def parse_section(design, section, body):
             else:
                 use = words[words.index("USE") + 1] if "USE" in words else None
                 design["special"][name] = (use, layers)
+                if special_wires:
+                    design["wires"] += [(name,) + wire for wire in special_wiring(words)]
+
+
+def special_wiring(words):
+    # Each wire or via of a special net as (layer, width, points), a via being one point of width 0
+    wires = []
+    index = 0
+    while index < len(words) - 2:
+        if words[index] in ("ROUTED", "NEW", "FIXED", "COVER") and words[index + 1] in LAYERS:
+            layer, width = words[index + 1], int(words[index + 2])
+            index += 3
+            points = []
+            while index < len(words) and words[index] not in ("NEW", ";"):
+                if words[index] == "(":
+                    x, y = words[index + 1], words[index + 2]
+                    last = points[-1] if points else (None, None)
+                    points.append((last[0] if x == "*" else int(x), last[1] if y == "*" else int(y)))
+                    index = words.index(")", index) + 1
+                elif words[index] == "+" and words[index + 1] in ("SHAPE", "MASK"):
+                    index += 3
+                elif words[index] == "+":
+                    break
+                else:
+                    index += 1
+            wires.append((layer, width, points))
+        else:
+            index += 1
+    return wires
 
 
 # GEOMETRY
@@ -247,6 +279,198 @@ def check_macros(design, masters, sites, core, args, report):
            "; ".join(faults) if faults else
            f"macros flush north, channels >= {args.channel} um, no cell within "
            f"{halo_x} x {halo_y} um of a macro")
+
+
+def plain(name):
+    return name.replace("\\", "")
+
+
+def pin_edge(master, orient):
+    # The side that a macro's signal pins stand on, from its LEF shapes, once mirrored as placed
+    width = master["size"][0]
+    sides = set()
+    for pin, direction in master["pins"].items():
+        if direction not in ("INPUT", "OUTPUT"):
+            continue
+        for x0, y0, x1, y1 in master.get("shapes", {}).get(pin, []):
+            if min(x0, x1) <= 1e-3:
+                sides.add("west")
+            elif max(x0, x1) >= width - 1e-3:
+                sides.add("east")
+            else:
+                sides.add("inside")
+    if len(sides) != 1 or "inside" in sides:
+        return None
+    side = sides.pop()
+    if orient in ("FN", "S"):
+        side = "east" if side == "west" else "west"
+    return side
+
+
+def check_macro_row(design, masters, args, report):
+    dbu = design["dbu"]
+    count, master_name = int(args.macros[0]), args.macros[1]
+    macros = {name: c for name, c in design["components"].items()
+              if masters[c["master"]]["class"] == "BLOCK"}
+    faults = []
+    others = sorted({c["master"] for c in macros.values()} - {master_name})
+    if others:
+        faults.append(f"macros of {', '.join(others)}")
+    if len(macros) != count:
+        faults.append(f"{len(macros)} macros, planned {count}")
+    boxes = sorted((box_of(c, masters, dbu), name, c["orient"]) for name, c in macros.items())
+    if args.macro_bottom is not None:
+        for box, name, orient in boxes:
+            if abs(box[1] - args.macro_bottom) > 1e-3:
+                faults.append(f"{plain(name)} lower edge at y {box[1]:.3f}, planned {args.macro_bottom:.3f}")
+
+    # Each pin edge must face a channel, and across it the pin edge of the next macro
+    edges = [pin_edge(masters[macros[name]["master"]], orient) for _, name, orient in boxes]
+    channels = []
+    for index, ((box, name, orient), edge) in enumerate(zip(boxes, edges)):
+        if edge is None:
+            faults.append(f"{plain(name)} has its signal pins on more than one edge")
+            continue
+        step = 1 if edge == "east" else -1
+        if not 0 <= index + step < len(boxes):
+            faults.append(f"{plain(name)} has its pins on the {edge} edge, with no macro across")
+            continue
+        other_box, other_name, _ = boxes[index + step]
+        gap = other_box[0] - box[2] if step == 1 else box[0] - other_box[2]
+        if edges[index + step] != ("west" if edge == "east" else "east"):
+            faults.append(f"{plain(name)} pins face {plain(other_name)}, whose pins are on its "
+                          f"{edges[index + step] or 'several'} edge")
+        elif gap < args.channel - 0.001:
+            faults.append(f"{plain(name)} pins face {plain(other_name)} across {gap:.3f} um")
+        elif step == 1:
+            channels.append((name, other_name, gap))
+    report("macro row", not faults,
+           "; ".join(faults[:10]) if faults else
+           f"{len(macros)} {master_name}"
+           + (f", lower edge at y {args.macro_bottom:.3f} um" if args.macro_bottom is not None else "")
+           + ", pin edges facing across " + ", ".join(f"{gap:.3f} um ({plain(left)} | {plain(right)})"
+                                                      for left, right, gap in channels))
+    return [(box, name, edge) for (box, name, _), edge in zip(boxes, edges)], channels
+
+
+def check_pin_strips(design, masters, boxes, args, report):
+    # Beside each pin edge, over the macro's height, a strip holds no M4 power wire or via and no spare cell,
+    # so that every pin can leave on M4.
+    dbu = design["dbu"]
+    width = args.pin_strip
+    strips = []
+    for box, name, edge in boxes:
+        if edge == "east":
+            strips.append(((box[2], box[1], box[2] + width, box[3]), name))
+        elif edge == "west":
+            strips.append(((box[0] - width, box[1], box[0], box[3]), name))
+    faults = []
+    straps = {}
+    for net, layer, wire_width, points in design["wires"]:
+        if layer != "M4" or not points:
+            continue
+        xs = [x / dbu for x, y in points]
+        ys = [y / dbu for x, y in points]
+        half = wire_width / dbu / 2
+        if len(set(ys)) == 1:
+            shape = (min(xs), ys[0] - half, max(xs), ys[0] + half)
+        else:
+            shape = (xs[0] - half, min(ys), xs[0] + half, max(ys))
+        for strip, name in strips:
+            if overlap(shape, strip) or (shape[0] == shape[2] and strip[0] < shape[0] < strip[2]
+                                         and strip[1] < shape[1] < strip[3]):
+                straps.setdefault(name, []).append((net, shape))
+    for name, hits in straps.items():
+        net, shape = hits[0]
+        faults.append(f"{len(hits)} M4 power shape{'s' if len(hits) > 1 else ''} in the pin strip of "
+                      f"{plain(name)}, the first of {net} at ({shape[0]:.3f}, {shape[1]:.3f})")
+    for cell, component in sorted(design["components"].items()):
+        if not SPARE.match(cell):
+            continue
+        box = box_of(component, masters, dbu)
+        for strip, name in strips:
+            if overlap(box, strip):
+                faults.append(f"spare {cell} in the pin strip of {plain(name)}")
+    if len(strips) != len(boxes):
+        faults.append("a macro with no single pin edge")
+    report("pin strips", not faults,
+           "; ".join(faults[:10]) if faults else
+           f"no M4 power shape and no spare cell within {width} um of the {len(strips)} pin edges")
+
+
+def check_spare_set(design, report):
+    # Release 1.1's cluster: two scan flops, a NAND2, a NOR2, two inverters, an AO22 and two buffers, with a tie
+    # cell of its own. Repair may split the tie net over further tie cells, so ties count as at least one.
+    wanted = [("scan flop", r"^SDFH", 2), ("NAND2", r"^NAND2x", 1), ("NOR2", r"^NOR2x", 1),
+              ("inverter", r"^INVx", 2), ("AO22", r"^AO22x", 1), ("buffer", r"^BUFx", 2)]
+    clusters = {}
+    for name, component in design["components"].items():
+        match = re.match(r"^spare_(\d+)_", name)
+        if match:
+            clusters.setdefault(int(match.group(1)), []).append(component["master"])
+    faults = []
+    for number in sorted(clusters):
+        masters = clusters[number]
+        wrong = []
+        for kind, pattern, count in wanted:
+            found = sum(1 for master in masters if re.match(pattern, master))
+            if found != count:
+                wrong.append(f"{found} {kind} cells for {count}")
+        if not any(TIE.match(master) for master in masters):
+            wrong.append("no tie cell")
+        if wrong:
+            faults.append(f"cluster {number}: {', '.join(wrong)}")
+    if not clusters:
+        faults.append("no spare cells (spare_<n>_*)")
+    report("spare clusters", not faults,
+           "; ".join(faults[:6]) + (f" and {len(faults) - 6} more" if len(faults) > 6 else "") if faults else
+           f"{len(clusters)} clusters, each with release 1.1's cells and a tie cell")
+
+
+def check_rows(design, masters, sites, core, boxes, channels, args, report):
+    # No row may stand within a macro's halo, and each channel holds a row at every row position of the
+    # macro band, across its width less the halo, so that its port registers, clock gates and taps have sites.
+    dbu = design["dbu"]
+    halo_x, halo_y = args.halo
+    keep_outs = [((b[0] - halo_x, b[1] - halo_y, b[2] + halo_x, b[3] + halo_y), name) for b, name in boxes]
+    row_boxes = []
+    for site, x, y, count, step in design["rows"]:
+        width, height = sites[site]
+        row_boxes.append(((x / dbu, y / dbu, (x + count * step) / dbu, y / dbu + height), width, height))
+    faults = []
+    under = {}
+    for box, _, _ in row_boxes:
+        for keep_out, name in keep_outs:
+            if overlap(box, keep_out):
+                under.setdefault(name, []).append(box)
+    for name, hits in under.items():
+        faults.append(f"{len(hits)} row{'s' if len(hits) > 1 else ''} within the halo of {plain(name)}, "
+                      f"the first at ({hits[0][0]:.3f}, {hits[0][1]:.3f})")
+    by_name = dict((name, box) for box, name in boxes)
+    site_width = min(width for _, width, _ in row_boxes)
+    height = min(height for _, _, height in row_boxes)
+    notes = []
+    for left, right, gap in channels:
+        x0 = by_name[left][2] + halo_x
+        x1 = by_name[right][0] - halo_x
+        y0 = max(by_name[left][1], by_name[right][1])
+        y1 = min(by_name[left][3], by_name[right][3], core[3])
+        first = core[1] + height * round((y0 - core[1]) / height + 0.4999)
+        positions = [first + height * k for k in range(int((y1 - first) / height + 1e-6))]
+        missing = [y for y in positions
+                   if not any(abs(box[1] - y) < 1e-3 and box[0] <= x0 + site_width + 1e-3
+                              and box[2] >= x1 - site_width - 1e-3 for box, _, _ in row_boxes)]
+        if not positions:
+            faults.append(f"channel {plain(left)} | {plain(right)} has no row position in the macro band")
+        elif missing:
+            faults.append(f"channel {plain(left)} | {plain(right)} lacks a row across x {x0:.3f} to {x1:.3f} "
+                          f"at {len(missing)} of {len(positions)} row positions, the first at y {missing[0]:.3f}")
+        else:
+            notes.append(len(positions))
+    report("rows", not faults and len(notes) == len(channels),
+           "; ".join(faults[:10]) if faults else
+           f"no row within {halo_x} x {halo_y} um of a macro, a row across each of the {len(channels)} channels "
+           f"at all {' and '.join(str(count) for count in sorted(set(notes)))} row positions of the macro band")
 
 
 def planned_edge(port):
@@ -448,11 +672,16 @@ def check_chains(design, masters, args, report):
     unenabled = [name for name in checked if source_port(net_of.get((name, "SE"))) != "scan_en"]
     if unenabled:
         faults.append(f"{len(unenabled)} scan flops with SE off scan_en")
+    if args.chain_max is not None:
+        for index, length in enumerate(lengths):
+            if length > args.chain_max:
+                faults.append(f"chain {index} holds {length} flops, above {args.chain_max}")
     spare_note = f", {len(skipped)} tied spare scan flops skipped" if skipped else ""
+    bound_note = f" (at most {args.chain_max})" if args.chain_max is not None else ""
     report("scan chains", not faults and len(lengths) == len(expected),
            "; ".join(faults[:10]) if faults else
            f"{len(lengths)} chains ({', '.join(f'{n} on {c}' for c, n in zip(plan[0::2], plan[1::2]))}), "
-           f"{min(lengths)} to {max(lengths)} flops, {len(stitched)} scan flops in all{spare_note}")
+           f"{min(lengths)} to {max(lengths)} flops{bound_note}, {len(stitched)} scan flops in all{spare_note}")
 
 
 def read_netlist(path, masters):
@@ -483,7 +712,20 @@ def main():
     parser.add_argument("--halo", type=float, nargs=2, required=True, help="macro keep-out x y, um")
     parser.add_argument("--layers", nargs=2, required=True, help="lowest and highest signal layer")
     parser.add_argument("--chains", nargs="+", required=True, help="clock and chain count pairs")
+    parser.add_argument("--chain-max", type=int, help="most flops in one chain")
+    parser.add_argument("--macros", nargs=2, metavar=("COUNT", "MASTER"),
+                        help="check the macro row: this many macros of this master, each pin edge facing a "
+                             "channel and the pin edge of the macro across it")
+    parser.add_argument("--macro-bottom", type=float, help="lower edge of every macro, um (with --macros)")
+    parser.add_argument("--rows", action="store_true", help="fail on a row within a macro's halo or a channel "
+                                                            "without rows over the macro band (with --macros)")
+    parser.add_argument("--spare-set", action="store_true", help="fail on a spare cluster without release 1.1's "
+                                                                 "cells")
+    parser.add_argument("--pin-strip", type=float, help="width beside each macro pin edge that holds no M4 "
+                                                         "power shape and no spare cell, um (with --macros)")
     args = parser.parse_args()
+    if (args.macro_bottom is not None or args.rows or args.pin_strip is not None) and args.macros is None:
+        parser.error("--macro-bottom, --rows and --pin-strip need --macros")
 
     results = []
 
@@ -493,10 +735,19 @@ def main():
 
     try:
         masters, sites = read_lef(sorted(glob.glob(os.path.join(args.lef_dir, "*.lef"))))
-        design = read_def(args.def_file)
+        design = read_def(args.def_file, special_wires=args.pin_strip is not None)
         netlist = read_netlist(args.netlist, masters)
         core = check_outline(design, masters, sites, netlist, args, report)
         check_macros(design, masters, sites, core, args, report)
+        if args.macros is not None:
+            boxes, channels = check_macro_row(design, masters, args, report)
+            if args.rows:
+                check_rows(design, masters, sites, core, [(box, name) for box, name, _ in boxes], channels, args,
+                           report)
+            if args.pin_strip is not None:
+                check_pin_strips(design, masters, boxes, args, report)
+        if args.spare_set:
+            check_spare_set(design, report)
         check_pins(design, args, report)
         check_layers(design, args, report)
         check_chains(design, masters, args, report)

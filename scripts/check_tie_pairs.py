@@ -26,16 +26,20 @@ class CheckError(Exception):
     pass
 
 
+# Release 1.4 names its pairs eco2_revision_<bit>_*, the four-macro derivative w256_revision_<bit>_*.
+PREFIX = "eco2_"
+
+
 def high_cell(bit):
-    return f"eco2_revision_{bit}_high"
+    return f"{PREFIX}revision_{bit}_high"
 
 
 def low_cell(bit):
-    return f"eco2_revision_{bit}_low"
+    return f"{PREFIX}revision_{bit}_low"
 
 
 def bit_net(bit):
-    return f"eco2_revision_{bit}"
+    return f"{PREFIX}revision_{bit}"
 
 
 # LEF
@@ -616,7 +620,7 @@ def check_bit(design, tech, masters, bit, args, report):
         elif component["orient"] not in ORIENTATIONS:
             faults.append(f"{name} is turned {component['orient']}")
         else:
-            pair[name] = component
+            pair[name] = dict(component, name=name)
             notes.append(f"{name} at ({um(component['x'], dbu)}, {um(component['y'], dbu)}) {component['orient']}")
 
     # Connections of the pair
@@ -679,6 +683,8 @@ def check_bit(design, tech, masters, bit, args, report):
                 if gate_cell["y"] != left["y"]:
                     faults.append(f"gate {gate[0]} is at y {um(gate_cell['y'], dbu)}, "
                                   f"not in the pair's row at y {um(left['y'], dbu)}")
+                elif args.abut_gate and used is not None:
+                    faults += abutment(gate[0], gate_cell, left, right, used, masters, dbu)
 
     # Wiring and access
     if args.placed:
@@ -703,6 +709,24 @@ def check_bit(design, tech, masters, bit, args, report):
     for fault in faults:
         report(bit, fault)
     return used
+
+
+def abutment(gate, gate_cell, left, right, used, masters, dbu):
+    # The gate and both tie cells side by side, the used cell outermost, so that the bit net's M2 from the
+    # used output to the gate crosses the open output.
+    gate_width = masters[gate_cell["master"]]["size"][0]
+    right_width = masters[right["master"]]["size"][0]
+    used_cell = left if used == left.get("name") else right
+    if gate_cell["x"] + gate_width == left["x"]:
+        outer = right
+    elif right["x"] + right_width == gate_cell["x"]:
+        outer = left
+    else:
+        return [f"gate {gate} at x {um(gate_cell['x'], dbu)} does not abut the pair at x {um(left['x'], dbu)} to "
+                f"{um(right['x'] + right_width, dbu)}"]
+    if outer is not used_cell:
+        return [f"{used}, the used cell, is not outermost: the open output is not between it and gate {gate}"]
+    return []
 
 
 def list_pairs(design, used):
@@ -756,7 +780,12 @@ def main():
                                                               "wiring and access checks are not run")
     parser.add_argument("--list", action="store_true", help="print the pairs as a table")
     parser.add_argument("--spares", action="store_true", help="print each spare cluster")
+    parser.add_argument("--prefix", default="eco2_", help="prefix of the pairs' cell and net names")
+    parser.add_argument("--abut-gate", action="store_true", help="also fail unless the gate and both tie cells "
+                                                                 "abut, the used cell outermost")
     args = parser.parse_args()
+    global PREFIX
+    PREFIX = args.prefix
 
     failed = []
 

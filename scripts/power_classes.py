@@ -13,7 +13,7 @@ of the same layout, and sums the power of each class:
   repair           buffers and inverters that repair added (rebuffer, split, load_slew, wire and the like)
   port buffer      the buffers held at the ports
   scan enable      the scan enable tree
-  eco              the cells of the release 1.1 netlist patch and its spares
+  eco              the cells of the ECO netlist patches, the spares and the REVISION tie pairs
   logic <unit>     other cells, by the unit of the first register or port that their output reaches
 
 Leakage is given beside the total, since it cuts across the groups. With --leakage-tsv, a second
@@ -170,7 +170,7 @@ def main():
             return "port buffer"
         if name.startswith("scan_en"):
             return "scan enable"
-        if name.startswith(("eco", "spare_")):
+        if name.startswith(("eco", "spare_", "w256_revision_")):
             return "eco"
         if name.startswith(REPAIR_PREFIXES) and re.match(r"(BUF|INV|HB)", master):
             return "repair"

@@ -444,6 +444,7 @@ def main():
     parser.add_argument("--sim", required=True, help="simulator command, without files or top")
     parser.add_argument("--work", required=True, help="folder for the file list and the log")
     parser.add_argument("--timeout", type=int, default=3600, help="seconds")
+    parser.add_argument("--chain-max", type=int, help="most scan cells in one chain")
     args = parser.parse_args()
 
     # TRACE
@@ -474,6 +475,9 @@ def main():
     for index, chain in enumerate(chains):
         if chain and index < len(planned) and chain["clock"] != planned[index]:
             faults.append(f"chain {index}: on {chain['clock']}, planned {planned[index]}")
+            chain["complete"] = False
+        if chain and args.chain_max is not None and chain["length"] > args.chain_max:
+            faults.append(f"chain {index}: {chain['length']} cells, above {args.chain_max}")
             chain["complete"] = False
     for fault in faults:
         print(f"scan shift: {fault}")
@@ -508,7 +512,8 @@ def main():
         print(f"chain {index:2d}  {chain['clock'] or '-':5s}  length {chain['length']:4d}  {polarity:13s}  "
               f"{shift}  {'PASS' if verdict else 'FAIL'}")
     failed = len(chains) - passed
-    print(f"scan shift: {passed} passed, {failed} failed")
+    print(f"scan shift: {passed} passed, {failed} failed"
+          + (f", every chain at most {args.chain_max} cells long" if args.chain_max is not None and not failed else ""))
     ok = not faults and not unparsed and status == 0 and failed == 0
     print(f"scan shift: {'PASS' if ok else 'FAIL'}" + (f", {len(faults)} trace faults above" if faults else ""))
     return 0 if ok else 1

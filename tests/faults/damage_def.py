@@ -135,19 +135,119 @@ def pad_scan(lines, args):
     return f"{len(nets)} hold buffers put in front of scan inputs"
 
 
-def tie_pair(lines, bit):
+def macros_of(lines, master):
+    # Lower-left corners of the macros of one master, west to east
+    first, last = section(lines, "COMPONENTS")
+    found = []
+    for index in range(first, last):
+        match = re.match(r"^\s*-\s+(\S+)\s+(\S+)\s.*\+\s+(?:PLACED|FIXED|FIRM)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)",
+                         lines[index])
+        if match and match.group(2) == master:
+            found.append((int(match.group(3)), int(match.group(4)), match.group(1).replace("\\", "")))
+    if len(found) < 2:
+        raise DamageError(f"fewer than two components of {master}")
+    return sorted(found)
+
+
+def units(lines):
+    for line in lines:
+        if line.startswith("UNITS DISTANCE MICRONS"):
+            return int(line.split()[3])
+    raise DamageError("no UNITS line")
+
+
+def rows_of(lines):
+    rows = []
+    for index, line in enumerate(lines):
+        match = re.match(r"^ROW (\S+) (\S+) (-?\d+) (-?\d+) (\S+) DO (\d+) BY 1 STEP (\d+) 0 ;", line)
+        if match:
+            name, site, x, y, orient, count, step = match.groups()
+            rows.append((index, name, site, int(x), int(y), orient, int(count), int(step)))
+    if not rows:
+        raise DamageError("no ROW lines")
+    return rows
+
+
+def row_under_macro(lines, args):
+    # A row of the site grid across the westmost macro, a few rows above its lower edge
+    x, y, name = macros_of(lines, args.master)[0]
+    rows = rows_of(lines)
+    _, _, site, _, _, _, _, step = rows[0]
+    pitch = min(abs(b[4] - a[4]) for a, b in zip(rows, rows[1:]) if b[4] != a[4])
+    origin_x, origin_y = min(row[3] for row in rows), min(row[4] for row in rows)
+    row_x = origin_x + step * -(-(x - origin_x) // step)
+    row_y = origin_y + pitch * (-(-(y - origin_y) // pitch) + args.rows_up)
+    template = next(row for row in rows if (row[4] - row_y) % (2 * pitch) == 0)
+    count = args.sites
+    lines.insert(rows[-1][0] + 1, f"ROW ROW_under_macro {site} {row_x} {row_y} {template[5]} DO {count} BY 1 "
+                                  f"STEP {step} 0 ;")
+    return f"row ROW_under_macro of {count} sites at ({row_x}, {row_y}) put under {name}"
+
+
+def clear_channel(lines, args):
+    # Every row piece between the facing edges of a channel, from the macros' lower edge up
+    macros = macros_of(lines, args.master)
+    if args.channel >= len(macros) - 1:
+        raise DamageError(f"no channel {args.channel} among {len(macros)} macros")
+    (left_x, left_y, left), (right_x, _, right) = macros[args.channel], macros[args.channel + 1]
+    removed = [row for row in rows_of(lines)
+               if row[4] >= left_y and row[3] > left_x and row[3] + row[6] * row[7] <= right_x]
+    if not removed:
+        raise DamageError(f"no row between {left} and {right}")
+    for row in sorted(removed, reverse=True):
+        del lines[row[0]]
+    return f"{len(removed)} rows removed between {left} and {right} above y {left_y}"
+
+
+def strap_strip(lines, args):
+    # An M4 power wire in the channel, ending 1 um short of the west edge of the macro east of it, whose pins
+    # face the channel
+    x, y, name = macros_of(lines, args.master)[args.channel + 1]
+    dbu = units(lines)
+    first, last = section(lines, "SPECIALNETS")
+    start, end = statement(lines, first, last, args.net)
+    line = lines[end]
+    at = line.rstrip().rfind(";")
+    y_strap = y + 20 * dbu
+    wire = f"NEW M4 {args.width} + SHAPE STRIPE ( {x - 6 * dbu} {y_strap} ) ( {x - dbu} {y_strap} ) "
+    if "+ USE" in line:
+        at = line.find("+ USE")
+    lines[end] = line[:at] + wire + line[at:]
+    return f"net {args.net} given an M4 wire from x {x - 6 * dbu} to {x - dbu} at y {y_strap}, beside {name}"
+
+
+def spare_strip(lines, args):
+    # The first spare cell moved to 2 um west of the macro east of the channel, on a row of its own orientation
+    x, y, name = macros_of(lines, args.master)[args.channel + 1]
+    spot = x - 2 * units(lines)
+    rows = [row for row in rows_of(lines) if row[4] >= y and row[3] < spot < row[3] + row[6] * row[7]]
+    if not rows:
+        raise DamageError(f"no row west of {name}")
+    row = rows[len(rows) // 2]
+    first, last = section(lines, "COMPONENTS")
+    for index in range(first, last):
+        match = re.match(r"^(\s*-\s+(spare_\S+)\s+\S+\s.*\+\s+(?:PLACED|FIXED)\s+\()\s*-?\d+\s+-?\d+\s*(\)\s+)\S+(.*)$",
+                         lines[index])
+        if match:
+            spot = row[3] + row[7] * ((spot - row[3]) // row[7])
+            lines[index] = f"{match.group(1)} {spot} {row[4]} {match.group(3)}{row[5]}{match.group(4)}"
+            return f"spare {match.group(2)} moved to ({spot}, {row[4]}), beside {name}"
+    raise DamageError("no placed spare cell")
+
+
+def tie_pair(lines, bit, prefix):
     # The used and unused cells of one REVISION pair, read from the bit net's connections.
     first, last = section(lines, "NETS")
-    start, end = statement(lines, first, last, f"eco2_revision_{bit}")
+    start, end = statement(lines, first, last, f"{prefix}revision_{bit}")
     head = " ".join(lines[start:end + 1]).split(" + ", 1)[0]
     connections = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head)
-    high, low = f"eco2_revision_{bit}_high", f"eco2_revision_{bit}_low"
+    high, low = f"{prefix}revision_{bit}_high", f"{prefix}revision_{bit}_low"
     if (high, "H") in connections:
         used, unused = high, low
     elif (low, "L") in connections:
         used, unused = low, high
     else:
-        raise DamageError(f"net eco2_revision_{bit} is on neither tie cell")
+        raise DamageError(f"net {prefix}revision_{bit} is on neither tie cell")
     gates = [inst for inst, pin in connections if inst not in (high, low, "PIN")]
     return used, unused, gates
 
@@ -162,7 +262,7 @@ def placement(lines, name):
 
 
 def drop_tie(lines, args):
-    _, unused, _ = tie_pair(lines, args.bit)
+    _, unused, _ = tie_pair(lines, args.bit, args.prefix)
     first, last = section(lines, "COMPONENTS")
     start, end = statement(lines, first, last, unused)
     del lines[start:end + 1]
@@ -174,7 +274,7 @@ def drop_tie(lines, args):
 def cover_tie(lines, args):
     # One M2 wire of a neighbouring net on every M2 track inside the unused cell's row, across its width,
     # so that no track over its output pin is left free.
-    used, unused, gates = tie_pair(lines, args.bit)
+    used, unused, gates = tie_pair(lines, args.bit, args.prefix)
     x, y = placement(lines, unused)
     width = abs(placement(lines, used)[0] - x)
     rows = sorted({int(match.group(1)) for line in lines
@@ -194,7 +294,7 @@ def cover_tie(lines, args):
     net = None
     for index in range(first + 1, last):
         match = re.match(r"^\s*-\s+(\S+)\s", lines[index])
-        if match and match.group(1) != f"eco2_revision_{args.bit}" \
+        if match and match.group(1) != f"{args.prefix}revision_{args.bit}" \
                 and any(f"( {gate} " in lines[index] for gate in gates):
             net = match.group(1)
             break
@@ -209,6 +309,41 @@ def cover_tie(lines, args):
     at = line.rstrip().rfind(";")
     lines[end] = line[:at] + wires + " " + line[at:]
     return f"net {net} given M2 over {unused} on {len(set(tracks))} tracks"
+
+
+def drop_cell(lines, args):
+    first, last = section(lines, "COMPONENTS")
+    start, end = statement(lines, first, last, args.cell)
+    del lines[start:end + 1]
+    count = re.match(r"^COMPONENTS (\d+) ;", lines[first])
+    lines[first] = f"COMPONENTS {int(count.group(1)) - 1} ;"
+    # Its pins leave their nets too, as if the cell had been deleted from the design
+    pin = re.compile(rf"\(\s*{re.escape(args.cell)}\s+\S+\s*\)\s*")
+    net_first, net_last = section(lines, "NETS")
+    pins = 0
+    for index in range(net_first, net_last):
+        lines[index], found = pin.subn("", lines[index])
+        pins += found
+    return f"{args.cell} removed, with its {pins} pin{'s' if pins != 1 else ''} on nets"
+
+
+def part_tie(lines, args):
+    # The gate of one bit moved a few sites away from its tie pair, in its row
+    used, unused, gates = tie_pair(lines, args.bit, args.prefix)
+    if len(gates) != 1:
+        raise DamageError(f"{len(gates)} gates on the bit net of bit {args.bit}")
+    gate_x, _ = placement(lines, gates[0])
+    away = 1 if gate_x > placement(lines, unused)[0] else -1
+    first, last = section(lines, "COMPONENTS")
+    start, end = statement(lines, first, last, gates[0])
+    for index in range(start, end + 1):
+        match = re.search(r"\+\s+(PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", lines[index])
+        if match:
+            x = int(match.group(2)) + away * args.sites * rows_of(lines)[0][7]
+            lines[index] = (lines[index][:match.start()] + f"+ {match.group(1)} ( {x} {match.group(3)} )"
+                            + lines[index][match.end():])
+            return f"gate {gates[0]} of bit {args.bit} moved {args.sites} sites away from its tie pair, to x {x}"
+    raise DamageError(f"gate {gates[0]} is not placed")
 
 
 def main():
@@ -230,13 +365,39 @@ def main():
     pad.add_argument("--count", type=int, default=600)
     drop = actions.add_parser("drop-tie")
     drop.add_argument("--bit", type=int, default=0)
+    drop.add_argument("--prefix", default="eco2_")
     cover = actions.add_parser("cover-tie")
     cover.add_argument("--bit", type=int, default=2)
+    cover.add_argument("--prefix", default="eco2_")
+    cell = actions.add_parser("drop-cell")
+    cell.add_argument("--cell", default="spare_0_inv_0")
+    part = actions.add_parser("part-tie")
+    part.add_argument("--bit", type=int, default=0)
+    part.add_argument("--prefix", default="eco2_")
+    part.add_argument("--sites", type=int, default=2)
+    under = actions.add_parser("row-under-macro")
+    under.add_argument("--master", default="fakeram7_256x256")
+    under.add_argument("--rows-up", type=int, default=10, help="rows above the macro's lower edge")
+    under.add_argument("--sites", type=int, default=100)
+    clear = actions.add_parser("clear-channel")
+    clear.add_argument("--master", default="fakeram7_256x256")
+    clear.add_argument("--channel", type=int, default=0, help="the channel east of this macro, counted from "
+                                                             "the west")
+    strap = actions.add_parser("strap-strip")
+    strap.add_argument("--master", default="fakeram7_256x256")
+    strap.add_argument("--channel", type=int, default=0)
+    strap.add_argument("--net", default="VDD")
+    strap.add_argument("--width", type=int, default=120, help="DEF units")
+    spare = actions.add_parser("spare-strip")
+    spare.add_argument("--master", default="fakeram7_256x256")
+    spare.add_argument("--channel", type=int, default=0)
     args = parser.parse_args()
 
     damage = {"turn-macro": turn_macro, "move-pin": move_pin, "route-top": route_top, "swap-vt": swap_vt,
               "drop-nets": drop_nets, "pad-scan": pad_scan,
-              "drop-tie": drop_tie, "cover-tie": cover_tie}[args.action]
+              "drop-tie": drop_tie, "cover-tie": cover_tie, "part-tie": part_tie, "drop-cell": drop_cell,
+              "row-under-macro": row_under_macro, "clear-channel": clear_channel,
+              "strap-strip": strap_strip, "spare-strip": spare_strip}[args.action]
     try:
         with open(args.def_file) as source:
             lines = source.read().split("\n")
