@@ -471,3 +471,69 @@ sign-off command's description of ``frozen``, ``equiv`` and ``rtl``. MR-1 to MR-
      - Logic power at most 18.10 mW (a goal of ``eag-eco2``) and the cells' leakage at SS at most 0.289 mW
        (``make eco2-power``, which fails above it), with any larger change traced to its cells.
      - The power by class of run eco2-1 against run lp-1
+
+Release 1.5 four-macro derivative
+---------------------------------
+
+The plan of release 1.5 was read against the requirements, the whole plan, the release 1.3 and 1.4 floorplan, grid
+and records, and the kit's views of both macros, looking for faults in ordinary operation, at limits and mode
+changes, and against the budgets. WR-1 to WR-4 are its findings and WM-1 its minor one. The read and write slots,
+forwarding for distances 3 to 6, the drain, the clear, the memory test's length, abort and BIST_INVERT case, the
+widths (200.3 um of macros and channels, 8.3 um east), the channels' vertical tracks against their pin count and
+the current per via of the macros were worked through and held.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - WR-1
+     - Rows copied from the release 1.4 DEF keep release 1.1's cut: in the macro band they stand only in the old
+       channels and zones, which now lie under banks 0 to 3, and the new channels (x 40.55 to 70.55 and
+       137.05 to 167.05) have none, so the port registers, clock gates and taps have no legal site.
+     - Major
+     - Only the die, tracks and pins come from that DEF (the committed cut ``w256/floorplan.def``, which
+       ``make w256-floorplan-cut`` holds to it). The floorplan makes rows anew over the core, places the macro
+       row, cuts the rows around the macros with the halo and taps them.
+     - ``make w256-check-floorplan`` and ``w256-check-placed`` with the planted faults ``row_under_macro`` and
+       ``channel_without_rows``, and the channel trial (runs w256-channel-1, w256-1)
+   * - WR-2
+     - The grid's M4 pairs sit between pin rows one pin pitch apart, which at the 256x256's 0.144 um pitch
+       touches the pins on both sides; its M5 and M7 pitches follow the channel spacing, which doubles, so both
+       layers would lose half their straps.
+     - Major
+     - The derivative's M4 straps keep release 1.3's pitch and spacing and stay out of a 4 um pin-access strip
+       beside each pin edge. M5 and M7 take twice as many straps a period (``STRAP_PERIOD_SHARES``), so their
+       pitches are release 1.3's 12.1 and 24.1 um with a pair in the middle of each channel. The empty grid with
+       the macros is checked for pin access and DRC before placement.
+     - ``make w256-grid-check`` with its planted fault ``grid_without_pin_strip``, ``routing``, ``drc`` and
+       ``ir`` at sign-off, and IR before and after the hot-spot means (runs w256-1, w256-ir-1)
+   * - WR-3
+     - ``LANES`` = 4 was dropped without saying that it departs from the requirements, and the eight-macro
+       parts' lanes check would fail on the derivative's RTL.
+     - Minor
+     - The derivative is built at 8 lanes only, listed as its departure in the specification with the slot
+       arithmetic, and has a lanes check of its own in which 8 elaborates and 4 to 7 stop. The eight-macro
+       parts keep theirs.
+     - ``make w256-lanes-check`` with its planted fault ``lanes_guard``, the specification's section
+       "Four-macro derivative" and the README
+   * - WR-4
+     - BIST_MASK cannot identify the derivative: it reads 0 on every part after a reset and after a passing
+       test, and the parts differ (0xFF against 0x0F) only after a memory test with BIST_INVERT.
+     - Major
+     - REVISION reads 8, set by four tie pairs designed into the RTL and kept by synthesis and layout; bit 3
+       marks the four-macro part. Each bit net enters the read logic through a buffer whose input pin lies at
+       the cell's edge, and the pair abuts the buffer with the used cell outermost, as in release 1.4.
+     - The bench's CONFIG check with its planted fault ``revision_stale``, ``equiv`` and ``rtl`` at REVISION 8,
+       ``make w256-check-ties`` with ``tie_unused_removed``, ``tie_access_covered`` and ``tie_gate_apart`` (run
+       w256-1)
+   * - WM-1
+     - The write broadcast's extra span is about 48 um (97 against 48), not 100 um, so the estimate of 1 mW of
+       extra logic power is an upper bound.
+     - Minor
+     - The plan says so, and the target stays release 1.1's 19.47 mW.
+     - The bus wire length in the channel trial and the power by class (runs w256-channel-1, w256-1)

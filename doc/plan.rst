@@ -512,3 +512,48 @@ The rehearsal moves bit 0 to its TIEHI on the release 1.4 final database and rou
 routed with the detailed router limited to M2 stops in pin access (the macro and port pins lie on M4 and
 above), so the net is routed with the layers unchanged and sign-off's ``frozen`` with ``layers`` shows what
 changed.
+
+Release 1.5 four-macro derivative
+---------------------------------
+
+Release 1.5 builds release 1.4's function from the kit's wider memory, ``fakeram7_256x256``, one macro a bank,
+and lays it out anew at 900 MHz in release 1.4's outline, ports, pins and pin order, so that it drops into the
+same tile slot. Release 1.4 stays the eight-macro part of record. The RTL and bench are release 1.4's with
+patches of their own (``w256/``), which make applies to a copy in ``build/w256/src``, and the layout runs the
+shared stages in ``build/w256`` with settings and steps of its own (``w256/w256.mk``, ``flow/w256_*.tcl``).
+
+Bank r holds row r of every node, all eight channels in one 256-bit word, so each beat still reads and writes
+exactly one macro in the same slots and the hazard, forwarding and latency rules do not change. The memory test
+runs on the four macros at once in the same number of cycles, with a four-bit fail mask. The derivative builds
+at eight lanes only, because the macro has no write mask (see the specification's section "Four-macro
+derivative"). REVISION reads 8 from four tie pairs in the RTL, which synthesis keeps by ``set_dont_touch`` on
+the cells and their bit nets. At placement each bit net gets a buffer whose input pin lies at the cell's edge,
+and the pair abuts that buffer with the used cell outermost, by release 1.4's rule. The synthesized read gate
+took some bits in the middle of the cell, where the router reached the pin over M3. The bit nets are routed
+first.
+
+The floorplan takes only the die, the tracks and the signal pins from the release 1.4 final DEF, through a
+committed cut of it. It makes rows anew over the core (x 1.08 to 207.468 um, y 1.08 to 137.97 um), places the
+four macros along the north edge with their lower edge at 54.0 um, bank 0 mirrored at x = 7.344 um and bank 1
+upright across a channel, banks 2 and 3 likewise, and cuts the rows around them with release 1.1's halo
+(0.5 um by 1.08 um) before the taps go in. Macros and channels take 133.0 + 2W um from x = 7.344 um, so the
+east zone is 67.1 - 2W um wide. The channel width W is 30 um (run w256-channel-1): the trial at 24, 27, 30 and
+32 um routed globally without overflow at every width, and 30 um kept its slack and left the east zone
+7.1 um for the egress buffer and a spare cluster.
+
+The grid keeps release 1.3's bumps and its M1 to M3 and M6 to M9 straps. The 256x256's pins stand 0.144 um
+apart on M4, so release 1.3's M4 pairs, one pin pitch apart between pin rows, would touch them. The
+derivative's M4 pairs keep release 1.3's 5.184 um pitch and 0.168 um spacing and stay out of a 4 um pin-access
+strip beside each pin edge, held by M4 obstructions while the grid is made. The channels stand 96.5 um apart
+instead of 48.4, so the M5 and M7 pitches take twice as many straps a period and keep release 1.3's 12.1 and
+24.1 um, with a pair in the middle of each channel. The lane band's M6 pairs leave out a via where a pair ends
+part way across a strap, whose landing would stand out of it. The empty grid with the macros, taps and pins is
+checked for pin access and DRC before placement (``make w256-grid-check``).
+
+The macro's Liberty has the 256x128's timing and clock energy, so for IR we take twice the 256x128's figures:
+0.6 mW idle and 8 mW accessed every cycle, 4.3 mW on the power virus, where each macro is accessed in half the
+cycles. Sign-off's view gives 1.415 mW a macro on the virus, so ``macro_mw`` is 4.3 - 1.415 = 2.89 mW. The
+write broadcast spans about 97 um where it spanned 48, and with the read buses we allowed up to 1 mW of logic
+power above release 1.4's 18.08 mW, within release 1.1's 19.47 mW. The tree, scan order and ECO steps are
+release 1.3's. The spare clusters follow release 1.1's rule at placement, outside the macros and the
+pin-access strips, fixed in place and, but for their flops, kept from repair.
