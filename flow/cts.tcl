@@ -424,6 +424,13 @@ foreach pin $ready_pins {
     }
   }
   lassign $best arrival source cell
+  # READY_TAP_EARLIER=1 keeps the leaf where no tap comes earlier than it: in
+  # the four-macro derivative every tap reached the ready register later.
+  if {[setting READY_TAP_EARLIER 0] && $arrival >= $leaf_arrival} {
+    puts [format "cts: %s stays on its leaf at %.1f ps: no tap comes earlier (best %.1f ps)" [pin_name $pin] \
+      $leaf_arrival $arrival]
+    continue
+  }
   feed_chain $source [list $pin] [centroid [list $pin]] $cell ready_tap
   estimate_parasitics -placement
   puts [format "cts: %s on a tap off %s through %s at %.1f ps for %.1f, its leaf at %.1f ps, the mean at %.1f ps" \

@@ -216,11 +216,12 @@ command = "make -o w256-sources w256-status-copy"
 says = "FAIL status copy"
 
 # EMPTY GRID
-# The derivative's grid with no pin-access strip: the M4 pairs run up to the pin edges, and the channels' local
+# The derivative's grid with a pin-access strip of 0 um: the M4 pairs run up to the pin edges, and the channels' local
 # M5 pairs, which step out as far as the M4 straps reach, come within 24 nm of other M5 (M5.S.1 beside bank 2's
 # pin edge, seen in the deck's sampled windows). The grid check builds that grid in a folder of its own.
 [[fault]]
 name = "grid_without_pin_strip"
-command = "make w256-grid-check W256_DIR=build/w256-grid-fault W256_PIN_STRIP=0"
+build = "sed -i 's/^W256_PIN_STRIP = 4$/W256_PIN_STRIP = 0/' w256/w256.mk"
+command = "make w256-grid-check W256_DIR=build/w256-grid-fault"
 says = "w256-grid-check: FAIL DRC on the empty grid"
 needs = ["build/w256/src/patched", "build/w256/synth/eag.v", "build/w256/synth/inputs.stamp"]

@@ -21,6 +21,12 @@ W256_PLACE_STEPS ?= flow/w256_spares.tcl
 # its pair and a metal revision needs only V1 and M2.
 W256_ROUTE_ARGS = -first_nets {$(foreach bit,0 1 2 3,w256_revision_$(bit))}
 
+# TREE
+# Release 1.3's tree settings. The ready register keeps its leaf where no tap off the tree reaches it earlier:
+# in a first layout every tap tried came later than the leaf (228.1 ps against 206.2 ps), and ingress_ready
+# fell to +36.8 ps at sign-off.
+W256_CTS_SETTINGS = $(LP_CTS_SETTINGS) READY_TAP_EARLIER=1
+
 W256_MAKE = $(MAKE) --no-print-directory W256_INNER=1 MACRO_MASTER=fakeram7_256x256 \
   SYNTH_DIR=$(W256_SYNTH_DIR) DESIGN_JSON=$(W256_DESIGN_JSON) SYNTH_NETLIST_FILES=$(W256_SYNTH) \
   SYNTH_SRAM=fakeram7_256x256 SYNTH_DONT_TOUCH="$(W256_DONT_TOUCH)" \
@@ -30,7 +36,7 @@ W256_MAKE = $(MAKE) --no-print-directory W256_INNER=1 MACRO_MASTER=fakeram7_256x
   FLOORPLAN_MACROS_TCL=flow/w256_macros.tcl MACRO_CHANNEL_WIDTH=$(W256_CHANNEL) \
   PIN_ACCESS_STRIP=$(W256_PIN_STRIP) STRAP_PERIOD_SHARES=2 BAND_FULL_CROSSINGS=1 \
   PLACE_STEPS="$(W256_PLACE_STEPS)" MACRO_PIN_STRIP=$(W256_PIN_STRIP) \
-  CTS_STEPS="$(FLOW)/scan.tcl $(FLOW)/grade_cts.tcl $(FLOW)/lp_cts.tcl" CTS_SETTINGS='$(LP_CTS_SETTINGS)' $(LP_CTS_SETTINGS) \
+  CTS_STEPS="$(FLOW)/scan.tcl $(FLOW)/grade_cts.tcl $(FLOW)/lp_cts.tcl" CTS_SETTINGS='$(W256_CTS_SETTINGS)' $(W256_CTS_SETTINGS) \
   ECO_STEPS=$(FLOW)/lp_eco.tcl ECO_KEEP_VT_WIRES=1 GLOBAL_ROUTE_ARGS="$(GRADE_GLOBAL_ROUTE_ARGS)" ROUTE_UPPER_ADJUSTMENT=0 \
   GDS_ALLOW_EMPTY=fakeram7_256x256 DETAILED_ROUTE_ARGS="$(W256_ROUTE_ARGS)"
 
