@@ -236,6 +236,133 @@ the macros.
      - 180.900, 100.170
      - 179.874, 100.170 to 181.926, 101.520
 
+Release 1.5, the four-macro derivative
+--------------------------------------
+
+Release 1.5 has release 1.4's function, ports, port timing, register map, outline, pins and pin order
+(sign-off's ``frozen`` passes against the release 1.4 layout), so it drops into the same slot. Its node banks
+are four ``fakeram7_256x256`` macros, one a bank, and the block reads REVISION as 8, which tells it from every
+eight-macro part (0 to 7). It is built at eight lanes only. Its views are in ``build/handoff-w256``. The
+specification's section "Four-macro derivative" gives what software sees.
+
+The macros stand along the north edge with their lower edge at 54.0 um, each pair's pin edges facing across a
+30 um channel. Places are the lower left corners in um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Place
+     - Orientation
+     - Pin edge
+   * - ``g_bank[0].u_bank.u_macro``
+     - 7.344, 54.000
+     - MY
+     - east, facing bank 1
+   * - ``g_bank[1].u_bank.u_macro``
+     - 70.594, 54.000
+     - R0
+     - west, facing bank 0
+   * - ``g_bank[2].u_bank.u_macro``
+     - 103.844, 54.000
+     - MY
+     - east, facing bank 3
+   * - ``g_bank[3].u_bank.u_macro``
+     - 167.094, 54.000
+     - R0
+     - west, facing bank 2
+
+The channels run from x = 40.594 to 70.594 um and from 137.094 to 167.094 um, and the east zone from 200.344
+um to the core's edge. A strip 4 um wide beside each pin edge holds no M4 strap and no spare cell. Banks 1 and 2
+abut back to back at x = 103.844 um.
+
+Each REVISION bit is a net on one cell of a TIEHI and TIELO pair, which abut a BUFx2 that takes the bit into the
+read logic, in one row beside the APB read register. The used cell lies outermost, so the bit net runs on M2
+from its V1 over the unused cell's output to the buffer's input, the pin at the buffer's edge. A later metal
+revision moves the net's V1 to the other cell's output and cuts or extends that M2 stub, as in release 1.4.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bit (CONFIG)
+     - TIEHI, place
+     - TIELO, place
+     - Buffer, place
+     - Row orientation
+     - Release 1.5
+   * - 0 (12)
+     - ``w256_revision_0_high``, 102.330, 2.970
+     - ``w256_revision_0_low``, 102.168, 2.970
+     - ``w256_revision_0_buffer``, 102.492, 2.970
+     - FS
+     - 0, on the TIELO
+   * - 1 (13)
+     - ``w256_revision_1_high``, 104.058, 2.160
+     - ``w256_revision_1_low``, 103.896, 2.160
+     - ``w256_revision_1_buffer``, 104.220, 2.160
+     - N
+     - 0, on the TIELO
+   * - 2 (14)
+     - ``w256_revision_2_high``, 101.520, 2.430
+     - ``w256_revision_2_low``, 101.358, 2.430
+     - ``w256_revision_2_buffer``, 101.682, 2.430
+     - FS
+     - 0, on the TIELO
+   * - 3 (15)
+     - ``w256_revision_3_high``, 101.304, 3.510
+     - ``w256_revision_3_low``, 101.466, 3.510
+     - ``w256_revision_3_buffer``, 101.628, 3.510
+     - FS
+     - 1, on the TIEHI
+
+The 12 spare clusters hold release 1.4's cells under the same names (``spare_N_KIND``), each input on the
+cluster's own TIELO, the outputs open and the flops on no chain. They lie in a 40 um grid over the core outside
+the macros and the pin-access strips, and are fixed in place.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cluster
+     - Tie cell (um)
+     - Cells within (um)
+   * - 0
+     - 20.466, 20.520
+     - 19.980, 19.980 to 21.600, 21.330
+   * - 1
+     - 20.304, 51.570
+     - 17.118, 51.030 to 21.870, 51.840
+   * - 2
+     - 60.480, 20.520
+     - 59.886, 19.980 to 61.236, 21.330
+   * - 3
+     - 60.480, 60.480
+     - 59.562, 58.320 to 62.532, 61.290
+   * - 4
+     - 60.480, 100.710
+     - 58.266, 99.900 to 61.020, 100.980
+   * - 5
+     - 100.494, 20.790
+     - 99.576, 19.980 to 102.600, 21.600
+   * - 6
+     - 100.494, 51.570
+     - 99.576, 51.030 to 102.600, 51.840
+   * - 7
+     - 140.454, 20.250
+     - 137.376, 19.710 to 142.614, 22.140
+   * - 8
+     - 141.480, 60.480
+     - 141.102, 59.940 to 142.992, 62.640
+   * - 9
+     - 141.480, 100.440
+     - 141.102, 99.630 to 143.100, 101.790
+   * - 10
+     - 180.468, 20.520
+     - 179.874, 19.980 to 181.224, 21.330
+   * - 11
+     - 180.468, 51.570
+     - 179.550, 51.030 to 181.602, 51.840
+
+
 Outline, pins and keep-outs
 ---------------------------
 
