@@ -87,3 +87,18 @@ eag-metal,setup_slack_ns,0.043987
 eag-metal,synth_cells,26770
 eag-metal,timed_endpoints,52919
 eag-metal,wire_length_um,310162
+eag-w256,bench_sustained_stall_pct,3.07
+eag-w256,cell_area_um2,5156.36
+eag-w256,core_area_um2,28252.5
+eag-w256,die_area_um2,29002.4
+eag-w256,excepted_endpoints,868
+eag-w256,exceptions,17
+eag-w256,hold_slack_ns,0.011748
+eag-w256,logic_power_w256_mw,18.338
+eag-w256,max_delays_ns,11.111
+eag-w256,period_ns,1.111
+eag-w256,power_mw,35.5586
+eag-w256,setup_slack_ns,0.042584
+eag-w256,synth_cells,26609
+eag-w256,timed_endpoints,52439
+eag-w256,wire_length_um,372431

@@ -26,7 +26,7 @@ red at 2.4%.
      - +42.6 ps (``ingress_ready``)
    * - Hold at FF
      - +10.2 ps
-     - +11.8 ps
+     - +11.7 ps
    * - Mean ``clk`` insertion at SS
      - 181.7 ps
      - 193.3 ps
@@ -35,7 +35,7 @@ red at 2.4%.
      - 21.6 ps, 41.6 ps
    * - Logic power on the power virus at TT
      - 18.24 mW
-     - 18.30 mW
+     - 18.34 mW
    * - Hold buffers (macro, scan, port, register)
      - 635 (0, 64, 569, 2)
      - 877 (1, 62, 799, 15)
@@ -48,11 +48,11 @@ and both rails' worst spots sit at the VDD spot's place, lower: VDD at 1.86% and
 within the 2.4% limit both ways; the channels' middles, which the M4 pin-access strips leave fed from the
 channel's centre alone, hold the worst spots of the derivative.
 
-Timing did not regress: setup is 0.2 ps better with the means and hold 1.6 ps better. The worst setup path
+Timing did not regress: setup is 0.2 ps better with the means and hold 1.5 ps better. The worst setup path
 moves from a lane to ``ingress_ready``, whose register keeps its leaf in both layouts. The mean insertion is
 11.6 ps later with the means, as the tree stage read it on estimated wires (215.4 against 204.5 ps; neither
 reached the trim's 221.9 ps aim, so nothing was upsized), and it stays below release 1.4's 195.9 ps. The
-port-register skew and clock slew change by about 1 ps. The means cost 0.06 mW of logic
+port-register skew and clock slew change by about 1 ps. The means cost 0.10 mW of logic
 power and 242 hold buffers, mostly in the port class.
 
 Ten worst instances without the means (``scripts/ir_worst.py``)::

@@ -100,10 +100,12 @@ w256-checks: w256-layout w256-synth
 .PHONY: w256-checks
 
 # SIGN-OFF
-# Release 1.5: the derivative's scan netlist, its power by class, its sign-off, the checks on its netlist with
-# release 1.3's bounds (ingress_ready at least 30 ps, at most 1,900 hold buffers with the scan class at most
-# 593), its equivalence with its own RTL and its hand-off views. Clock skew and slew are sign-off's goals.
+# Release 1.5: the floorplan cut against release 1.4 and the empty grid, the derivative's scan netlist, its power
+# by class, its sign-off, the checks on its netlist with release 1.3's bounds (ingress_ready at least 30 ps, at
+# most 1,900 hold buffers with the scan class at most 593), its equivalence with its own RTL, the status-copy
+# run and its hand-off views. Clock skew and slew are sign-off's goals.
 signoff-w256: w256-layout w256-synth
+	$(MAKE) w256-floorplan-cut w256-grid-check
 	$(MAKE) $(W256_SIM_DIR)/eag_rvt.v
 	$(MAKE) $(W256_AS_BUILT) w256-power
 	signoff run $(W256_SIGNOFF_CONFIG) -j $(SIGNOFF_CORES)
@@ -112,9 +114,11 @@ signoff-w256: w256-layout w256-synth
 	$(PYTHON) scripts/slvt_share.py $(W256_FINAL).def
 	$(PYTHON) scripts/ir_worst.py $(SIGNOFF_DIR)/eag-w256/ir
 	$(PYTHON) scripts/port_slack.py $(SIGNOFF_DIR)/eag-w256 --ready-min $(W256_READY_MIN)
+	$(PYTHON) scripts/bus_power.py --tsv $(SIGNOFF_DIR)/eag-w256/power/instances.tsv --def $(W256_FINAL).def
 	$(PYTHON) scripts/hold_classes.py --def $(W256_FINAL).def --max $(W256_HOLD_BUFFERS_MAX) \
 	  --scan-max $(W256_SCAN_HOLD_BUFFERS_MAX)
 	$(MAKE) $(W256_AS_BUILT) w256-equivalence
+	$(MAKE) w256-status-copy
 	$(MAKE) handoff-w256
 
 .PHONY: signoff-w256

@@ -7,15 +7,19 @@ held in four node banks of two 256x128 SRAMs each. At the end of a pass it strea
 node-update unit and clears the banks. It is one flat block, `eag`, in ASAP7 at 900 MHz, with a 1.0 GHz grade
 of the same function, footprint and pins, a power-recovered 900 MHz layout of that function (release 1.3), and
 that layout with spare cells and a REVISION set in metal (release 1.4), which is now the 900 MHz part of record.
+Release 1.5 is a derivative of release 1.4 for the next tile, with the same function, ports, pins and outline
+built from four 256x256 SRAMs, one a bank, laid out anew; release 1.4 stays the eight-macro part of record.
 
 ![Final layout, cells only: the eight SRAMs along the north edge, lanes below them, ingress at the west edge, egress at the east](doc/layout.png)
 
 The picture is the final layout of release 1.0 (run signoff-5), with wiring and fill hidden. The release 1.1
 layout is the same with 467 cells added (`runs/eco1-1_layout.png`); the 1.0 GHz grade (`runs/grade-1_layout.png`)
 and release 1.3 (`runs/lp-1_layout.png`) are laid out anew in the same outline, and release 1.4 is release 1.3
-with 149 cells added (`runs/eco2-1_layout.png`).
+with 149 cells added (`runs/eco2-1_layout.png`). The four-macro derivative is `runs/w256-1_layout.png`.
 
-**Status: five databases and a metal-only rehearsal, each with SIGNOFF PASS.** A clone carries no tags, so each release is built from its
+**Status: releases 1.0 to 1.4 (five databases and a metal-only rehearsal) each with SIGNOFF PASS; release 1.5,
+the four-macro derivative, with SIGNOFF PASS on its development run (run w256-1) and its clean rebuild as given
+below.** A clone carries no tags, so each release is built from its
 commit (`git checkout COMMIT`, then `make signoff`); the tag stands beside it.
 
 - **Release 1.0** (commit c0b31f2, tag `v1.0`) is the tape-out database at 900 MHz. `make signoff` on a clean
@@ -55,6 +59,13 @@ commit (`git checkout COMMIT`, then `make signoff`); the tag stands beside it.
   passed), `eag-eco1`, `eag-1g`, `eag-lp`, `eag-eco2` and `eag-metal` (31 each), with the project's own checks
   passing, the hand-off views of the five databases written, and all six layouts byte for byte those of their
   runs (run release-1.4, which also explains why the disk filled in run release-1.3).
+- **Release 1.5** (tag `v1.5`) adds `eag-w256`, a derivative of release 1.4 for the next tile: the same
+  function, ports, pins, pin order and outline (`frozen` passes against release 1.4), with each node bank one
+  `fakeram7_256x256` macro, REVISION 8 from four tie pairs designed into the RTL, eight lanes only, and a layout
+  of its own at 900 MHz. `signoff/eag-w256.toml` includes the locked limits of the derivative. Its figures come
+  from run w256-1 on the layout of commit e4cb69d (RTL patch of commit a9c4647), which gave SIGNOFF PASS with the
+  project's own checks passing. Release 1.4 stays the eight-macro part of record. The clean rebuild of the
+  release commit is run release-1.5 (see What is closed and open).
 
 The frozen RTL and bench stay as they were, so `make` still rebuilds release 1.0 byte for byte. Release 1.1 is
 built on top of it: `eco/` holds the RTL and bench patches, which make applies to a copy in `build/eco1/src`,
@@ -66,8 +77,11 @@ release 1.1's own synthesis and the same floorplan cut, with tree, scan-order an
 own that the shared stages read with release 1.0's values as their defaults. Release 1.4 (`eco2/`,
 `flow/eco2_patch.tcl`, `flow/metal_flip.tcl`) patches a second copy of release 1.1's sources with REVISION as a
 value of the patch, and runs its patch stage and release 1.1's route, repair and fill stages on the release 1.3
-final database in `build/eco2`; the rehearsal flips one net of that result in `build/metal`. `make signoff`
-builds and signs off all five databases and the rehearsal.
+final database in `build/eco2`; the rehearsal flips one net of that result in `build/metal`. Release 1.5
+(`w256/`, `flow/w256_*.tcl`) patches a copy of release 1.4's sources, synthesizes it with the 256x256 macro and
+runs the shared stages in `build/w256` from a committed cut of the release 1.4 final DEF (`w256/floorplan.def`:
+die, tracks and pins), with its own rows, macro row, grid rule, tie pairs and spare clusters. `make signoff`
+builds and signs off all six databases and the rehearsal.
 
 ## Targets
 
@@ -159,6 +173,25 @@ input delay in shift mode, sign-off reads +5212.3 and +5037.5 ps (run release-1.
 | Function | `equiv` and `rtl` at REVISION 3 | pass; the bench at 3 passes |
 | Timing, DRC, LVS | pass | pass, with release 1.4's figures |
 
+### Release 1.5, the four-macro derivative (run w256-1)
+
+| Target | Goal | Release 1.4 (run eco2-1) | Release 1.5 (run w256-1) |
+| --- | --- | --- | --- |
+| Setup at SS, func and bist | at least +30 ps (locked) | +44.0 ps | +42.6 ps (`ingress_ready`); TNS 0 |
+| Hold at FF, every mode | at least +7 ps (locked) | +11.5 ps | +11.7 ps; TNS 0 |
+| `ingress_ready`; port-register skew; clock slew | at least +30 ps; within 55.6 ps; within 60 ps | +56.4; 45.1; 33.1 ps | +42.6; 21.6; 41.6 ps |
+| Logic power, power virus at TT; cells' leakage at SS | at most 19.47 mW; at most 0.30 mW | 18.08 mW; 0.288 mW | 18.34 mW; 0.232 mW |
+| Hold buffers | at most 1,900, scan class at most 593 | 1,176 | 877 (scan 62) |
+| Static IR, power virus; stall share; SLVT | within 2.4%; within 10%; within 35% | 1.54 / 1.41%; 3.07%; 5.67% | 1.86 / 1.82%; 3.07%; 3.86% of 31,280 |
+| Outline, pins, pin order; cells at synthesis | release 1.4's (`frozen`); at most 53,778 | | `frozen` passes (ports, pins, pin order, outline); 26,613 |
+| DRC, LVS; bank write latency; forwarding | clean; within 11; usable at 4 | clean; 10 cycles; from 3 | clean; 10 cycles; from 3 |
+| Chains | 16, none longer than 574 flops | 16 | 16, 112 to 539 flops, 24 tied spare flops on none |
+| Channel width | set by a placement trial | | 30 um (run w256-channel-1) |
+
+The macro power rests on the plan's model of the 256x256 macro (8 mW accessed every cycle, 0.6 mW idle), an
+estimate, and so do the IR figures. The hot-spot means of release 1.3 cut the static drop from 2.13 / 2.00% to
+1.86 / 1.82% without a setup or hold regression (run w256-ir-1).
+
 ## What release 1.4 added
 
 - **Revision:** synthesis had folded REVISION out of release 1.3's read logic, so 11 patch gates decode a CONFIG
@@ -169,6 +202,23 @@ input delay in shift mode, sign-off reads +5212.3 and +5037.5 ps (run release-1.
   each 40 um square with a quarter of its area outside the macros, every input tied, on no chain.
 - **Cost:** 0.2 uW of leakage at SS from the new cells (0.18 uW in the spares) and nothing measurable at TT.
   The new read paths keep +5,342.1 ps of setup and +34.7 ps of hold; nothing else moved by more than 0.2 ps.
+
+## What release 1.5 added
+
+- **Memory:** each bank is one `fakeram7_256x256`, bank r holding row r of every node with all eight channels
+  in one word, so every beat reads and writes one macro in the same slots as before. The memory test runs on
+  the four macros at once in the same 5,120 accesses, and BIST_MASK has a bit a macro (7:4 read 0).
+- **Revision and lanes:** REVISION reads 8 from four tie pairs in the RTL; bit 3 marks the four-macro part.
+  `LANES` is 8 only, since the macro has no write mask, and `make w256-lanes-check` holds it.
+- **Floorplan and grid:** rows made anew and cut around a north macro row with two 30 um channels (run
+  w256-channel-1); M4 straps kept out of a 4 um pin-access strip beside each pin edge and M5 and M7 at release
+  1.3's densities, checked on the empty grid for pin access and DRC before placement (`make w256-grid-check`).
+- **Tie pairs and spares:** each bit net enters the read logic through a BUFx2 that its pair abuts, the used
+  cell outermost (`make w256-check-ties`); 12 spare clusters by release 1.1's rule, outside the macros and the
+  pin-access strips.
+- **Cost:** 18.34 mW of logic power on the power virus against release 1.4's 18.08 mW, within release 1.1's
+  19.47 mW; the read and write buses drew 0.139 and 0.082 mW of switching power
+  against release 1.4's 0.138 and 0.050 mW (run w256-1).
 
 ## What release 1.3 changed and saved against release 1.1
 
@@ -243,7 +293,7 @@ Closed:
 - IR hot spots cleared by clock buffer spacing and local straps at both periods (runs hotspot-1, grade-ir-1).
 - A planted fault for each of the project's own checks and for the bench, in every configuration; sign-off's
   `faults` passes (10 in release 1.0, 14 in release 1.1, 12 in the grade, 14 in release 1.3, 15 in release
-  1.4 and 3 in the rehearsal).
+  1.4, 3 in the rehearsal and 28 in release 1.5).
 - Release 1.3 (`eag-lp`): every target of its plan is met on release 1.1's function, outline and pins, with
   `frozen`, `equiv` and `rtl` against release 1.1, the project's checks with its own bounds (`ingress_ready` at
   least +30 ps, hold buffers at most 1,900 with the scan class at most 593), its baseline, steps, trials and hot
@@ -253,7 +303,11 @@ Closed:
   at most 1,200, the ingress window within 2 ps of release 1.3's, the cells' leakage at SS at most 0.289 mW),
   the tie-pair check, and review rows MR-1 to MR-5 (runs eco2-1, eco2-frozen-1). Its rehearsal `eag-metal`
   passes with `base_layers` and V2 to V9 and M3 to M9 frozen, at REVISION 3 (run metal-1).
-- Hand-off views of all five databases with their manifests (`doc/integration.rst`). Each hand-off SDC is read
+- Release 1.5 (`eag-w256`): every target of its plan is met on release 1.4's function, outline and pins, with
+  `frozen` against release 1.4, `equiv` and `rtl` at REVISION 8, the lanes check of its own, the empty-grid
+  check, the project's checks taught the derivative with their planted faults, the channel trial, the hot
+  spots before and after, and review rows WR-1 to WR-4 and WM-1 (runs w256-channel-1, w256-1, w256-ir-1).
+- Hand-off views of all six databases with their manifests (`doc/integration.rst`). Each hand-off SDC is read
   alone in the static timer at SS and FF, and every endpoint is timed in every mode, the reset and BIST ports in
   shift mode included (run handoff-sdc-1).
 
@@ -288,13 +342,25 @@ Open:
   project, 1.8 to 2.9 GB each, until it passes sign-off's 3 GB bound (run release-1.4). That explanation rests
   on the measured sizes, not on sign-off's own count. The release run keeps within the disk by the disk check,
   eight sign-off cores and a disk cleared of trial folders.
-- `make signoff-lp` and `make signoff-1g` write the scan netlist with `-o` on the final database, so in an
-  incremental build after a layout change the scan shift and reset runs could read a netlist of the older
-  layout. A clean build is not affected; release 1.4's targets write it without `-o`.
+- Release 1.5 is built at eight lanes only, which departs from the requirements' range of 4 to 8 for this part
+  alone: the 256x256 macro has no write mask, so four lanes would write a bank's word at edge 11, where the next
+  beat to that bank reads it (specification, "Four-macro derivative"). The four-lane build stays with the
+  eight-macro parts.
+- In release 1.5, mutant 22 (the clear's address order, which the specification leaves open, so no port shows
+  it) and mutant 90 (the status copy, caught by `make w256-status-copy`, outside CI, and its planted fault) survive
+  sign-off's draw within the bars; in some draws mutant 25 (lane 0's adder zero search on sum bits 1:0, which we
+  read as unreachable, unproved) survives too. BIST_MASK's bit order is not checked by the bench, since
+  BIST_INVERT fails all four macros at once (0x0F), as it fails all eight (0xFF) in release 1.4.
+- Release 1.5's IR, macro power and logic power rest on the plan's model of the 256x256 macro (8 mW accessed
+  every cycle, 0.6 mW idle), an estimate. Its worst IR spots lie in the middles of the channels, beside bank
+  1's pin edge, which the pin-access strips leave fed from the channel's centre (run w256-ir-1).
+- Release 1.5's project checks repeat parts of release 1.4's spare step (`flow/w256_spares.tcl` against
+  `flow/eco2_patch.tcl`), and its faults that read sign-off samples use release 1.1's and 1.3's cuts.
 - Release 1.4's patch stage repeats the helper procedures and the spare-cluster step of release 1.1's, which
   `duplicates` shows; release 1.1's script stays as it is so that release 1.1 is not rebuilt.
 
-No limit was found that misstates the requirements, and `signoff/pending` is empty.
+No limit was found that misstates the requirements, and `signoff/pending` is empty. `make signoff-lp` and
+`make signoff-1g` now write the scan netlist as release 1.4's targets do, without `-o`.
 
 ## Using it
 
@@ -302,13 +368,15 @@ The test command, which CI runs:
 
     make ci
 
-It runs the model checks, the lane-count check, the testbench of all four configurations (release 1.1 and the
-grade on the patched copy, release 1.4 on its own), the count's saturation at eight lanes, the coverage and
+It runs the model checks, the lane-count check, the testbench of all five configurations (release 1.1 and the
+grade on the patched copy, releases 1.4 and 1.5 on their own), the count's saturation at eight lanes, the coverage and
 mutants of release 1.0 under the sign-off command, the flow through placement with its gates, the floorplan
 check, the equivalence proof of the placed netlist and the early sign-off run, the grade's placement with its
 early sign-off run, release 1.3's placement with its chain check and early sign-off run, and then release 1.3's
 layout to its end with release 1.4's ECO and the rehearsal on it: the netlist patch against its sources, the
-tie pairs of both and release 1.4's floorplan check.
+tie pairs of both and release 1.4's floorplan check. Last come release 1.5's lanes check and bench, and its
+placement with the floorplan, chain and tie-pair checks and the early sign-off run. A clean clone's `make ci`
+took 18 minutes on 7 cores beside another run.
 
 `make signoff` builds everything from a clean checkout to the GDS, runs the whole sign-off with its planted
 faults and the project's own checks, and writes the hand-off views (GDS, LEF, Liberty per corner, netlist, SPEF
@@ -318,12 +386,16 @@ runs the release 1.1 ECO on that database and signs it off with `signoff/eag-eco
 `build/handoff-1g`), release 1.3 with `signoff/eag-lp.toml` (views in `build/handoff-lp`, and its power by
 class in `build/signoff/power-lp`) and release 1.4 with `signoff/eag-eco2.toml` (views in `build/handoff-eco2`,
 power by class in `build/signoff/power-eco2`), each with the same checks, its equivalence proof and the bench
-checks outside sign-off, and last the rehearsal with `signoff/eag-metal.toml`. It first checks that 60 GB are
+checks outside sign-off, the rehearsal with `signoff/eag-metal.toml`, and last release 1.5 with
+`signoff/eag-w256.toml` (views in `build/handoff-w256`, power by class in `build/signoff/power-w256`). It first checks that 60 GB are
 free for the build folders and the planted faults' copies (`make disk-check`).
 Release 1.0 alone is `make handoff`; release 1.1 alone from a built release 1.0 is `make signoff-eco1`, and the
 grade from a built release 1.1 `make signoff-1g`, release 1.3 `make signoff-lp`, release 1.4 from a built
 release 1.3 `make signoff-eco2` (which ends with the rehearsal, `make signoff-metal`), and its project checks
-alone `make eco2-checks` and `make metal-checks`. To build an older release, check out its commit (above) and run
+alone `make eco2-checks` and `make metal-checks`; release 1.5 from a built release 1.4 `make signoff-w256`,
+its checks alone `make w256-checks`, its channel trial `make w256-trial W256_CHANNEL=W
+W256_DIR=build/w256-channel-W`, its empty-grid check `make w256-grid-check` and its status-copy run `make
+w256-status-copy`. To build an older release, check out its commit (above) and run
 `make signoff`. `make model` runs the Murphi models outside CI.
 
 Needed on the machine: the sign-off command `signoff` (the project's sign-off), the synthesis, layout, simulation
@@ -339,12 +411,13 @@ ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`. `build/` may be a link 
 | `grade/` | Release 1.2: the 1.0 GHz grade's design description, make rules and floorplan cut |
 | `lp/` | Release 1.3: the power-recovered layout's make rules and settings |
 | `eco2/` | Release 1.4: RTL and bench patches, patch logic, netlist patch, make rules of the ECO, rehearsal and checks |
+| `w256/` | Release 1.5: RTL and bench patches, the 256x256 model, floorplan cut, make rules of the layout and checks |
 | `tb/` | Testbench and simulation models |
 | `model/` | Reference model, case generator, Murphi models |
 | `tests/` | Generated cases, scan shift and reset benches, bench checks outside sign-off, planted faults |
 | `constraints/` | SDC by mode; the grade's in `constraints/grade` |
 | `flow/` | Layout scripts by stage |
-| `signoff/` | Sign-off configurations of the five databases and the rehearsal, and the limits |
+| `signoff/` | Sign-off configurations of the six databases and the rehearsal, and the limits |
 | `scripts/` | Checks and helpers of the flow |
 | `tools/` | Everything that names the tools |
 | `doc/` | Specification, plan, integration notes, review |
