@@ -150,6 +150,16 @@ Worst setup path of each class at SS (``scripts/worst_paths.py``)::
     APB                  +761.4 ps  u_core_reset.stage2$_DFF_PN0_/QN -> u_apb.u_sync.stage1[2]$_DFF_P_/D
     scan                +5064.6 ps  rst_n -> u_mbist.address[4]$_SDFFE_PP0P_/D
 
+Tie pairs and spare clusters
+----------------------------
+
+The placement step put each REVISION bit's pair beside a BUFx2 of its own, in rows 5 to 9 beside the APB read
+register (x 101.3 to 104.5 um, y 2.2 to 3.8 um), the used cell outermost: bits 0 to 2 on their TIELO, bit 3 on
+its TIEHI. ``make w256-check-ties`` finds each bit net on its one cell and on M1, V1 and M2 alone, with a free
+M2 access over every open output. The 12 spare clusters (120 cells) sit in the 40 um squares that keep a quarter
+of their area clear of the macros and the pin-access strips, each within its square. The integration notes give
+every place.
+
 IR
 --
 
