@@ -30,3 +30,4 @@ release-1.4,cd90ca7 + eco d9c6b63 + eco2 685ceba,"sign-off of the five databases
 w256-channel-1,cd90ca7 + eco d9c6b63 + eco2 685ceba + w256 a9c4647,"global route of the channel trial (24, 27, 30 and 32 um; figures at 30 um)",22.5,0,,0,,,,,,,,,,,,,,w256-channel-1.rst
 w256-ir-1,cd90ca7 + eco d9c6b63 + eco2 685ceba + w256 a9c4647,"sign-off's timing, power and IR checks without the hot-spot means (release 1.5)",42.4,0,10.2,,,,,42.4,0,,5123.3,0,,42.4,0,,635,w256-ir-1.rst
 w256-1,cd90ca7 + eco d9c6b63 + eco2 685ceba + w256 a9c4647,"sign-off (release 1.5, the four-macro derivative)",42.6,0,11.7,,0,31280,5156,42.6,0,11.7,5064.6,0,11.7,42.6,0,11.7,877,w256-1.rst
+release-1.5,cd90ca7 + eco d9c6b63 + eco2 685ceba + w256 a9c4647,"sign-off of the six databases and the rehearsal (clean rebuild of a097abf, release 1.5)",42.6,0,11.7,,0,31280,5156,42.6,0,11.7,5064.6,0,11.7,42.6,0,11.7,877,release-1.5.rst

@@ -17,9 +17,7 @@ layout is the same with 467 cells added (`runs/eco1-1_layout.png`); the 1.0 GHz 
 and release 1.3 (`runs/lp-1_layout.png`) are laid out anew in the same outline, and release 1.4 is release 1.3
 with 149 cells added (`runs/eco2-1_layout.png`). The four-macro derivative is `runs/w256-1_layout.png`.
 
-**Status: releases 1.0 to 1.4 (five databases and a metal-only rehearsal) each with SIGNOFF PASS; release 1.5,
-the four-macro derivative, with SIGNOFF PASS on its development run (run w256-1) and its clean rebuild as given
-below.** A clone carries no tags, so each release is built from its
+**Status: six databases and a metal-only rehearsal, each with SIGNOFF PASS.** A clone carries no tags, so each release is built from its
 commit (`git checkout COMMIT`, then `make signoff`); the tag stands beside it.
 
 - **Release 1.0** (commit c0b31f2, tag `v1.0`) is the tape-out database at 900 MHz. `make signoff` on a clean
@@ -59,13 +57,16 @@ commit (`git checkout COMMIT`, then `make signoff`); the tag stands beside it.
   passed), `eag-eco1`, `eag-1g`, `eag-lp`, `eag-eco2` and `eag-metal` (31 each), with the project's own checks
   passing, the hand-off views of the five databases written, and all six layouts byte for byte those of their
   runs (run release-1.4, which also explains why the disk filled in run release-1.3).
-- **Release 1.5** (tag `v1.5`) adds `eag-w256`, a derivative of release 1.4 for the next tile: the same
+- **Release 1.5** (commit a097abf, tag `v1.5`) adds `eag-w256`, a derivative of release 1.4 for the next tile: the same
   function, ports, pins, pin order and outline (`frozen` passes against release 1.4), with each node bank one
   `fakeram7_256x256` macro, REVISION 8 from four tie pairs designed into the RTL, eight lanes only, and a layout
   of its own at 900 MHz. `signoff/eag-w256.toml` includes the locked limits of the derivative. Its figures come
   from run w256-1 on the layout of commit e4cb69d (RTL patch of commit a9c4647), which gave SIGNOFF PASS with the
-  project's own checks passing. Release 1.4 stays the eight-macro part of record. The clean rebuild of the
-  release commit is run release-1.5 (see What is closed and open).
+  project's own checks passing. Release 1.4 stays the eight-macro part of record. One uninterrupted `make
+  signoff` on a clean clone of the release commit, with an empty home folder and ten sign-off cores, gave SIGNOFF
+  PASS for `eag` (30 passed), `eag-eco1`, `eag-1g`, `eag-lp`, `eag-eco2`, `eag-metal` and `eag-w256` (31 each),
+  with the project's own checks passing, the hand-off views of the six databases written, and all seven layouts
+  byte for byte those of their runs (run release-1.5).
 
 The frozen RTL and bench stay as they were, so `make` still rebuilds release 1.0 byte for byte. Release 1.1 is
 built on top of it: `eco/` holds the RTL and bench patches, which make applies to a copy in `build/eco1/src`,
