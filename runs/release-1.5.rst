@@ -82,5 +82,5 @@ Disk
 
 ``make disk-check`` found 93 GB free on the build's disk and in the temporary folder, against its bound of
 60 GB. A sampler read the free space every two minutes: 94 GB at the start, 71 GB at 11:42 during the grade's
-faults, 69 GB at 13:14 as release 1.5's sign-off began, and 67 GB at 14:02, its last reading, with every build
+faults, its least, 65 GB, at 13:26 during release 1.5's sign-off, and 67 GB at 14:02, its last reading, with every build
 folder at its full size. Ten sign-off cores kept the planted faults' copies within the disk.
