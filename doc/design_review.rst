@@ -5,8 +5,8 @@ The plan was reviewed against the requirements alone before the RTL was written,
 operation; limits, errors and mode changes; and the budgets. A later review of the plan added R-1 and R-2, and
 the findings from the signed-off layout of run signoff-4 are R-3 to R-5. Each row gives the failing case, its
 severity, the fix now in the design, and the test or run that covers it. Bench runs are named by their plusargs.
-The reviews of the release 1.1 ECO, the release 1.2 speed grade, the release 1.3 power recovery and the release 1.4
-revision in metal are in their own tables below.
+The reviews of the release 1.1 ECO, the release 1.2 speed grade, the release 1.3 power recovery, the release 1.4
+revision in metal, the release 1.5 derivative and the release 1.6 metal-only change are in their own tables below.
 
 .. list-table::
    :header-rows: 1
@@ -537,3 +537,82 @@ the current per via of the macros were worked through and held.
      - Minor
      - The plan says so, and the target stays release 1.1's 19.47 mW.
      - The bus wire length in the channel trial and the power by class (runs w256-channel-1, w256-1)
+
+Release 1.6 metal-only change of function
+-----------------------------------------
+
+The plan of release 1.6 was read against the requirements and the whole plan, with release 1.4's RTL (the memory
+test controller, the control unit and the status link), its specification, spare clusters, ECO and rehearsal
+stages and records, and the sign-off command's description of ``frozen``, ``layers`` and the bench. The reading
+looked for faults in ordinary operation, at limits and mode changes, and against the budgets. ER-1 to ER-3 are its
+findings and ER-4 and ER-5 its minor ones. Opening the memory test's clock gate in IDLE was worked through and
+held, since every register behind it loads what it holds or zero, and the mismatch flags load a compare that
+nothing reads while ``compare_valid`` is low. ``frozen`` ``clock_tree`` follows a clock gate's clock pin only, so
+a new term on the enable leaves it unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - ER-1
+     - A test with BIST_INVERT leaves BIST_MASK at 0xFF. After the clear, a pass ends with ``egress_ready`` held
+       low and ``bist_enable`` rises again. The control unit waits and drains, ``bist_start`` stays low and the
+       memory test controller stays idle for the whole drain. A CLEAR_FLAGS then clears the mask by the logic
+       term, while a rule of "``bist_enable`` low" keeps 0xFF, so a bench written from that rule fails. The same
+       happens in the clear after a stopped test once ``bist_enable`` is high again.
+     - Major
+     - The rule is the controller's idle state, not the level of ``bist_enable``. In those windows ``bist_fail``
+       is low, and a test that follows clears the mask in any case. The specification gives the rule in Commands
+       and in Memory test, with what a CLEAR_FLAGS does while a test runs and after it has finished or stopped.
+     - Release 1.6's bench cases (``eco3/bench.patch``, ``make eco3-bench``) for the wait for the pipeline, the
+       drain, and the clear after a stopped test with ``bist_enable`` high
+   * - ER-2
+     - The mask's clear is idle and ``start`` and not ``stop_request``, the same decision that moves the
+       controller to RUN and sets its mode register. If the new term were ORed into a net that also feeds the
+       state or mode register, a CLEAR_FLAGS in IDLE would send the controller to RUN with ``start`` low. The
+       stop is then set and element w0 runs to address 255, writing zeros 256 times into all eight macros, so an
+       open pass's sums are lost with no ABANDONED flag. ``equiv`` would find it only after the metal is drawn.
+       A mapping with a gate per mask bit needs about 30 to 34 nets, above the limit of 30 that the plan
+       first set.
+     - Major
+     - A term is ORed in only where every load of the cut net is a mask register's clear or the gate's enable,
+       and the mapping lists every load of every cut net. The patched netlist is proved against release 1.6's
+       RTL before routing, and the nets target is the mapping's own list.
+     - The mapping record (run eco3-1), the equivalence proof of the patched netlist before routing (``make
+       eco3-equivalence-patched``), and ``equiv`` and ``rtl`` in the sign-off of ``eag-eco3``
+   * - ER-3
+     - The rehearsal routed one 0.16 um move over a reserved M2 track, with an incremental global route and the
+       detailed router at release 1.4's layers. On tens of um of new wire through the south band the global
+       router can choose M6 or M7, and detailed repair moves neighbouring nets and clock trunks. Each is counted
+       by ``frozen`` and each can move insertion or skew by more than the 1 ps window. Holding the cells fixed
+       does not prevent it.
+     - Major
+     - The mapped nets are routed alone, with every other net held as special wiring in a scratch database read
+       from release 1.4's DEF and M5 as their top layer, and their wiring is spliced into the patched database.
+       The stage fails when any other net, or any shape on V5 or above, has changed. It is rehearsed on one
+       spare connection first.
+     - The metal stage's own check (``make eco3-check-metal``) with its planted fault, ``frozen`` with
+       ``layers`` in ``eag-eco3``, and the rehearsal run eco3-rehearsal-1
+   * - ER-4
+     - The written netlist shows each flipped bit's two tie cells as one added and one removed, as in the
+       rehearsal, so a goal of no cell removed fails. REVISION 3 is the rehearsal's value, which the
+       specification says is never a release's.
+     - Minor
+     - Release 1.6 reads REVISION 4, with bit 1 moved to its TIELO and bit 2 to its TIEHI, both on V1 and M2.
+       The configuration names exactly the flipped bits' tie cells.
+     - ``frozen`` and ``goals`` in ``eag-eco3``, and the tie check at REVISION 4 with both directions of the
+       flip (``make eco3-check-ties``)
+   * - ER-5
+     - Sign-off's bench uses the kit's macro model unless the configuration names another, may not reach inside
+       the design, and already has its twelve runs. A faulty macro can therefore be added neither as a new run
+       nor by probing, and no bench has yet checked BIST_MASK's bit order.
+     - Minor
+     - The configuration names a macro model of the project's own, with a fault that fails one macro's reads,
+       chosen at run time and off by default. The eight single-macro tests are spread over the existing runs
+       within their cycle limits.
+     - ``bench`` in ``eag-eco3``, with the planted fault that swaps two BIST_MASK bits

@@ -236,7 +236,8 @@ Flags
 
 The overflow and invalid flags are sticky. They are set by any lane in any beat and are read in the STATUS
 register. They are cleared by a core reset and by the CLEAR_FLAGS command, which also clears the ABANDONED flag
-of the memory test and, in release 1.1, STALL_CYCLES. A drain leaves them as they are.
+of the memory test and, in release 1.1, STALL_CYCLES. In release 1.6 the same command also clears BIST_MASK while
+the memory test controller is idle (see Memory test). A drain leaves them as they are.
 
 Drain
 -----
@@ -285,6 +286,47 @@ macro accesses, about 5,200 cycles.
 When the BIST_INVERT control bit is set, the controller inverts bit 0 of the expected word of every read, so
 that every macro fails and BIST_MASK reads 0xFF.
 
+In releases 1.0 to 1.5 a CLEAR_FLAGS leaves BIST_MASK as it is, so the mask keeps a failed test's record until
+the next core reset or the next test. Release 1.6 lets software clear it without either. At the ``clk`` edge at
+which CLEAR_FLAGS clears the sticky flags, BIST_MASK is cleared too whenever the memory test controller is idle.
+The controller is busy while a test runs, while it compares the reads still in flight after the last element
+(flushing), while the test is done and while it is stopped, and idle at every other time:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Controller state
+     - When
+     - CLEAR_FLAGS in release 1.6
+   * - Idle
+     - From a core reset until a test starts, including the wait with ``bist_enable`` high for the pipeline, a
+       drain or a clear, and again from the second cycle of the clear that follows a test
+     - Clears BIST_MASK
+   * - Running, flushing
+     - From the first edge of the test to its last compare
+     - Leaves BIST_MASK as it is
+   * - Done
+     - While ``bist_done`` is high
+     - Leaves BIST_MASK as it is
+   * - Stopped
+     - After a test that ended early, or a done test whose ``bist_enable`` fell, to the first cycle of the clear
+       that follows it
+     - Leaves BIST_MASK as it is
+
+The rule follows the controller's state and not the level of ``bist_enable``. After ``bist_enable`` rises the
+controller stays idle until the block hands it the banks, and a CLEAR_FLAGS in that wait clears the mask. In that
+window ``bist_fail`` is already low, and a test that follows clears the mask when it starts in any case. The
+same holds in the clear after a stopped test when ``bist_enable`` has risen again.
+
+While a test runs, and after it has finished or stopped with ``bist_enable`` still high, a CLEAR_FLAGS leaves
+BIST_MASK as it is. ``bist_fail`` is formed from the mask when the test ends, so while ``bist_done`` is high
+``bist_fail`` is high exactly when BIST_MASK is not zero, and a CLEAR_FLAGS never breaks that agreement. The
+controller stays stopped for the first cycle of the clear that follows a test, so a CLEAR_FLAGS whose edge ends
+that cycle also leaves the mask, and one at any later edge of the clear clears it. The other effects of
+CLEAR_FLAGS do not depend on the controller's state.
+
+The APB copy of BIST_MASK shows the cleared mask within 8 ``pclk`` cycles of the edge, as for every status copy.
+
 Clear
 -----
 
@@ -307,9 +349,10 @@ register completes with ``pslverr`` high and changes nothing.
 
 Release 1.1 adds the STALL_CYCLES register and the REVISION field of CONFIG. Release 1.0 reads REVISION as 0 and
 has no register at 0x018, so an access there completes with ``pslverr`` high. Releases 1.1 to 1.3 read REVISION
-as 1, and release 1.4 reads it as 2. Nothing else in the register map or at the ports differs between the
-releases. The four-macro derivative (release 1.5) reads REVISION as 8 and has a BIST_MASK of four bits (see
-Four-macro derivative).
+as 1, and release 1.4 reads it as 2. Release 1.6 reads REVISION as 4, and its CLEAR_FLAGS also clears BIST_MASK
+while the memory test controller is idle (see Memory test). Nothing else in the register map or at the ports
+differs between the releases. The four-macro derivative (release 1.5) reads REVISION as 8 and has a BIST_MASK of
+four bits (see Four-macro derivative).
 
 .. list-table::
    :header-rows: 1
@@ -324,7 +367,7 @@ Four-macro derivative).
      - RO
      - see contents
      - [7:0] LANES (8 or 4), [11:8] banks (4), [15:12] REVISION (0 in release 1.0, 1 in releases 1.1 to
-       1.3, 2 in release 1.4, 8 in release 1.5), [31:16] nodes (256)
+       1.3, 2 in release 1.4, 8 in release 1.5, 4 in release 1.6), [31:16] nodes (256)
    * - 0x004
      - CONTROL
      - RW
@@ -344,7 +387,8 @@ Four-macro derivative).
      - BIST_MASK
      - RO
      - 0x0
-     - [7:0] per macro, bit 2r for bank r's low macro (channels 0 to 3), bit 2r+1 for its high macro
+     - [7:0] per macro, bit 2r for bank r's low macro (channels 0 to 3), bit 2r+1 for its high macro. In
+       release 1.6 CLEAR_FLAGS clears it while the memory test controller is idle (see Memory test)
    * - 0x014
      - PASS_COUNT
      - RO
@@ -415,6 +459,12 @@ COMMAND_BUSY is set completes with ``pslverr`` high and is ignored. Both bits ma
 to COMMAND while CORE_RESET is set completes without error and is dropped, because the core reset already
 clears the accumulators, the flags and STALL_CYCLES.
 
+CLEAR_FLAGS clears OVERFLOW, INVALID and ABANDONED at one ``clk`` edge, which comes after the end of the COMMAND
+write and before COMMAND_BUSY falls. From release 1.1 it clears STALL_CYCLES at the same edge (see Stall count).
+In release 1.6 it also clears BIST_MASK at that edge whenever the memory test controller is idle, and leaves it
+as it is while a test runs, flushes, is done or is stopped (see Memory test). Releases 1.0 to 1.5, the
+four-macro derivative among them, never clear BIST_MASK by command.
+
 A write to CONTROL takes effect in the APB register at once and reaches the core within 8 ``pclk`` cycles.
 Writes that follow each other faster reach the core in order, and the core ends with the last value.
 
@@ -460,11 +510,13 @@ and M2 masks alone.
      - TIELO cell
      - Net
      - Value in release 1.4
+     - Value in release 1.6
    * - 0
      - 12
      - ``eco2_revision_0_high``
      - ``eco2_revision_0_low``
      - ``eco2_revision_0``
+     - 0 (TIELO)
      - 0 (TIELO)
    * - 1
      - 13
@@ -472,22 +524,29 @@ and M2 masks alone.
      - ``eco2_revision_1_low``
      - ``eco2_revision_1``
      - 1 (TIEHI)
+     - 0 (TIELO)
    * - 2
      - 14
      - ``eco2_revision_2_high``
      - ``eco2_revision_2_low``
      - ``eco2_revision_2``
      - 0 (TIELO)
+     - 1 (TIEHI)
    * - 3
      - 15
      - ``eco2_revision_3_high``
      - ``eco2_revision_3_low``
      - ``eco2_revision_3``
      - 0 (TIELO)
+     - 0 (TIELO)
 
 The integration notes give the place of each cell. The metal-only rehearsal on the release 1.4 database moves
-bit 0 to its TIEHI, so that REVISION reads 3. That
-database tests the metal path and is not a release, so 3 is never a release's value of REVISION.
+bit 0 to its TIEHI, so that REVISION reads 3. That database tests the metal path and is not a release, so 3 is
+never a release's value of REVISION.
+
+Release 1.6 is made in metal on the release 1.4 database. It moves bit 1 to its TIELO and bit 2 to its TIEHI,
+so that REVISION reads 4, and wires in spare cells for its change of function on M5 and below. No cell is
+placed, moved or removed.
 
 Resets
 ------
@@ -642,6 +701,9 @@ BIST_MASK has one bit per macro:
 
 With BIST_INVERT set every macro fails and BIST_MASK reads 0x0F. Note that BIST_MASK cannot tell the parts
 apart, because it reads 0 on every part after a core reset and after a test that passes.
+
+The derivative keeps release 1.4's function, so CLEAR_FLAGS leaves its BIST_MASK as it is. Release 1.6's clear of
+the mask by command is not in this part.
 
 Revision
 ~~~~~~~~

@@ -557,3 +557,187 @@ write broadcast spans about 97 um where it spanned 48, and with the read buses w
 power above release 1.4's 18.08 mW, within release 1.1's 19.47 mW. The tree, scan order and ECO steps are
 release 1.3's. The spare clusters follow release 1.1's rule at placement, outside the macros and the
 pin-access strips, fixed in place and, but for their flops, kept from repair.
+
+Release 1.6 metal-only change of function
+-----------------------------------------
+
+Software uses CLEAR_FLAGS to reset the block's error records, the sticky flags and, from release 1.1,
+STALL_CYCLES. Up to release 1.5 the command leaves BIST_MASK alone, so a failed test's mask stays until a core
+reset, which also wipes the accumulators, or until another memory test, which costs about 5,200 cycles and
+abandons any open pass. In release 1.6 a CLEAR_FLAGS also clears BIST_MASK whenever the memory test controller is
+idle, and REVISION reads 4. The specification gives the rule in Commands and in Memory test.
+
+Release 1.4 was laid out with spare clusters and a REVISION held in tie pairs for exactly this kind of fix.
+Release 1.6 is made on its final database with the base layers frozen. No cell is placed, moved, removed, resized
+or swapped in threshold. Spare cells are wired in, and REVISION bits 1 and 2 move to their other tie cells (bit 1
+to its TIELO, bit 2 to its TIEHI). The RTL and bench are release 1.4's patched sources with a third patch of each,
+which make applies to a copy in ``build/eco3/src``. ``eco3/`` holds the patches, the logic mapping and the make
+rules, the stages are ``flow/eco3_*.tcl``, the build runs in ``build/eco3`` and the views go to
+``build/handoff-eco3``. The sign-off configuration ``signoff/eag-eco3.toml`` includes release 1.3's locked limits,
+as release 1.4's does. Ports, clocks, resets, modes and port budgets are release 1.4's. Releases 1.0 to 1.5 and
+the rehearsal are not touched and rebuild byte for byte. The four-macro derivative keeps release 1.4's function,
+and bringing the change to it is left for later.
+
+Logic change
+~~~~~~~~~~~~
+
+In release 1.4's RTL the mask is cleared only when the controller leaves IDLE for RUN. The mask registers, with
+the controller's state and sequencer, are clocked through the memory test's own clock gate, whose enable is low in
+IDLE. A clear term on the mask alone would therefore never see a clock edge, and the change needs two terms. The
+mask's clear gains ``command_valid & command_clear_flags & (state == IDLE)``, and the gate's enable gains the same
+term, so that the mask registers are clocked in the cycle of the command.
+
+With the gate open in IDLE, the controller's state, sequencer, done and fail registers take a clock edge as well.
+In IDLE each of them loads the value it holds or zero, and the mismatch flags load the live compare, which nothing
+reads while ``compare_valid`` is low. Nothing at the ports changes, but the RTL patch (``eco3/rtl.patch``) writes
+the enable term out in full, so that the RTL says exactly what the gates do and the equivalence checks compare
+like with like. The patch is written to the release 1.4 final netlist.
+
+The mask's clear in the RTL is the same decision that moves the controller to RUN and sets its mode register. A
+new term on a net that also fed the state or mode registers would let a CLEAR_FLAGS start a memory test, which
+writes zeros into every macro and loses an open pass's sums. A term therefore goes only onto a net whose every
+load is a mask register's clear or the gate's enable. The release 1.4 netlist holds both as single nets of that
+kind, so the new term is built once and ORed into each of the two, and no gate per mask bit is needed.
+
+Logic mapping
+~~~~~~~~~~~~~
+
+The mapping (``eco3/mapping.json``) was written from the release 1.4 final netlist, in its names, before any metal
+was drawn. The metal stage, its check and the mapping record read it. Six terms are built from spares of clusters
+6 and 8:
+
+.. list-table::
+   :header-rows: 1
+
+   * - New net
+     - Function
+     - Spare cell
+     - Inputs
+   * - ``eco3_clear_flags``
+     - ``command_valid & command_clear_flags``
+     - ``spare_6_nor`` (NOR2, cluster 6)
+     - ``_07759_`` and ``_07694_``, the QN outputs of ``u_link.valid_reg`` and ``u_link.command_reg[1]``
+   * - ``eco3_state_low``
+     - ``state[1]`` and ``state[2]`` both low
+     - ``spare_8_nor`` (NOR2, cluster 8)
+     - ``_10321_`` and ``_10323_``, state bits 1 and 2 of ``u_mbist`` from the inverters ``_29669_`` and
+       ``_29671_``
+   * - ``eco3_busy``
+     - ``state != IDLE``
+     - ``spare_8_nand`` (NAND2, cluster 8)
+     - ``eco3_state_low`` and ``_07710_``, the QN output of ``u_mbist.state[0]``
+   * - ``eco3_idle``
+     - ``state == IDLE``
+     - ``spare_8_inv_0`` (INV, cluster 8)
+     - ``eco3_busy``
+   * - ``eco3_mask_clear``
+     - the old clear, or the new term
+     - ``spare_6_ao22`` (AO22, cluster 6)
+     - A1 and A2 on ``_26534_``, B1 on ``eco3_clear_flags``, B2 on ``eco3_idle``
+   * - ``eco3_gate_enable``
+     - the old enable, or the new term
+     - ``spare_8_ao22`` (AO22, cluster 8)
+     - A1 and A2 on ``_10441_``, B1 on ``eco3_clear_flags``, B2 on ``eco3_idle``
+
+Both A inputs of each AO22 sit on the old net, so the first product is that net and no tied-high input is needed.
+Two nets are cut, and every load of each moves to the new driver:
+
+- ``_26534_``, driven by the AO21 ``_45250_`` (idle, ``start`` and not ``stop_request``, or the reset), has
+  eight loads, the C pins of the AO221 cells ``_45251_``, ``_45253_`` and so on to ``_45265_``. Each of them
+  forms the next state of one mask bit, ``mask[0]`` to ``mask[7]`` in that order, through one more gate to its
+  D pin. Nothing else reads the net. Its loads move to ``eco3_mask_clear``.
+- ``_10441_``, driven by the OR5 ``_29785_`` (the reset, ``start`` and the state bits), has one load, the ENA
+  pin of ``u_mbist.u_gate.u_icg``, the memory test's clock gate (ICGx2). That load moves to
+  ``eco3_gate_enable``.
+
+Five nets gain a spare input (``_07759_``, ``_07694_``, ``_10321_``, ``_10323_`` and ``_07710_``), and the cluster
+tie nets ``spare_6_low`` and ``spare_8_low`` lose the used cells' inputs. With the two REVISION bit nets that
+comes to 17 nets routed again: six new, five joined, two cut, two tie nets and the two bits. Cluster 6 keeps its
+two flops, NAND2, both inverters and both buffers for a later fix, and cluster 8 its two flops, one inverter and
+both buffers. The other eleven clusters are untouched. The mapping record of run eco3-1 gives the wire length of
+each net.
+
+Metal stage
+~~~~~~~~~~~
+
+The stage works on the release 1.4 final database. It frees the chosen spares' inputs from their cluster's tie
+net, wires their inputs and outputs as the mapping says, moves each load's pin to its new driver, and flips
+REVISION bits 1 and 2 as the rehearsal flipped bit 0. Fill and decap cells, the clock tree and the grid are left
+alone.
+
+The rehearsal routed one 0.16 um move with an incremental global route and the detailed router at release 1.4's
+layers. Tens of um of new wire through the south band could climb to M6 or M7 that way, and repair could move
+neighbouring nets and clock trunks, each of which ``frozen`` counts and any of which can shift insertion or skew
+by more than the 1 ps allowed. The mapped nets are therefore routed on their own. A scratch database is read from
+release 1.4's DEF with every other net turned into special wiring, so the router cannot touch it, and the mapped
+nets are routed there with M5 as their top layer. Their wiring is then spliced into the patched database. The
+stage's own check (``make eco3-check-metal``) fails when any net outside the mapping has changed or any shape on
+V5 or above differs, and a planted fault shows it failing once. The stage is rehearsed on one spare connection
+before release 1.6's metal is drawn (run eco3-rehearsal-1).
+
+Timing and power
+~~~~~~~~~~~~~~~~
+
+The new paths run from the register behind ``command_valid`` to the eight mask registers and to the enable pin of
+the memory test's clock gate. They are timed at 900 MHz through RVT x1 spares on tens of um of wire, with no
+exception. We expect at least +100 ps of setup at SS and +10 ps of hold at FF on them, and a project check holds
+those bounds. Hold cannot be repaired with new buffers, so a miss would have to be fixed with a spare buffer or by
+routing alone. We expect none, because the spares add gate delay to every path they join. The enable is timed
+against the gate's clock pin, which sees the clock earlier than the registers behind the gate.
+
+No clock pin moves, so the tree figures should stay within 1 ps and every existing path class within 2 ps of
+release 1.4's. The new cells switch only with a command or a change of the controller's state, so logic power and
+leakage should stay within release 1.4's windows.
+
+Targets
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.4 (run eco2-1)
+     - Release 1.6
+   * - Cells placed, moved, removed, resized or swapped in threshold
+     -
+     - 0, with the flipped bits' tie cells allowed by name; the spares wired in, each listed
+   * - Nets rerouted; changed masks
+     -
+     - the mapping's nets alone, each listed; none above M5
+   * - Setup at SS, ``func`` and ``bist``; hold at FF, every mode
+     - +44.0; +11.5 ps
+     - at least +30; at least +7 ps (locked); each existing class within 2 ps of release 1.4's
+   * - New paths
+     -
+     - setup at least +100 ps at SS; hold at least +10 ps at FF
+   * - ``ingress_ready``; mean ``clk`` insertion; port-register skew; clock slew
+     - +56.4; 195.9; 45.1; 33.1 ps
+     - each within 1 ps of release 1.4's
+   * - Logic power, power virus at TT; cells' leakage at SS
+     - 18.08; 0.2876 mW
+     - at most 18.10; at most 0.289 mW
+   * - Hold buffers; static IR; stall share; SLVT
+     - 1,176; 1.54 / 1.41%; 3.07%; 5.67%
+     - unchanged; within the limits
+   * - DRC, LVS; ``equiv``, ``rtl``
+     - clean
+     - clean; against release 1.6's RTL
+
+Sign-off
+~~~~~~~~
+
+``eag-eco3`` must pass every check that release 1.4 passes. Its ``frozen`` table keeps ``base_layers``,
+``placement``, ``clock_tree``, ``ports``, ``pins``, ``pin_order`` and ``outline`` against the release 1.4 final
+layout, and ``layers`` keeps V5 to V9 and M6 to M9. The written netlist drops a tie cell whose output is open, so
+each flipped bit shows one cell added and one removed. The configuration names those four tie cells, and the goals
+allow two cells added and two removed and none resized or moved. The nets rerouted are held to the mapping's 17,
+and logic power to 18.10 mW.
+
+The patched netlist is proved equivalent to release 1.6's RTL before routing (``make eco3-equivalence-patched``),
+so that a wrong cut is found before metal is drawn. On the final netlist we run the scan shift through every
+chain, the four-state reset run and BIST, the tie check at REVISION 4 with both directions of the flip (``make
+eco3-check-ties``), the SLVT, skew, slew, hold-buffer, port-slack and leakage checks, and the check of the new
+paths. Release 1.6's bench (``eco3/bench.patch``, ``make eco3-bench``) checks REVISION 4 and the cases of the
+rule, and checks BIST_MASK's bit order with the project's own macro model, which the configuration names and which
+can fail one macro's reads, chosen at run time and off by default. ``make signoff`` builds and signs off all seven
+databases and the rehearsal, and release 1.6 then becomes the 900 MHz eight-macro part of record.
