@@ -116,3 +116,28 @@ w256-xcheck:
 	  --rtl '$(RTL_FILES) $(W256_RTL_CELLS)' --netlist $< --cells '$(CELL_MODELS)' --models '$(W256_PROJECT_MODELS)'
 
 .PHONY: w256-scan-shift w256-xcheck
+
+# RELEASE 1.6
+# The metal-only ECO's netlist, from its own final database, with release 1.4's cells and chains.
+ECO3_SIM_DIR = $(BUILD)/scan-eco3
+ECO3_SIM_DB = $(BUILD)/eco3/results/eco3_final.odb
+
+$(ECO3_SIM_DIR)/eag.v: $(ECO3_SIM_DB)
+	@mkdir -p $(@D)
+	printf 'read_db %s\nwrite_verilog %s\n' $(abspath $<) $(abspath $@) > $(@D)/write_netlist.tcl
+	$(NETLIST_WRITER) -log $(@D)/write_netlist.log $(@D)/write_netlist.tcl > /dev/null
+
+$(ECO3_SIM_DIR)/eag_rvt.v: $(ECO3_SIM_DIR)/eag.v
+	sed -E 's/(_ASAP7_75t)_(L|SL)\>/\1_R/g' $< > $@
+
+eco3-scan-shift: $(ECO3_SIM_DIR)/eag_rvt.v $(GATE_MODELS)
+	$(PYTHON) scripts/scan_shift.py --netlist $< --cells $(CELL_MODELS) --models $(PROJECT_MODELS) \
+	  --bench tests/scan_shift_tb.sv --chains $(SCAN_CHAINS) --work $(<D)/scan_shift --sim '$(SIM_GATES)'
+
+eco3-xcheck: $(ECO3_SIM_DIR)/eag_rvt.v eco3-sources $(GATE_MODELS)
+eco3-xcheck: private DESIGN_JSON = $(ECO3_DESIGN_JSON)
+eco3-xcheck:
+	scripts/xcheck.sh --work $(<D)/xcheck --sim '$(SIM)' --sim-gates '$(SIM_GATES)' \
+	  --rtl '$(RTL_FILES)' --netlist $< --cells '$(CELL_MODELS)' --models '$(PROJECT_MODELS)'
+
+.PHONY: eco3-scan-shift eco3-xcheck
