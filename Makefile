@@ -151,7 +151,8 @@ lanes-check:
 	@for lanes in 5 6 7; do if $(LINT) -GLANES=$$lanes $(RTL_FILES) tb/models/*.v > /dev/null 2>&1; then echo "FAIL LANES=$$lanes elaborates"; exit 1; fi; done
 	@echo "PASS LANES 4 and 8 elaborate, 5 to 7 stop"
 
-test: model-check lanes-check bench eco-bench grade-bench eco-stall-saturation eco2-bench w256-lanes-check w256-bench
+test: model-check lanes-check bench eco-bench grade-bench eco-stall-saturation eco2-bench w256-lanes-check w256-bench \
+  eco3-bench
 
 # The release 1.1 bench, on the patched RTL, and the same bench at the grade's 1.000 ns clock
 eco-bench: eco-sources
@@ -198,6 +199,13 @@ include w256/sources.mk
 include w256/w256.mk
 -include w256/checks.mk
 
+# RELEASE 1.6
+# A metal-only functional ECO on the release 1.4 database: CLEAR_FLAGS also clears BIST_MASK, and REVISION reads 4.
+include eco3/sources.mk
+-include eco3/bench.mk
+-include eco3/eco3.mk
+-include eco3/checks.mk
+
 # Bench checks on the patched RTL that the sign-off bench cannot hold
 include tests/bench/bench.mk
 
@@ -233,6 +241,7 @@ signoff: disk-check $(BACKEND_RESULTS)/7_final.gds $(SIM_NETLIST_RVT)
 	$(MAKE) signoff-eco1
 	$(MAKE) signoff-1g
 	$(MAKE) signoff-w256
+	$(MAKE) signoff-eco3
 
 # Release 1.1: the ECO on the release 1.0 database, its sign-off, the same checks on its netlist, its
 # equivalence with the changed RTL and its hand-off views.

@@ -93,6 +93,16 @@ handoff-eco2:
 	@test -n "$(ECO2_FINAL)" || { echo "handoff-eco2: the release 1.4 layout stage is not part of this build"; exit 1; }
 	$(MAKE) --no-print-directory -o $(ECO2_FINAL).gds handoff $(HANDOFF_ECO2)
 
+# RELEASE 1.6
+# The metal-only ECO's views, from its own sign-off run. Placement and grid are release 1.4's, and so release
+# 1.3's, so the hot-spot record is release 1.3's.
+HANDOFF_ECO3 = HANDOFF_RELEASE=1.6 HANDOFF_GOAL=handoff-eco3 HANDOFF_DIR=$(BUILD)/handoff-eco3 \
+  HANDOFF_LAYOUT=$(ECO3_FINAL) SIGNOFF_RUN=$(SIGNOFF_DIR)/eag-eco3 HOTSPOT_RECORD=$(LP_HOTSPOT_RECORD)
+
+handoff-eco3:
+	@test -n "$(ECO3_FINAL)" || { echo "handoff-eco3: the release 1.6 layout stage is not part of this build"; exit 1; }
+	$(MAKE) --no-print-directory -o $(ECO3_FINAL).gds handoff $(HANDOFF_ECO3)
+
 # STANDALONE SDC CHECK
 # Each hand-off SDC is read alone in the static timer with the hand-off netlist and parasitics, at each corner.
 # Any message from reading it, a loaded net without parasitics, an unconstrained endpoint or a crash fails.
@@ -184,4 +194,4 @@ handoff-manifest:
 	} > $(HANDOFF_DIR)/MANIFEST.txt
 	@cat $(HANDOFF_DIR)/MANIFEST.txt
 
-.PHONY: handoff handoff-eco1 handoff-1g handoff-lp handoff-eco2 check-handoff-sdc handoff-manifest
+.PHONY: handoff handoff-eco1 handoff-1g handoff-lp handoff-eco2 handoff-eco3 check-handoff-sdc handoff-manifest
