@@ -18,12 +18,15 @@ anew in the same outline with the same pins (see The 1.0 GHz grade below). Relea
 function out again at 900 MHz for lower power and takes release 1.1's place in the tile slot (see Release 1.3,
 the power-recovered layout, below). Release 1.4 adds spare cells and a REVISION of 2 that is set in metal, as a
 functional ECO on the release 1.3 database, and is the 900 MHz database of record (see Release 1.4, spare cells
-and the revision in metal, below). A clone carries no tags, so a release is built from its commit.
+and the revision in metal, below). Release 1.6 changes release 1.4's function in metal alone and takes its
+place as the 900 MHz database of record (see Release 1.6, a change of function in metal, below). A clone carries
+no tags, so a release is built from its commit.
 
 ``make handoff`` writes the views of release 1.0 into ``build/handoff``, ``make handoff-eco1`` those of release
 1.1 into ``build/handoff-eco1``, ``make handoff-1g`` those of the grade into ``build/handoff-1g`` and ``make
 handoff-lp`` those of release 1.3 into ``build/handoff-lp`` and ``make handoff-eco2`` those of release 1.4 into
-``build/handoff-eco2``, with the same files and names. ``make signoff`` ends with all five. Nothing there is committed, since every view is
+``build/handoff-eco2``, and ``make handoff-eco3`` those of release 1.6 into ``build/handoff-eco3``, with the
+same files and names. ``make signoff`` writes them all. Nothing there is committed, since every view is
 rebuilt from the sources. The layout views are written from the final database.
 The parasitics and the IR reports are copied from the sign-off run, so that a view holds what sign-off judged.
 The target stops before it writes anything when that run is missing, when it judged another DEF or GDS than the
@@ -362,6 +365,97 @@ the macros and the pin-access strips, and are fixed in place.
      - 180.468, 51.570
      - 179.550, 51.030 to 181.602, 51.840
 
+
+Release 1.6, a change of function in metal
+------------------------------------------
+
+Release 1.6 is release 1.4's database changed in metal alone. CLEAR_FLAGS also clears BIST_MASK while the memory
+test controller is idle, and REVISION reads 4 (see Memory test and Commands in the interface document). Every
+cell, fill and decap cell of release 1.4 stays in its place at its size, and so do the clock tree, the power grid,
+the ports, pins, pin order and outline, so release 1.6 drops into release 1.4's slot with its constraints and
+port budgets. Its views are in ``build/handoff-eco3``. Sign-off's ``frozen`` check passes against the release 1.4
+final layout with V5 to V9 and M6 to M9 unchanged and with the netlist changed only on the cells that the mapping
+names (run eco3-1).
+
+The change uses six spare cells of clusters 6 and 8 and 301 um of wire on M2 to M5:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Makes
+     - Inputs
+   * - ``spare_6_nor``
+     - ``eco3_clear_flags``, a CLEAR_FLAGS taken at this edge
+     - QN of ``u_link.valid_reg`` and ``u_link.command_reg[1]``
+   * - ``spare_8_nor``
+     - ``eco3_state_low``, state bits 1 and 2 low
+     - ``u_mbist.state[1]`` and ``[2]`` through their inverters
+   * - ``spare_8_nand``
+     - ``eco3_busy``, the controller not idle
+     - ``eco3_state_low`` and the QN of ``u_mbist.state[0]``
+   * - ``spare_8_inv_0``
+     - ``eco3_idle``
+     - ``eco3_busy``
+   * - ``spare_6_ao22``
+     - ``eco3_mask_clear``, the eight mask registers' clear
+     - the old clear net ``_26534_`` on A1 and A2, ``eco3_clear_flags`` and ``eco3_idle``
+   * - ``spare_8_ao22``
+     - ``eco3_gate_enable``, the memory test's clock gate enable
+     - the old enable net ``_10441_`` on A1 and A2, ``eco3_clear_flags`` and ``eco3_idle``
+
+These spares remain for the next fix. Each input is on its cluster's tie net and each output is open.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clusters
+     - Cells left
+   * - 0 to 5, 7, 9 to 12
+     - All of release 1.4's: two scan flops, NAND2, NOR2, two inverters, AO22, two BUFx2
+   * - 6
+     - Two scan flops, NAND2, two inverters, two BUFx2
+   * - 8
+     - Two scan flops, one inverter (``spare_8_inv_1``), two BUFx2
+
+REVISION at 4 has bit 1 on its TIELO and bit 2 on its TIEHI; bits 0 and 3 stay on their TIELO.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bit (CONFIG)
+     - Release 1.4
+     - Release 1.6
+     - Cell in use
+     - Free M2 access over
+   * - 0 (12)
+     - 0
+     - 0
+     - ``eco2_revision_0_low``
+     - ``eco2_revision_0_high``
+   * - 1 (13)
+     - 1
+     - 0
+     - ``eco2_revision_1_low``
+     - ``eco2_revision_1_high``
+   * - 2 (14)
+     - 0
+     - 1
+     - ``eco2_revision_2_high``
+     - ``eco2_revision_2_low``
+   * - 3 (15)
+     - 0
+     - 0
+     - ``eco2_revision_3_low``
+     - ``eco2_revision_3_high``
+
+The next metal fix is made the same way on the release 1.6 database. Its logic is mapped onto the spares left
+above from the final netlist, and written as a mapping file like ``eco3/mapping.json``. The patched netlist is
+proved against the changed RTL before routing. The metal stage (``flow/eco3_patch.tcl``, ``eco3_route.tcl`` and
+``eco3_splice.tcl``) then routes the mapped nets alone, with every other net held and M5 as their top layer, and
+its check fails on any other change. A REVISION bit is flipped by moving its net's V1 to the other cell of its
+pair, as release 1.6 did for bits 1 and 2. Note that the mask registers' old clear path now passes
+``spare_6_ao22`` and keeps about 116 ps of setup at SS instead of release 1.4's 217 ps (run eco3-1).
 
 Outline, pins and keep-outs
 ---------------------------

@@ -57,6 +57,22 @@ eag-eco2,setup_slack_ns,0.043987
 eag-eco2,synth_cells,26588
 eag-eco2,timed_endpoints,52919
 eag-eco2,wire_length_um,310162
+eag-eco3,bench_sustained_stall_pct,3.07
+eag-eco3,cell_area_um2,5166.69
+eag-eco3,core_area_um2,28252.5
+eag-eco3,die_area_um2,29002.4
+eag-eco3,excepted_endpoints,876
+eag-eco3,exceptions,17
+eag-eco3,hold_slack_ns,0.011519
+eag-eco3,logic_power_eco3_mw,18.0825
+eag-eco3,logic_power_mw,18.0825
+eag-eco3,max_delays_ns,11.111
+eag-eco3,period_ns,1.111
+eag-eco3,power_mw,35.3333
+eag-eco3,setup_slack_ns,0.043981
+eag-eco3,synth_cells,27486
+eag-eco3,timed_endpoints,52919
+eag-eco3,wire_length_um,310392
 eag-lp,bench_sustained_stall_pct,3.07
 eag-lp,cell_area_um2,5148.21
 eag-lp,core_area_um2,28252.5

@@ -6,10 +6,10 @@ weights), multiplies them in eight lanes and adds the products into FP32 accumul
 held in four node banks of two 256x128 SRAMs each. At the end of a pass it streams every node to the
 node-update unit and clears the banks. It is one flat block, `eag`, in ASAP7 at 900 MHz.
 
-The 900 MHz eight-macro part of record is release 1.4, the power-recovered layout of release 1.3 with spare
-cells and a REVISION set in metal. Release 1.6, in progress, changes its function in metal alone and is to take
-its place. The other parts are a 1.0 GHz grade and a derivative built from four 256x256 SRAMs, and the table of
-parts and releases below lists them all.
+The 900 MHz eight-macro part of record is release 1.6: the power-recovered layout of release 1.3 with release
+1.4's spare cells and metal-set REVISION, in which CLEAR_FLAGS also clears BIST_MASK, a change made in metal
+alone. The other parts are a 1.0 GHz grade and a derivative built from four 256x256 SRAMs, and the table of parts
+and releases below lists them all.
 
 ![Final layout, cells only: the eight SRAMs along the north edge, lanes below them, ingress at the west edge, egress at the east](doc/layout.png)
 
@@ -18,28 +18,31 @@ are pictured in `runs/`.
 
 ## Targets of the part of record
 
-Release 1.4's figures come from run eco2-1 unless the table names another run.
+Release 1.6's figures come from run eco3-1, on the release 1.4 layout of run eco2-1, unless the table names
+another run.
 
-| Figure | Specification or goal | Release 1.4 (run eco2-1) |
+| Figure | Specification or goal | Release 1.6 (run eco3-1) |
 | --- | --- | --- |
-| Setup at SS (0.63 V, 100 C), func and bist | 1.111 ns, every mode; at least +30 ps (locked) | +44.0 ps (lane 5, dispatch to multiply); TNS 0 |
-| Setup at SS, shift | met at 10 ns | +4,959.3 ps |
-| Hold at FF, every mode | at least +7 ps (locked); release 1.4 at least +10 ps | +11.5 ps; TNS 0 |
-| `ingress_ready`; ingress inputs setup / hold | 722 ps outside, clock insertion counted; `ingress_ready` at least +30 ps | +56.4; +46.3 / +13.1 ps |
-| Mean `clk` insertion at SS | no later than 197.4 ps (release 1.1's) | 195.9 ps |
-| Port-register skew; clock slew | within 5% of the period (55.6 ps); at most 60 ps at the clock pins | 45.1; 33.1 ps |
+| Setup at SS (0.63 V, 100 C), func and bist | 1.111 ns, every mode; at least +30 ps (locked); within 2 ps of release 1.4's +44.0 ps | +44.0 ps (lane 5, dispatch to multiply); TNS 0 |
+| Setup at SS, shift | met at 10 ns | +4,957.7 ps |
+| Hold at FF, every mode | at least +7 ps (locked); within 2 ps of release 1.4's +11.5 ps | +11.5 ps; TNS 0 |
+| New paths, through the wired spares | setup at least +100 ps at SS, hold at least +10 ps at FF | +102.2 ps (the old mask clear through the new AO22), +319.6 ps from the command registers; hold +134.8 ps |
+| `ingress_ready`; ingress inputs setup / hold | 722 ps outside, clock insertion counted; `ingress_ready` at least +30 ps; each within 1 ps of release 1.4's | +56.0; +45.8 / +13.1 ps |
+| Mean `clk` insertion at SS | within 1 ps of release 1.4's 195.9 ps | 196.3 ps |
+| Port-register skew; clock slew | within 5% of the period (55.6 ps); at most 60 ps at the clock pins; each within 1 ps of release 1.4's | 45.1; 33.1 ps |
 | Static IR drop, power virus | at most 2.4% a rail at its own power | VDD 1.54%, VSS 1.41% (hot spots in run lp-ir-1) |
-| Logic power, power virus at TT | at most 18.5 mW (locked); release 1.4 at most 18.10 mW | 18.08 mW |
-| Cells' leakage at SS | at most 0.30 mW; release 1.4 at most 0.289 mW | 0.2876 mW |
-| Hold buffers | at most 1,900, the scan class at most 593; release 1.4 at most 1,200 | 1,176 (macro 160, scan 75, port 921, register 20) |
+| Logic power, power virus at TT | at most 18.5 mW (locked); at most 18.10 mW | 18.08 mW |
+| Cells' leakage at SS | at most 0.30 mW; at most 0.289 mW | 0.2876 mW |
+| Hold buffers | at most 1,900, the scan class at most 593; release 1.4's 1,176 | 1,176 (scan 75) |
+| Cells placed, moved, removed, resized | none, but the flipped REVISION bits' tie cells, allowed by name | 0; 2 added and 2 removed, the tie cells of bits 1 and 2; six spares wired in |
+| Nets rerouted; layers changed | the mapping's nets alone; none above M5 | the mapping's 17; M1 to M5, V5 to V9 and M6 to M9 unchanged |
 | Throughput | at most 10% stall cycles, sustained workload | 3.07% |
 | Bank write latency; forwarding | within 11 cycles; next beat to the same node and row 4 cycles later | 10 cycles; usable from 3 cycles |
 | SLVT share | at most 35% of cells | 5.67% of 31,606 placed cells |
-| Floorplan, pins | 3:2 at 54%, outline 28,990 to 29,015 um2; release 1.1's pins and pin order | die 208.575 x 139.050 um (29,002 um2); `frozen` passes against release 1.3 |
-| DRC, LVS | no class of error beyond a stock block's | 0 violations; LVS clean |
+| Floorplan, pins | 3:2 at 54%, outline 28,990 to 29,015 um2; release 1.1's pins and pin order | die 208.575 x 139.050 um (29,002 um2); `frozen` passes against release 1.4 |
+| DRC, LVS; `equiv`, `rtl` | no class of error beyond a stock block's; against release 1.6's RTL | 0 violations; LVS clean; both pass |
 | Scan | full scan, 16 chains, none over 574 flops | 16 chains shift on the final netlist; 26 tied spare flops on none |
-| Cells | at most 53,778 at synthesis | 26,588 at synthesis of release 1.4's RTL; 31,606 placed |
-| REVISION | 2, each bit set in metal | 2; `equiv`, `rtl` and the bench at 2; the rehearsal reads 3 (run metal-1) |
+| REVISION | 4, bits set in metal | 4; the tie check passes with bit 1 on its TIELO and bit 2 on its TIEHI |
 
 Figures that rest on the SRAM power model or on its typical-only timing view are estimates. Every release's own
 targets and results, what each changed, and what was closed and open at each step are in the release history
@@ -53,10 +56,10 @@ targets and results, what each changed, and what was closed and open at each ste
 | 1.1 | `eag-eco1` | de1205f | `v1.1` | STALL_CYCLES and REVISION 1, a functional ECO on release 1.0 | SIGNOFF PASS (runs eco1-1, release-1.1) |
 | 1.2 | `eag-1g` | 8f4e789 | `v1.2` | The 1.0 GHz grade of release 1.1, laid out anew in its outline and pins | SIGNOFF PASS (runs grade-1, release-1.2) |
 | 1.3 | `eag-lp` | d18fab5 | `v1.3` | Release 1.1's function laid out again at 900 MHz for lower power | SIGNOFF PASS (runs lp-1, release-1.3); the part of record until release 1.4 |
-| 1.4 | `eag-eco2` | 21eb9d9 | `v1.4` | Spare clusters and REVISION 2 from tie pairs, a functional ECO on release 1.3 | SIGNOFF PASS (runs eco2-1, release-1.4); the 900 MHz eight-macro part of record |
+| 1.4 | `eag-eco2` | 21eb9d9 | `v1.4` | Spare clusters and REVISION 2 from tie pairs, a functional ECO on release 1.3 | SIGNOFF PASS (runs eco2-1, release-1.4); the part of record until release 1.6 |
 | Rehearsal | `eag-metal` | 21eb9d9 | `v1.4` | REVISION bit 0 moved to its TIEHI in metal on release 1.4, reading 3; not a release | SIGNOFF PASS (runs metal-1, release-1.4) |
 | 1.5 | `eag-w256` | a097abf | `v1.5` | A derivative of release 1.4 for the next tile, with four 256x256 SRAMs and REVISION 8 | SIGNOFF PASS (runs w256-1, release-1.5) |
-| 1.6 | `eag-eco3` | | | CLEAR_FLAGS also clears BIST_MASK, and REVISION reads 4, made in metal alone on release 1.4 | In progress |
+| 1.6 | `eag-eco3` | | | CLEAR_FLAGS also clears BIST_MASK, and REVISION reads 4, made in metal alone on release 1.4 | SIGNOFF PASS (run eco3-1); the 900 MHz eight-macro part of record; clean rebuild to follow |
 
 One uninterrupted `make signoff` on a clean clone of commit a097abf gave SIGNOFF PASS for the six databases and
 the rehearsal, with the project's own checks passing and all seven layouts byte for byte those of their runs
@@ -85,6 +88,10 @@ free for the build folders and the planted faults' copies (`make disk-check`). P
 | `make eco2-checks`, `make metal-checks` | The project checks of release 1.4 and of the rehearsal | |
 | `make signoff-w256` | Release 1.5 from a built release 1.4, power by class in `build/signoff/power-w256` | `build/handoff-w256` |
 | `make w256-checks` | The project checks of release 1.5 | |
+| `make signoff-eco3` | Release 1.6 from a built release 1.4, power by class in `build/signoff/power-eco3` | `build/handoff-eco3` |
+| `make eco3-checks` | The project checks of release 1.6: scan shift, reset run, floorplan, tie pairs at REVISION 4, the metal check, the new paths, SLVT, hold buffers and both equivalence proofs | |
+| `make eco3-rehearsal` | The metal stage on one spare connection, in `build/eco3-rehearsal` | |
+| `make eco3-mutants` | Mutants on release 1.6's RTL, outside CI | |
 | `make w256-trial W256_CHANNEL=W W256_DIR=build/w256-channel-W` | Release 1.5's channel trial at a width of W um | |
 | `make w256-grid-check` | Release 1.5's empty-grid check | |
 | `make eco-status-copy`, `make w256-status-copy` | The status-copy checks of releases 1.1 and 1.5, outside CI | |
@@ -97,15 +104,20 @@ Everything that names those four tools stands in `tools/`. `build/` may be a lin
 
 ## Open
 
-- Release 1.6 (`eag-eco3`) is in progress. The four-macro derivative keeps release 1.4's function, and bringing
-  release 1.6's change to it is a later job.
+- The four-macro derivative keeps release 1.4's function, and bringing release 1.6's change to it is a later job.
+- Release 1.6's old mask clear now passes the new AO22 and keeps +102 to +122 ps of setup instead of release
+  1.4's +217 ps, far above the block's worst path (run eco3-1).
+- Release 1.6's mutant survivors 23, 26, 91 and 107 got no test, since the ports cannot show them; 91 is caught by
+  `make eco3-status-copy` outside CI, and 26 is read as equivalent without a proof (run eco3-1). The bench finds
+  the cycle at which a CLEAR_FLAGS in the clear after a stopped test starts to clear the mask only to within a
+  window of 17 cycles.
 - The grade's own equivalence proof runs with the ready register's copy folded back, because on the unfolded
   netlist it found no relation for the copy from power-up (run grade-1). Sign-off's `equiv` and `rtl` take the
   unfolded netlist.
 - Surviving mutants: release 1.0's three (run mutants-1), release 1.1's mutant 90, caught by
   `make eco-status-copy` outside CI, and release 1.5's mutants 22 and 90, with mutant 25 in some draws.
 - The benches of releases 1.4 and 1.5 do not check BIST_MASK's bit order, since BIST_INVERT fails every macro at
-  once.
+  once. Release 1.6's bench does, with the project's macro model failing one macro a run.
 - The ingress inputs keep 1,211 hold buffers in releases 1.0 and 1.1, 879 in the grade and 921 in release 1.3,
   each layout with its own IR spots.
 - Release 1.3's trim of the mean insertion acts on the tree stage's estimate and keeps 1.5 ps of margin at
