@@ -5,7 +5,7 @@ Damselfish-EAG is the edge-to-node scatter aggregator of one spatial-domain tile
 accelerator, one flat block, ``eag``, in ASAP7. It was first released at 900 MHz and has since been changed by
 functional ECOs, laid out again as a 1.0 GHz grade and for lower power, given spare cells and a REVISION set in
 metal, and built as a four-macro derivative for the next tile. This note keeps the record of each release up to
-release 1.5: what it is, how it was built and signed off, its targets against its measured figures, what it
+release 1.6: what it is, how it was built and signed off, its targets against its measured figures, what it
 changed and what was closed and open. The README gives the part of record, the parts and how to build them.
 
 Releases
@@ -63,9 +63,15 @@ beside it.
   ``eag-w256`` (31 each), with the project's own checks passing, the hand-off views of the six databases written,
   and all seven layouts byte for byte those of their runs (run release-1.5).
 
-Release 1.6 (``eag-eco3``) is in progress. It changes release 1.4's final database in metal alone, so that
-CLEAR_FLAGS also clears BIST_MASK while the memory test controller is idle and REVISION reads 4. Its RTL and bench
-are release 1.4's patched sources with a third patch of each (``eco3/``), applied to a copy in ``build/eco3/src``.
+- **Release 1.6** (tag ``v1.6``) adds ``eag-eco3``: release 1.4's final database changed in metal alone, so that
+  CLEAR_FLAGS also clears BIST_MASK while the memory test controller is idle and REVISION reads 4. Six spares of
+  clusters 6 and 8 are wired in and 17 nets routed again on M5 and below; every cell, the fill, the clock tree, the
+  grid and the pins stay as they are (``frozen`` passes against release 1.4 with the netlist kept but for the 21
+  cells that the mapping names, and V5 to V9 and M6 to M9 kept). Its RTL and bench are release 1.4's patched
+  sources with a third patch of each (``eco3/``). ``signoff/eag-eco3.toml`` includes release 1.3's locked limits.
+  Its figures come from run eco3-1, which gave SIGNOFF PASS (30 passed) with the project's own checks passing, and
+  **release 1.6 became the 900 MHz eight-macro part of record**. The clean rebuild of the release commit is run
+  release-1.6.
 
 Pictures
 --------
@@ -74,7 +80,7 @@ The README's picture (``doc/layout.png``) is the final layout of release 1.0 (ru
 hidden. The release 1.1 layout is the same with 467 cells added (``runs/eco1-1_layout.png``); the 1.0 GHz grade
 (``runs/grade-1_layout.png``) and release 1.3 (``runs/lp-1_layout.png``) are laid out anew in the same outline,
 and release 1.4 is release 1.3 with 149 cells added (``runs/eco2-1_layout.png``). The four-macro derivative is
-``runs/w256-1_layout.png``.
+``runs/w256-1_layout.png``, and ``runs/eco3-1_layout.png`` shows the wires that release 1.6 adds.
 
 How the releases are built
 --------------------------
