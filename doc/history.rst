@@ -63,15 +63,18 @@ beside it.
   ``eag-w256`` (31 each), with the project's own checks passing, the hand-off views of the six databases written,
   and all seven layouts byte for byte those of their runs (run release-1.5).
 
-- **Release 1.6** (tag ``v1.6``) adds ``eag-eco3``: release 1.4's final database changed in metal alone, so that
+- **Release 1.6** (commit 5483e9e, tag ``v1.6``) adds ``eag-eco3``: release 1.4's final database changed in metal alone, so that
   CLEAR_FLAGS also clears BIST_MASK while the memory test controller is idle and REVISION reads 4. Six spares of
   clusters 6 and 8 are wired in and 17 nets routed again on M5 and below; every cell, the fill, the clock tree, the
   grid and the pins stay as they are (``frozen`` passes against release 1.4 with the netlist kept but for the 21
   cells that the mapping names, and V5 to V9 and M6 to M9 kept). Its RTL and bench are release 1.4's patched
   sources with a third patch of each (``eco3/``). ``signoff/eag-eco3.toml`` includes release 1.3's locked limits.
   Its figures come from run eco3-1, which gave SIGNOFF PASS (30 passed) with the project's own checks passing, and
-  **release 1.6 became the 900 MHz eight-macro part of record**. The clean rebuild of the release commit is run
-  release-1.6.
+  **release 1.6 became the 900 MHz eight-macro part of record**. Its release commit is 5483e9e. One uninterrupted
+  ``make signoff`` on a clean clone of it, with an empty home folder and twelve sign-off cores, gave SIGNOFF PASS
+  for ``eag`` (30 passed) and the six other databases and the rehearsal (31 each), with the project's own checks
+  passing, the views of the seven databases written and all eight layouts byte for byte those of their runs (run
+  release-1.6).
 
 Pictures
 --------

@@ -33,3 +33,4 @@ w256-1,cd90ca7 + eco d9c6b63 + eco2 685ceba + w256 a9c4647,"sign-off (release 1.
 release-1.5,cd90ca7 + eco d9c6b63 + eco2 685ceba + w256 a9c4647,"sign-off of the six databases and the rehearsal (clean rebuild of a097abf, release 1.5)",42.6,0,11.7,,0,31280,5156,42.6,0,11.7,5064.6,0,11.7,42.6,0,11.7,877,release-1.5.rst
 eco3-rehearsal-1,cd90ca7 + eco d9c6b63 + eco2 685ceba,"metal stage of release 1.6 on one spare connection (not signed off)",,,,,0,31606,5167,,,,,,,,,,1176,eco3-rehearsal-1.rst
 eco3-1,cd90ca7 + eco d9c6b63 + eco2 685ceba + eco3 c0fe8a8,"sign-off (release 1.6, the metal-only change)",44.0,0,11.5,,0,31606,5167,44.0,0,11.5,4957.7,0,11.5,44.0,0,11.5,1176,eco3-1.rst
+release-1.6,cd90ca7 + eco d9c6b63 + eco2 685ceba + w256 a9c4647 + eco3 c0fe8a8,"sign-off of the seven databases and the rehearsal (clean rebuild of 5483e9e, release 1.6)",44.0,0,11.5,,0,31606,5167,44.0,0,11.5,4957.7,0,11.5,44.0,0,11.5,1176,release-1.6.rst

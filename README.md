@@ -19,7 +19,7 @@ are pictured in `runs/`.
 ## Targets of the part of record
 
 Release 1.6's figures come from run eco3-1, on the release 1.4 layout of run eco2-1, unless the table names
-another run.
+another run. The clean rebuild of commit 5483e9e (run release-1.6) gave the same layout and figures.
 
 | Figure | Specification or goal | Release 1.6 (run eco3-1) |
 | --- | --- | --- |
@@ -59,16 +59,16 @@ targets and results, what each changed, and what was closed and open at each ste
 | 1.4 | `eag-eco2` | 21eb9d9 | `v1.4` | Spare clusters and REVISION 2 from tie pairs, a functional ECO on release 1.3 | SIGNOFF PASS (runs eco2-1, release-1.4); the part of record until release 1.6 |
 | Rehearsal | `eag-metal` | 21eb9d9 | `v1.4` | REVISION bit 0 moved to its TIEHI in metal on release 1.4, reading 3; not a release | SIGNOFF PASS (runs metal-1, release-1.4) |
 | 1.5 | `eag-w256` | a097abf | `v1.5` | A derivative of release 1.4 for the next tile, with four 256x256 SRAMs and REVISION 8 | SIGNOFF PASS (runs w256-1, release-1.5) |
-| 1.6 | `eag-eco3` | | | CLEAR_FLAGS also clears BIST_MASK, and REVISION reads 4, made in metal alone on release 1.4 | SIGNOFF PASS (run eco3-1); the 900 MHz eight-macro part of record; clean rebuild to follow |
+| 1.6 | `eag-eco3` | 5483e9e | `v1.6` | CLEAR_FLAGS also clears BIST_MASK, and REVISION reads 4, made in metal alone on release 1.4 | SIGNOFF PASS (runs eco3-1, release-1.6); the 900 MHz eight-macro part of record |
 
-One uninterrupted `make signoff` on a clean clone of commit a097abf gave SIGNOFF PASS for the six databases and
-the rehearsal, with the project's own checks passing and all seven layouts byte for byte those of their runs
-(run release-1.5). A clone carries no tags, so a release is built from its commit (`git checkout COMMIT`, then
+One uninterrupted `make signoff` on a clean clone of commit 5483e9e gave SIGNOFF PASS for the seven databases and
+the rehearsal, with the project's own checks passing and all eight layouts byte for byte those of their runs
+(run release-1.6). A clone carries no tags, so a release is built from its commit (`git checkout COMMIT`, then
 `make signoff`); the tag stands beside it.
 
 ## Building and signing off
 
-`make ci` is the test command that CI runs. It runs the model and lane-count checks, the bench of all five
+`make ci` is the test command that CI runs. It runs the model and lane-count checks, the bench of all six
 configurations, release 1.0's coverage and mutants under the sign-off command, and each layout through placement
 with its checks and early sign-off run, release 1.3's to its end with release 1.4's ECO and the rehearsal on it.
 The release history lists each step. A clean clone's `make ci` took 18 minutes on 7 cores beside another run.
