@@ -1,4 +1,4 @@
-include = ["signoff/eag-1g.limits.toml", "signoff/common.toml", "signoff/faults-1g.toml"]
+include = ["signoff/eag-1g.limits.toml", "signoff/common.toml", "signoff/bumps.toml", "signoff/faults-1g.toml"]
 design = "grade/design.json"
 
 [files]

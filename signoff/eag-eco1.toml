@@ -1,4 +1,4 @@
-include = ["signoff/eag.limits.toml", "signoff/common.toml", "signoff/faults-eco1.toml"]
+include = ["signoff/eag.limits.toml", "signoff/common.toml", "signoff/bumps.toml", "signoff/faults-eco1.toml"]
 design = "eco/design.json"
 
 [vars]

@@ -1,4 +1,4 @@
-include = ["signoff/eag-lp.limits.toml", "signoff/common.toml", "signoff/faults-eco2.toml"]
+include = ["signoff/eag-lp.limits.toml", "signoff/common.toml", "signoff/bumps.toml", "signoff/faults-eco2.toml"]
 design = "eco2/design.json"
 
 # Release 1.4 is an ECO on the release 1.3 final layout. The reference of its equivalence is the synthesis of

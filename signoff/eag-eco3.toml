@@ -1,4 +1,4 @@
-include = ["signoff/eag-lp.limits.toml", "signoff/common.toml", "signoff/faults-eco3.toml"]
+include = ["signoff/eag-lp.limits.toml", "signoff/common.toml", "signoff/bumps.toml", "signoff/faults-eco3.toml"]
 design = "eco3/design.json"
 
 # Release 1.6 changes release 1.4's final layout in metal alone, so CLEAR_FLAGS also clears BIST_MASK and

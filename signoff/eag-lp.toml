@@ -1,4 +1,4 @@
-include = ["signoff/eag-lp.limits.toml", "signoff/common.toml", "signoff/faults-lp.toml"]
+include = ["signoff/eag-lp.limits.toml", "signoff/common.toml", "signoff/bumps.toml", "signoff/faults-lp.toml"]
 design = "eco/design.json"
 
 # Release 1.3 is laid out anew from release 1.1's own synthesis, the reference of its equivalence.

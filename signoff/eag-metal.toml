@@ -1,4 +1,4 @@
-include = ["signoff/eag-lp.limits.toml", "signoff/common.toml", "signoff/faults-metal.toml"]
+include = ["signoff/eag-lp.limits.toml", "signoff/common.toml", "signoff/bumps.toml", "signoff/faults-metal.toml"]
 design = "eco2/design-metal.json"
 
 # The rehearsal moves REVISION bit 0 in metal on the release 1.4 final layout, so the part reads 3. The reference

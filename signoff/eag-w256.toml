@@ -1,4 +1,4 @@
-include = ["signoff/eag-w256.limits.toml", "signoff/common.toml", "signoff/faults-w256.toml"]
+include = ["signoff/eag-w256.limits.toml", "signoff/common.toml", "signoff/bumps.toml", "signoff/faults-w256.toml"]
 design = "w256/design.json"
 
 # Release 1.5 is the four-macro derivative, laid out anew from its own synthesis in release 1.4's outline and

@@ -1,4 +1,4 @@
-include = ["signoff/eag.limits.toml", "signoff/common.toml", "signoff/faults.toml"]
+include = ["signoff/eag.limits.toml", "signoff/common.toml", "signoff/bumps.toml", "signoff/faults.toml"]
 design = "design.json"
 
 [files]
