@@ -25,6 +25,10 @@ export GLOBAL_ROUTE_ARGS ?=
 export HOLD_REPAIR_ARGS ?= -hold_missed_only
 export DETAILED_ROUTE_ARGS ?=
 
+# The REVISION bit nets of releases 1.5 and 1.7 are routed before all others, on the layers of their guides.
+W256_ROUTE_ARGS = -first_nets {$(foreach bit,0 1 2 3,w256_revision_$(bit))}
+AREA_ROUTE_ARGS = -first_nets {$(foreach bit,0 1 2 3,area_revision_$(bit))}
+
 # Parasitics for the ECO, as CORNER:FILE: the router's extraction of the routed
 # database, or sign-off's with ECO_PARASITICS=signoff once it has run on this layout.
 ECO_PARASITICS ?= flow
