@@ -58,7 +58,8 @@ export PLACE_DENSITY = 0.62
 export SCAN_CHAINS = clk 15 pclk 1
 export SCAN_SYNC_FIRST_STAGES = *sync.stage1*
 PLACE_SETTINGS = $(PLACE_DENSITY) $(SCAN_CHAINS) $(SCAN_SYNC_FIRST_STAGES) $(SCAN_EXCLUDE)$(if $(MACRO_PIN_STRIP), \
-  MACRO_PIN_STRIP=$(MACRO_PIN_STRIP))
+  MACRO_PIN_STRIP=$(MACRO_PIN_STRIP))$(if $(PLACE_PINS), PLACE_PINS=$(PLACE_PINS))$(if $(REVISION_PREFIX), \
+  REVISION_PREFIX=$(REVISION_PREFIX))
 
 # CONTENT STAMPS
 # A stamp is rewritten only when the hashes of its inputs or its settings
@@ -205,6 +206,13 @@ include eco3/sources.mk
 -include eco3/bench.mk
 -include eco3/eco3.mk
 -include eco3/checks.mk
+
+# RELEASE 1.7
+# Area recovery of the 900 MHz part: release 1.6's function at REVISION 5, laid out anew in a smaller outline
+# with release 1.6's pins in their order.
+include area/sources.mk
+-include area/area.mk
+-include area/checks.mk
 
 # Bench checks on the patched RTL that the sign-off bench cannot hold
 include tests/bench/bench.mk

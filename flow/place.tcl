@@ -11,7 +11,11 @@ global_placement -density $::env(PLACE_DENSITY)
 stitch_scan_chains $::env(SCAN_CHAINS) $::env(SCAN_SYNC_FIRST_STAGES)
 
 # PINS
-place_pins -hor_layers {M4 M6} -ver_layers {M5 M7}
+# A layout whose pins all come locked from its floorplan sets PLACE_PINS to 0,
+# so that the pin placer is never called.
+if {![info exists ::env(PLACE_PINS)] || $::env(PLACE_PINS)} {
+  place_pins -hor_layers {M4 M6} -ver_layers {M5 M7}
+}
 
 # GLOBAL PLACEMENT
 global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY)

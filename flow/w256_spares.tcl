@@ -5,6 +5,13 @@ set site [ord::microns_to_dbu 0.054]
 set halo [ord::microns_to_dbu 2]
 set pin_strip [ord::microns_to_dbu $::env(MACRO_PIN_STRIP)]
 
+# The tie pairs' names start with REVISION_PREFIX: w256 for release 1.5 and
+# area for release 1.7.
+set prefix w256
+if {[info exists ::env(REVISION_PREFIX)]} {
+  set prefix $::env(REVISION_PREFIX)
+}
+
 proc box_centre {inst} {
   set box [$inst getBBox]
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -111,9 +118,9 @@ proc free_span {occupied x y width} {
 # are.
 set pair_names {}
 foreach bit {0 1 2 3} {
-  set high [$block findInst w256_revision_${bit}_high]
-  set low [$block findInst w256_revision_${bit}_low]
-  set net [$block findNet w256_revision_$bit]
+  set high [$block findInst ${prefix}_revision_${bit}_high]
+  set low [$block findInst ${prefix}_revision_${bit}_low]
+  set net [$block findNet ${prefix}_revision_$bit]
   if {$high eq "NULL" || $low eq "NULL" || $net eq "NULL"} {
     error "spares: tie pair of REVISION bit $bit is not in the netlist"
   }
@@ -141,8 +148,8 @@ foreach bit {0 1 2 3} {
     }
   }
   set reader [lindex [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? [continue] : $iterm}}] 0]
-  set buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_R] w256_revision_${bit}_buffer]
-  set read_net [odb::dbNet_create $block w256_revision_${bit}_read]
+  set buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_R] ${prefix}_revision_${bit}_buffer]
+  set read_net [odb::dbNet_create $block ${prefix}_revision_${bit}_read]
   $reader disconnect
   $reader connect $read_net
   [$buffer findITerm A] connect $net

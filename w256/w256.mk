@@ -17,9 +17,8 @@ W256_CHANNEL ?= 30
 W256_PIN_STRIP = 4
 W256_PLACE_STEPS ?= flow/w256_spares.tcl
 
-# The revision bit nets are routed first, on the layers of their guides, so that each stays on M1 and M2 over
-# its pair and a metal revision needs only V1 and M2.
-W256_ROUTE_ARGS = -first_nets {$(foreach bit,0 1 2 3,w256_revision_$(bit))}
+# The revision bit nets are routed first (W256_ROUTE_ARGS, with the router's options), so that each stays on
+# M1 and M2 over its pair and a metal revision needs only V1 and M2.
 
 # TREE
 # Release 1.3's tree settings. The ready register keeps its leaf where no tap off the tree reaches it earlier:

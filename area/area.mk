@@ -1,0 +1,205 @@
+# RELEASE 1.7 LAYOUT
+# Release 1.6's function laid out anew at 900 MHz in a lower die of the same width. The floorplan DEF holds the
+# outline, the tracks, the macros at release 1.4's x positions and orientations flush with the north edge, and
+# every signal pin, written by scripts/area_floorplan.py from release 1.6's final DEF; the rows, taps, grid,
+# tie pairs and spare clusters are the layout's own. The shared stages run in a build folder of their own with
+# release 1.3's tree, hold repair and ECO steps and settings.
+AREA_DIR = $(BUILD)/area
+AREA_RESULTS = $(AREA_DIR)/backend/results
+AREA_FINAL = $(AREA_RESULTS)/7_final
+AREA_PLACED = $(AREA_DIR)/layout/results/3_place
+AREA_START_DEF = $(ECO3_FINAL).def
+
+# OUTLINE
+# The die height that the outline trial chose (run area-trial-1), one of the legal heights 139.05 - 2.16k um.
+# The committed floorplan is written at it; a trial writes its own at another height in its build folder.
+AREA_HEIGHT ?= 110.97
+AREA_FLOORPLAN_DEF ?= area/floorplan.def
+
+# SPARES AND TIE PAIRS
+# Release 1.1's rule through release 1.5's step: a cluster of release 1.4's cells in each 40 um square of the
+# core with a quarter of its area clear, kept out of the macros, their halos and a strip of AREA_PIN_STRIP um
+# beside each macro's pin edge, and the four REVISION tie pairs beside a buffer in front of the read logic.
+AREA_PIN_STRIP = 4
+
+# The revision bit nets are routed first (AREA_ROUTE_ARGS, with the router's options), so that each stays on
+# M1 and M2 over its pair and a metal revision needs only V1 and M2.
+
+# POWER GRID
+# The bump grid's offset in y from the die's centre, um, chosen by the outline trial's IR estimate. A multiple
+# of the M8 strap pitch (10 um) leaves the grid as it is and moves only the feed points.
+AREA_BUMP_OFFSET ?= 0
+
+# The netlist is named, since the outer make exports release 1.0's. The pin placer is never called: every pin
+# comes from the floorplan DEF and stays locked.
+AREA_MAKE = $(MAKE) --no-print-directory AREA_INNER=1 \
+  SYNTH_DIR=$(AREA_SYNTH_DIR) DESIGN_JSON=$(AREA_DESIGN_JSON) SYNTH_NETLIST_FILES=$(AREA_SYNTH) \
+  SYNTH_DONT_TOUCH="$(AREA_DONT_TOUCH)" \
+  SDC_FILE=constraints/eag.sdc LAYOUT_EXTRA_INPUTS="$(AREA_FLOORPLAN_DEF) flow/area_rows.tcl" \
+  LAYOUT_DIR=$(AREA_DIR)/layout BACKEND_DIR=$(AREA_DIR)/backend \
+  FLOORPLAN_SCRIPT=$(FLOW)/grade_floorplan.tcl FLOORPLAN_DEF=$(AREA_FLOORPLAN_DEF) READY_COPY=0 \
+  FLOORPLAN_MACROS_TCL=flow/area_rows.tcl PLACE_PINS=0 \
+  PLACE_STEPS=flow/w256_spares.tcl MACRO_PIN_STRIP=$(AREA_PIN_STRIP) REVISION_PREFIX=area \
+  CTS_STEPS="$(FLOW)/scan.tcl $(FLOW)/grade_cts.tcl $(FLOW)/lp_cts.tcl" CTS_SETTINGS='$(LP_CTS_SETTINGS)' $(LP_CTS_SETTINGS) \
+  ECO_STEPS=$(FLOW)/lp_eco.tcl ECO_KEEP_VT_WIRES=1 GLOBAL_ROUTE_ARGS="$(GRADE_GLOBAL_ROUTE_ARGS)" ROUTE_UPPER_ADJUSTMENT=0 \
+  DETAILED_ROUTE_ARGS="$(AREA_ROUTE_ARGS)"
+
+area-floorplan: area-synth
+	$(AREA_MAKE) $(AREA_DIR)/layout/results/1_floorplan.odb
+
+area-pdn: area-synth
+	$(AREA_MAKE) $(AREA_DIR)/layout/results/2_pdn.odb
+
+area-place: area-synth
+	$(AREA_MAKE) $(AREA_PLACED).odb
+
+area-cts: area-place
+	$(AREA_MAKE) $(AREA_RESULTS)/4_cts.odb
+
+area-route: area-cts
+	$(AREA_MAKE) $(AREA_RESULTS)/5_route.odb
+
+area-layout: area-place
+	$(AREA_MAKE) $(AREA_FINAL).gds
+
+area-picture: area-layout
+	$(AREA_MAKE) $(AREA_DIR)/backend/reports/7_final.png
+
+.PHONY: area-floorplan area-pdn area-place area-cts area-route area-layout area-picture
+
+# The outer make reaches this layout's files through the inner make, and only there.
+ifndef AREA_INNER
+$(AREA_FINAL).def $(AREA_FINAL).odb $(AREA_FINAL).gds $(AREA_FINAL).v: | area-layout ;
+$(AREA_PLACED).def $(AREA_PLACED).odb: | area-place ;
+endif
+
+# FLOORPLAN DEF
+# Written from release 1.6's final DEF at AREA_HEIGHT. The committed one lets release 1.7 place without
+# release 1.6's layout; written again from that layout, it must come out the same. Callers that have release
+# 1.6's layout already take it as built (make -o), so that its stages are not judged here.
+$(AREA_DIR)/floorplan-cut.def: $(AREA_START_DEF) scripts/area_floorplan.py scripts/def_floorplan.py
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/area_floorplan.py --def $< --height $(AREA_HEIGHT) --output $@
+
+area-floorplan-cut: $(AREA_DIR)/floorplan-cut.def
+	@cmp -s $< area/floorplan.def || { diff $< area/floorplan.def | head -20; \
+	  echo "area-floorplan-cut: FAIL area/floorplan.def differs from the floorplan written from $(AREA_START_DEF)"; exit 1; }
+	@echo "area-floorplan-cut: PASS area/floorplan.def is the floorplan written from $(AREA_START_DEF) at $(AREA_HEIGHT) um"
+
+.PHONY: area-floorplan-cut
+
+# EARLY SIGN-OFF
+area-early: area-place
+	signoff run $(AREA_SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --early $(AREA_PLACED).def --out $(SIGNOFF_DIR)/early-area
+
+.PHONY: area-early
+
+# BUMP FEED POINTS
+# Sign-off's power sources for the die of a layout, with the bump grid AREA_BUMP_OFFSET um above the die's
+# centre: the committed file is written from the final DEF and must come out the same.
+AREA_BUMPS_CONFIG = signoff/bumps-area.toml
+
+$(AREA_DIR)/bumps.toml: $(AREA_FINAL).def scripts/power_sources.py
+	$(PYTHON) scripts/power_sources.py --def $< --offset-y $(AREA_BUMP_OFFSET) --toml \
+	  --title "The outline of release 1.7, the grid $(AREA_BUMP_OFFSET) um above the die's centre." > $@
+
+area-bumps-check: $(AREA_DIR)/bumps.toml
+	@cmp -s $< $(AREA_BUMPS_CONFIG) || { echo "area-bumps-check: FAIL $(AREA_BUMPS_CONFIG) differs from the feed points of $(AREA_FINAL).def"; exit 1; }
+	@echo "area-bumps-check: PASS $(AREA_BUMPS_CONFIG) holds the feed points of $(AREA_FINAL).def"
+
+.PHONY: area-bumps-check
+
+# OUTLINE TRIAL
+# The layout placed at one legal height, in a folder of its own, with four threads so that three heights run
+# side by side:
+#   make area-trial AREA_HEIGHT=106.65 AREA_TRIAL_CPUS=4-7
+# It routes the placement globally as the route stage does (overflow and the congestion map), times it at SS
+# with estimated parasitics (scan flops, clock gates, OCV and uncertainty in, clocks ideal), reports the worst
+# lane and ingress paths and each lane's bounding box, and estimates the static IR drop with sign-off's power
+# and ir checks on the placed power-virus activity, for bump grids at the offsets of AREA_TRIAL_OFFSETS.
+AREA_TRIAL_DIR = $(BUILD)/area-trial-$(AREA_HEIGHT)
+AREA_TRIAL_CPUS ?= 0-3
+AREA_TRIAL_OFFSETS ?= -20 -10 0 10 20
+
+area-trial: area-synth
+	$(MAKE) --no-print-directory area-trial-steps ROUTER_CPUS=$(AREA_TRIAL_CPUS) ROUTER_THREADS=4
+
+area-trial-steps:
+	@mkdir -p $(AREA_TRIAL_DIR)/trial
+	$(PYTHON) scripts/area_floorplan.py --def $(AREA_START_DEF) --height $(AREA_HEIGHT) \
+	  --output $(AREA_TRIAL_DIR)/floorplan.def
+	$(MAKE) --no-print-directory area-place AREA_DIR=$(AREA_TRIAL_DIR) AREA_FLOORPLAN_DEF=$(AREA_TRIAL_DIR)/floorplan.def
+	START_DB=$(AREA_TRIAL_DIR)/layout/results/3_place.odb OUTPUT_DB=$(AREA_TRIAL_DIR)/trial/trial.odb \
+	  REPORTS_DIR=$(AREA_TRIAL_DIR)/trial GLOBAL_ROUTE_ARGS="$(GRADE_GLOBAL_ROUTE_ARGS)" \
+	  SEGMENT_FILE=$(AREA_TRIAL_DIR)/trial/trial.segments \
+	  $(ROUTER) -log $(AREA_TRIAL_DIR)/trial/trial.log $(FLOW)/area_trial.tcl > /dev/null
+	$(PYTHON) scripts/congestion_map.py --segments $(AREA_TRIAL_DIR)/trial/trial.segments \
+	  --def $(AREA_TRIAL_DIR)/layout/results/3_place.def --output $(AREA_TRIAL_DIR)/trial/congestion.png
+	$(MAKE) --no-print-directory area-ir-estimate AREA_IR_DEF=$(AREA_TRIAL_DIR)/layout/results/3_place.def \
+	  AREA_IR_DIR=$(AREA_TRIAL_DIR)/ir
+	@grep -h '^trial:\|GRT-9011\|^worst slack\|^tns' $(AREA_TRIAL_DIR)/trial/trial.log
+	@cat $(AREA_TRIAL_DIR)/ir/estimate.txt
+
+.PHONY: area-trial area-trial-steps
+
+# IR ESTIMATE
+# The router's static IR analysis of a placed layout on the power virus, fed at sign-off's feed points for each
+# bump offset in turn. Sign-off's own power check cannot run on a placed layout, since its extraction needs
+# routed nets, so the estimate takes the activity that its run writes before it stops, and estimated wires.
+# The figures are estimates: no tree, no repair, no routed wires, and the macros at their Liberty power.
+AREA_IR_DEF ?= $(AREA_PLACED).def
+AREA_IR_DIR ?= $(AREA_DIR)/ir
+AREA_IR_CORES ?= 4
+
+# Sign-off's adjustment for each macro, as in signoff/eag-area.toml, and the total power that the same analysis
+# feeds on release 1.6's routed layout with its own sign-off activity (34.8 mW; its drop there read 1.47 / 1.45%
+# against sign-off's 1.54 / 1.41%). A placed layout has no clock tree and no repair, so each drop is also given
+# scaled to that power.
+AREA_IR_MACRO_MW = 0.79
+AREA_IR_PROJECT_MW = 34.8
+
+area-ir-estimate:
+	@mkdir -p $(AREA_IR_DIR)
+	sed -e 's#"signoff/faults-area.toml"##' -e 's#^def = .*#def = "$(AREA_IR_DEF)"#' \
+	  -e '1i name = "eag-area-ir-estimate"' $(AREA_SIGNOFF_CONFIG) > $(AREA_IR_DIR)/activity.toml
+	-signoff run $(AREA_IR_DIR)/activity.toml -j $(AREA_IR_CORES) --only power --out $(AREA_IR_DIR)/activity \
+	  > $(AREA_IR_DIR)/activity.log 2>&1
+	@test -s $(AREA_IR_DIR)/activity/activity/activity.tcl \
+	  || { tail -5 $(AREA_IR_DIR)/activity.log; echo "area-ir-estimate: FAIL sign-off wrote no activity"; exit 1; }
+	set -e; for offset in $(AREA_TRIAL_OFFSETS); do \
+	  $(PYTHON) scripts/power_sources.py --def $(AREA_IR_DEF) --offset-y $$offset --vsrc VDD 0.7 \
+	    > $(AREA_IR_DIR)/VDD_$$offset.vsrc 2> /dev/null; \
+	  $(PYTHON) scripts/power_sources.py --def $(AREA_IR_DEF) --offset-y $$offset --vsrc VSS 0 \
+	    > $(AREA_IR_DIR)/VSS_$$offset.vsrc 2> /dev/null; \
+	done
+	START_DB=$(basename $(AREA_IR_DEF)).odb VIEW_CORNER=TT REPORTS_DIR=$(AREA_IR_DIR) \
+	  ACTIVITY_TCL=$(AREA_IR_DIR)/activity/activity/activity.tcl BUMP_OFFSETS="$(AREA_TRIAL_OFFSETS)" \
+	  MACRO_EXTRA_MW=$(AREA_IR_MACRO_MW) $(ROUTER) -log $(AREA_IR_DIR)/estimate.log $(FLOW)/area_ir_estimate.tcl > /dev/null
+	$(PYTHON) scripts/ir_estimate.py $(AREA_IR_DIR) --offsets $(AREA_TRIAL_OFFSETS) --log $(AREA_IR_DIR)/estimate.log \
+	  --project-mw $(AREA_IR_PROJECT_MW) > $(AREA_IR_DIR)/estimate.txt
+	@cat $(AREA_IR_DIR)/estimate.txt
+
+.PHONY: area-ir-estimate
+
+# COMPARISON LAYOUT
+# A variant of this layout in build/area-NAME, with some means left out, measured as the layout itself is:
+# sign-off's parasitics, slack, clocks, electrical, power and ir checks on a copy of the configuration that
+# names the variant's files, and the ten worst IR instances.
+#   make area-variant AREA_VARIANT=before AREA_VARIANT_SETTINGS="HOTSPOT_MEANS=0"
+AREA_VARIANT ?=
+AREA_VARIANT_SETTINGS ?=
+AREA_VARIANT_DIR = $(BUILD)/area-$(AREA_VARIANT)
+AREA_VARIANT_CONFIG = $(SIGNOFF_DIR)/area-$(AREA_VARIANT).toml
+AREA_VARIANT_CORES ?= 4
+
+area-variant:
+	@test -n "$(AREA_VARIANT)" || { echo "area-variant: FAIL name the variant with AREA_VARIANT"; exit 1; }
+	$(MAKE) area-layout AREA_DIR=$(AREA_VARIANT_DIR) $(AREA_VARIANT_SETTINGS)
+	@mkdir -p $(SIGNOFF_DIR)
+	sed -e 's#build/area/backend#$(AREA_VARIANT_DIR)/backend#g' -e '1i name = "eag-area-$(AREA_VARIANT)"' \
+	  $(AREA_SIGNOFF_CONFIG) > $(AREA_VARIANT_CONFIG)
+	-signoff run $(AREA_VARIANT_CONFIG) -j $(AREA_VARIANT_CORES) --only parasitics,slack,clocks,electrical,power,ir \
+	  --out $(SIGNOFF_DIR)/area-$(AREA_VARIANT)
+	$(PYTHON) scripts/ir_worst.py $(SIGNOFF_DIR)/area-$(AREA_VARIANT)/ir
+
+.PHONY: area-variant
