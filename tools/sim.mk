@@ -141,3 +141,31 @@ eco3-xcheck:
 	  --rtl '$(RTL_FILES)' --netlist $< --cells '$(CELL_MODELS)' --models '$(PROJECT_MODELS)'
 
 .PHONY: eco3-scan-shift eco3-xcheck
+
+# RELEASE 1.7
+# The smaller outline's netlist, from its own final database, with release 1.6's cells and its own chains,
+# held to release 1.1's longest chain. Its RTL places the REVISION tie cells, so its four-state run reads the
+# kit's models of them beside the RTL, as the derivative's does.
+AREA_SIM_DIR = $(BUILD)/scan-area
+AREA_SIM_DB = $(BUILD)/area/backend/results/7_final.odb
+
+$(AREA_SIM_DIR)/eag.v: $(AREA_SIM_DB)
+	@mkdir -p $(@D)
+	printf 'read_db %s\nwrite_verilog %s\n' $(abspath $<) $(abspath $@) > $(@D)/write_netlist.tcl
+	$(NETLIST_WRITER) -log $(@D)/write_netlist.log $(@D)/write_netlist.tcl > /dev/null
+
+$(AREA_SIM_DIR)/eag_rvt.v: $(AREA_SIM_DIR)/eag.v
+	sed -E 's/(_ASAP7_75t)_(L|SL)\>/\1_R/g' $< > $@
+
+area-scan-shift: $(AREA_SIM_DIR)/eag_rvt.v $(GATE_MODELS)
+	$(PYTHON) scripts/scan_shift.py --netlist $< --cells $(CELL_MODELS) --models $(PROJECT_MODELS) \
+	  --bench tests/scan_shift_tb.sv --chains $(SCAN_CHAINS) --chain-max $(AREA_CHAIN_MAX) \
+	  --work $(<D)/scan_shift --sim '$(SIM_GATES)'
+
+area-xcheck: $(AREA_SIM_DIR)/eag_rvt.v area-sources $(GATE_MODELS)
+area-xcheck: private DESIGN_JSON = $(AREA_DESIGN_JSON)
+area-xcheck:
+	scripts/xcheck.sh --work $(<D)/xcheck --sim '$(SIM)' --sim-gates '$(SIM_GATES)' \
+	  --rtl '$(RTL_FILES) $(W256_RTL_CELLS)' --netlist $< --cells '$(CELL_MODELS)' --models '$(PROJECT_MODELS)'
+
+.PHONY: area-scan-shift area-xcheck
