@@ -40,7 +40,7 @@ export EDGE_REGION_DENSITY = 0.35
 FLOORPLAN_SETTINGS = $(CORE_UTILIZATION) $(DIE_ASPECT_RATIO) $(CORE_MARGIN) $(MACRO_CHANNEL) \
   $(MACRO_ROWS_HALO_X) $(MACRO_ROWS_HALO_Y) $(PLACE_SITE) $(TAP_CELL_NAME) $(TAP_DISTANCE) $(MACRO_GROUPS) \
   $(SCAN_EXCLUDE) $(WEST_EDGE_CELLS) $(EAST_EDGE_CELLS) $(EDGE_REGION_DENSITY)$(if $(READY_COPY), READY_COPY=$(READY_COPY))$(if $(MACRO_CHANNEL_WIDTH), \
-  MACRO_CHANNEL_WIDTH=$(MACRO_CHANNEL_WIDTH))
+  MACRO_CHANNEL_WIDTH=$(MACRO_CHANNEL_WIDTH))$(if $(CHANNEL_SOUTH_MOUTH), CHANNEL_SOUTH_MOUTH=$(CHANNEL_SOUTH_MOUTH))
 
 # ROUTING LAYERS
 export MIN_ROUTING_LAYER = M2
@@ -153,7 +153,7 @@ lanes-check:
 	@echo "PASS LANES 4 and 8 elaborate, 5 to 7 stop"
 
 test: model-check lanes-check bench eco-bench grade-bench eco-stall-saturation eco2-bench w256-lanes-check w256-bench \
-  eco3-bench
+  eco3-bench area-bench
 
 # The release 1.1 bench, on the patched RTL, and the same bench at the grade's 1.000 ns clock
 eco-bench: eco-sources
@@ -166,10 +166,12 @@ grade-bench: eco-sources
 # equivalence of the placed netlist and the early sign-off run on it, the early run on the grade's placement, the
 # chain check and the early run on release 1.3's placement, and release 1.4's patch, tie pairs and floorplan
 # with the rehearsal's tie pairs, which take release 1.3's layout to its end, and the four-macro derivative's
-# placement with its floorplan, chain and tie-pair checks and the early run on it.
+# placement with its floorplan, chain and tie-pair checks and the early run on it, and the same for the smaller
+# outline's placement.
 ci: test mutants place gates check-floorplan equivalence-placed early grade-early lp-check-placed lp-early \
   eco2-patch eco2-check-ties metal-check-ties eco2-synth eco2-check-floorplan \
-  w256-check-placed w256-check-ties-placed w256-early
+  w256-check-placed w256-check-ties-placed w256-early \
+  area-check-placed area-check-ties-placed area-early
 
 # HAND-OFF VIEWS
 include flow/handoff.mk
@@ -250,6 +252,7 @@ signoff: disk-check $(BACKEND_RESULTS)/7_final.gds $(SIM_NETLIST_RVT)
 	$(MAKE) signoff-1g
 	$(MAKE) signoff-w256
 	$(MAKE) signoff-eco3
+	$(MAKE) signoff-area
 
 # Release 1.1: the ECO on the release 1.0 database, its sign-off, the same checks on its netlist, its
 # equivalence with the changed RTL and its hand-off views.

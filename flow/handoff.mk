@@ -103,6 +103,16 @@ handoff-eco3:
 	@test -n "$(ECO3_FINAL)" || { echo "handoff-eco3: the release 1.6 layout stage is not part of this build"; exit 1; }
 	$(MAKE) --no-print-directory -o $(ECO3_FINAL).gds handoff $(HANDOFF_ECO3)
 
+# RELEASE 1.7
+# The smaller outline's views, from its own sign-off run, in release 1.6's constraints. Its placement and grid
+# are its own, and so is its hot-spot record.
+HANDOFF_AREA = HANDOFF_RELEASE=1.7 HANDOFF_GOAL=handoff-area HANDOFF_DIR=$(BUILD)/handoff-area \
+  HANDOFF_LAYOUT=$(AREA_FINAL) SIGNOFF_RUN=$(SIGNOFF_DIR)/eag-area HOTSPOT_RECORD=runs/area-ir-1.rst
+
+handoff-area:
+	@test -n "$(AREA_FINAL)" || { echo "handoff-area: the release 1.7 layout stage is not part of this build"; exit 1; }
+	$(MAKE) --no-print-directory -o $(AREA_FINAL).gds handoff $(HANDOFF_AREA)
+
 # STANDALONE SDC CHECK
 # Each hand-off SDC is read alone in the static timer with the hand-off netlist and parasitics, at each corner.
 # Any message from reading it, a loaded net without parasitics, an unconstrained endpoint or a crash fails.
@@ -194,4 +204,5 @@ handoff-manifest:
 	} > $(HANDOFF_DIR)/MANIFEST.txt
 	@cat $(HANDOFF_DIR)/MANIFEST.txt
 
-.PHONY: handoff handoff-eco1 handoff-1g handoff-lp handoff-eco2 handoff-eco3 check-handoff-sdc handoff-manifest
+.PHONY: handoff handoff-eco1 handoff-1g handoff-lp handoff-eco2 handoff-eco3 handoff-area check-handoff-sdc \
+  handoff-manifest

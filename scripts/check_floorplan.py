@@ -13,6 +13,9 @@ SIGNAL_TOP = "M7"
 ORIENTATIONS = {"N": "R0", "FN": "MY"}
 TIE = re.compile(r"^TIE(HI|LO)")
 SPARE = re.compile(r"^spare_")
+PHYSICAL_ONLY = ("SPACER", "WELLTAP")
+# The technology LEF's spacing between a wide M4 wire (a strap) and a minimum-width one (a pin's wire)
+M4_WIDE_SPACING = 0.072
 
 
 class CheckError(Exception):
@@ -39,13 +42,15 @@ def read_lef(paths):
                     site = None
                 elif words[0] == "MACRO":
                     name = words[1]
-                    masters[name] = {"size": None, "class": None, "pins": {}}
+                    masters[name] = {"size": None, "class": None, "subclass": None, "pins": {}}
                 elif name is None:
                     continue
                 elif words[0] == "END" and len(words) > 1 and words[1] == name:
                     name = None
                 elif words[0] == "CLASS" and pin is None:
                     masters[name]["class"] = words[1]
+                    if len(words) > 2 and words[2] != ";":
+                        masters[name]["subclass"] = words[2]
                 elif words[0] == "SIZE":
                     masters[name]["size"] = (float(words[1]), float(words[3]))
                 elif words[0] == "PIN":
@@ -202,9 +207,15 @@ def overlap(a, b):
 def check_outline(design, masters, sites, netlist, args, report):
     dbu = design["dbu"]
     x0, y0, x1, y1 = (value / dbu for value in design["die"])
-    aspect = (x1 - x0) / (y1 - y0)
-    report("outline", abs(aspect - args.aspect) <= 0.002 * args.aspect,
-           f"die {x1 - x0:.3f} x {y1 - y0:.3f} um, aspect {aspect:.4f} for {args.aspect}")
+    if args.die is None:
+        aspect = (x1 - x0) / (y1 - y0)
+        report("outline", abs(aspect - args.aspect) <= 0.002 * args.aspect,
+               f"die {x1 - x0:.3f} x {y1 - y0:.3f} um, aspect {aspect:.4f} for {args.aspect}")
+    else:
+        width, height = args.die
+        report("outline", abs(x1 - x0 - width) < 0.5 / dbu and abs(y1 - y0 - height) < 0.5 / dbu,
+               f"die {x1 - x0:.3f} x {y1 - y0:.3f} um ({(x1 - x0) * (y1 - y0):,.0f} um2), "
+               f"planned {width:.3f} x {height:.3f} um")
 
     row_boxes = []
     for site, x, y, count, step in design["rows"]:
@@ -217,6 +228,7 @@ def check_outline(design, masters, sites, netlist, args, report):
 
     macro_area = 0.0
     placed_area = 0.0
+    cell_area = 0.0
     for component in design["components"].values():
         master = masters.get(component["master"])
         if master is None:
@@ -224,6 +236,8 @@ def check_outline(design, masters, sites, netlist, args, report):
         width, height = master["size"]
         if master["class"] == "BLOCK":
             macro_area += width * height
+        elif master["subclass"] not in PHYSICAL_ONLY:
+            cell_area += width * height
         placed_area += width * height
     synthesized = 0.0
     for cell in netlist:
@@ -232,7 +246,16 @@ def check_outline(design, masters, sites, netlist, args, report):
             synthesized += width * height
     start = 100.0 * (synthesized + macro_area) / core_area
     placed = 100.0 * placed_area / core_area
-    if args.utilization_max is None:
+    if args.die is not None:
+        # An own outline has no utilization target, so the figures are printed and not judged.
+        if core_area <= macro_area:
+            raise CheckError(f"the macros ({macro_area:.1f} um2) fill the core ({core_area:.1f} um2)")
+        print(f"utilization: core {core[2] - core[0]:.3f} x {core[3] - core[1]:.3f} um ({core_area:,.0f} um2), "
+              f"{100.0 * (cell_area + macro_area) / core_area:.1f}% with the macros, the cells "
+              f"{100.0 * cell_area / (core_area - macro_area):.1f}% of the core outside the macros "
+              f"({cell_area:,.0f} um2 of cells, fill and taps left out, {macro_area:,.0f} um2 of macros); "
+              f"{start:.1f}% with the macros from the synthesized netlist; reported, not judged")
+    elif args.utilization_max is None:
         report("utilization", abs(start - args.utilization) <= 1.0,
                f"core {core[2] - core[0]:.3f} x {core[3] - core[1]:.3f} um, {start:.1f}% from the "
                f"synthesized netlist for {args.utilization}%, {placed:.1f}% placed")
@@ -366,6 +389,9 @@ def check_pin_strips(design, masters, boxes, args, report):
             strips.append(((box[0] - width, box[1], box[0], box[3]), name))
     faults = []
     straps = {}
+    tracks = {name: pin_bands(design["components"][name], masters, box)
+              for box, name, _ in boxes} if args.straps_between_pins else {}
+    allowed = 0
     for net, layer, wire_width, points in design["wires"]:
         if layer != "M4" or not points:
             continue
@@ -379,10 +405,16 @@ def check_pin_strips(design, masters, boxes, args, report):
         for strip, name in strips:
             if overlap(shape, strip) or (shape[0] == shape[2] and strip[0] < shape[0] < strip[2]
                                          and strip[1] < shape[1] < strip[3]):
+                if args.straps_between_pins and not any(
+                        shape[1] < high + M4_WIDE_SPACING - 1e-6 and shape[3] > low - M4_WIDE_SPACING + 1e-6
+                        for low, high in tracks[name]):
+                    allowed += 1
+                    continue
                 straps.setdefault(name, []).append((net, shape))
+    where = " over a pin track" if args.straps_between_pins else ""
     for name, hits in straps.items():
         net, shape = hits[0]
-        faults.append(f"{len(hits)} M4 power shape{'s' if len(hits) > 1 else ''} in the pin strip of "
+        faults.append(f"{len(hits)} M4 power shape{'s' if len(hits) > 1 else ''}{where} in the pin strip of "
                       f"{plain(name)}, the first of {net} at ({shape[0]:.3f}, {shape[1]:.3f})")
     for cell, component in sorted(design["components"].items()):
         if not SPARE.match(cell):
@@ -393,9 +425,30 @@ def check_pin_strips(design, masters, boxes, args, report):
                 faults.append(f"spare {cell} in the pin strip of {plain(name)}")
     if len(strips) != len(boxes):
         faults.append("a macro with no single pin edge")
-    report("pin strips", not faults,
-           "; ".join(faults[:10]) if faults else
-           f"no M4 power shape and no spare cell within {width} um of the {len(strips)} pin edges")
+    if args.straps_between_pins:
+        summary = (f"no spare cell within {width} um of the {len(strips)} pin edges, and the {allowed} M4 power "
+                   f"shapes there {M4_WIDE_SPACING} um or more from every pin track")
+    else:
+        summary = f"no M4 power shape and no spare cell within {width} um of the {len(strips)} pin edges"
+    report("pin strips", not faults, "; ".join(faults[:10]) if faults else summary)
+
+
+def pin_bands(component, masters, box):
+    # The y range of each signal pin of a macro, as placed
+    master = masters[component["master"]]
+    height = master["size"][1]
+    bands = []
+    for pin, direction in master["pins"].items():
+        if direction not in ("INPUT", "OUTPUT"):
+            continue
+        for x0, y0, x1, y1 in master.get("shapes", {}).get(pin, []):
+            low, high = min(y0, y1), max(y0, y1)
+            if component["orient"] in ("S", "FS"):
+                low, high = height - high, height - low
+            bands.append((box[1] + low, box[1] + high))
+    if not bands:
+        raise CheckError(f"no signal pin shapes in the LEF of {component['master']}")
+    return bands
 
 
 def check_spare_set(design, report):
@@ -703,10 +756,13 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True, help="placed DEF")
     parser.add_argument("--netlist", required=True, help="synthesized netlist")
     parser.add_argument("--lef-dir", required=True, help="folder of the kit's LEF files")
-    parser.add_argument("--utilization", type=float, required=True, help="starting utilization, %%")
+    parser.add_argument("--utilization", type=float, help="starting utilization, %%")
     parser.add_argument("--utilization-max", type=float, help="bound on the starting utilization, %%, "
                                                                "where the outline is given")
-    parser.add_argument("--aspect", type=float, required=True, help="die width over height")
+    parser.add_argument("--aspect", type=float, help="die width over height")
+    parser.add_argument("--die", type=float, nargs=2, metavar=("WIDTH", "HEIGHT"),
+                        help="an own outline: the die's size, um, in place of --aspect and --utilization; the "
+                             "utilization is then reported and not judged")
     parser.add_argument("--channel", type=float, required=True, help="least channel between facing "
                                                                       "macros, um")
     parser.add_argument("--halo", type=float, nargs=2, required=True, help="macro keep-out x y, um")
@@ -723,9 +779,19 @@ def main():
                                                                  "cells")
     parser.add_argument("--pin-strip", type=float, help="width beside each macro pin edge that holds no M4 "
                                                          "power shape and no spare cell, um (with --macros)")
+    parser.add_argument("--straps-between-pins", action="store_true",
+                        help="M4 power shapes may stand in a pin strip between the macro's pin rows, each at "
+                             "least the wide-metal spacing from every pin (with --pin-strip)")
     args = parser.parse_args()
     if (args.macro_bottom is not None or args.rows or args.pin_strip is not None) and args.macros is None:
         parser.error("--macro-bottom, --rows and --pin-strip need --macros")
+    if args.straps_between_pins and args.pin_strip is None:
+        parser.error("--straps-between-pins needs --pin-strip")
+    if args.die is None and (args.aspect is None or args.utilization is None):
+        parser.error("give --aspect and --utilization, or --die for an own outline")
+    if args.die is not None and (args.aspect is not None or args.utilization is not None
+                                 or args.utilization_max is not None):
+        parser.error("--die takes the place of --aspect, --utilization and --utilization-max")
 
     results = []
 

@@ -311,6 +311,47 @@ def cover_tie(lines, args):
     return f"net {net} given M2 over {unused} on {len(set(tracks))} tracks"
 
 
+def flip_tie(lines, args):
+    # The bit net moved from the used tie cell's output to the unused one's, as a metal revision does, with its
+    # wiring left as it was
+    used, unused, _ = tie_pair(lines, args.bit, args.prefix)
+    pins = {f"{args.prefix}revision_{args.bit}_high": "H", f"{args.prefix}revision_{args.bit}_low": "L"}
+    first, last = section(lines, "NETS")
+    start, end = statement(lines, first, last, f"{args.prefix}revision_{args.bit}")
+    old = re.compile(rf"\(\s*{re.escape(used)}\s+{pins[used]}\s*\)")
+    for index in range(start, end + 1):
+        lines[index], found = old.subn(f"( {unused} {pins[unused]} )", lines[index], count=1)
+        if found:
+            return f"bit {args.bit} moved from {used} {pins[used]} to {unused} {pins[unused]}"
+    raise DamageError(f"{used} {pins[used]} not found on its bit net")
+
+
+def shift_macro(lines, args):
+    # The westmost macro of a master moved in y, off the north edge
+    x, y, name = macros_of(lines, args.master)[0]
+    dy = round(args.dy * units(lines))
+    first, last = section(lines, "COMPONENTS")
+    for index in range(first, last):
+        match = re.match(r"^(\s*-\s+(\S+)\s+(\S+)\s.*\+\s+(?:PLACED|FIXED|FIRM)\s+\(\s*)(-?\d+)\s+(-?\d+)(\s*\).*)$",
+                         lines[index])
+        if match and match.group(2).replace("\\", "") == name and match.group(3) == args.master:
+            lines[index] = f"{match.group(1)}{x} {y + dy}{match.group(6)}"
+            return f"macro {name} moved from y {y} to {y + dy}"
+    raise DamageError(f"macro {name} not found")
+
+
+def die_height(lines, args):
+    # The die given another height, its lower left corner kept
+    for index, line in enumerate(lines):
+        match = re.match(r"^DIEAREA\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*;", line)
+        if match:
+            x0, y0, x1, y1 = (int(value) for value in match.groups())
+            top = y0 + round(args.height * units(lines))
+            lines[index] = f"DIEAREA ( {x0} {y0} ) ( {x1} {top} ) ;"
+            return f"die top moved from y {y1} to {top}"
+    raise DamageError("no two-corner DIEAREA line")
+
+
 def drop_cell(lines, args):
     first, last = section(lines, "COMPONENTS")
     start, end = statement(lines, first, last, args.cell)
@@ -375,6 +416,14 @@ def main():
     part.add_argument("--bit", type=int, default=0)
     part.add_argument("--prefix", default="eco2_")
     part.add_argument("--sites", type=int, default=2)
+    flip = actions.add_parser("flip-tie")
+    flip.add_argument("--bit", type=int, default=1)
+    flip.add_argument("--prefix", default="eco2_")
+    shift = actions.add_parser("shift-macro")
+    shift.add_argument("--master", default="fakeram_256x128")
+    shift.add_argument("--dy", type=float, default=-2.16, help="um")
+    height = actions.add_parser("die-height")
+    height.add_argument("--height", type=float, default=139.05, help="um")
     under = actions.add_parser("row-under-macro")
     under.add_argument("--master", default="fakeram7_256x256")
     under.add_argument("--rows-up", type=int, default=10, help="rows above the macro's lower edge")
@@ -396,6 +445,7 @@ def main():
     damage = {"turn-macro": turn_macro, "move-pin": move_pin, "route-top": route_top, "swap-vt": swap_vt,
               "drop-nets": drop_nets, "pad-scan": pad_scan,
               "drop-tie": drop_tie, "cover-tie": cover_tie, "part-tie": part_tie, "drop-cell": drop_cell,
+              "flip-tie": flip_tie, "shift-macro": shift_macro, "die-height": die_height,
               "row-under-macro": row_under_macro, "clear-channel": clear_channel,
               "strap-strip": strap_strip, "spare-strip": spare_strip}[args.action]
     try:

@@ -1,0 +1,229 @@
+# Planted faults of the smaller outline
+
+# BENCH
+# Release 1.7 builds from its own copy of the patched sources, so the bench faults act on that copy.
+[[fault]]
+name = "mask_bits_swapped"
+patch = "tests/faults/mask_bits_swapped_area.patch"
+fails = "bench"
+
+# The tie pairs give REVISION, so the stale value is planted at the pairs and not in the register unit.
+[[fault]]
+name = "revision_stale"
+patch = "tests/faults/revision_stale_area.patch"
+fails = "bench"
+
+# SCAN SHIFT
+# The checks on built files read a damaged copy of the file, and make -o keeps make from remaking it, because
+# the copy lacks the databases that the flow stages start from.
+[[fault]]
+name = "scan_link_broken"
+build = "python3 tests/faults/break_scan_link.py build/scan-area/eag_rvt.v"
+command = "make -o build/scan-area/eag_rvt.v area-scan-shift"
+says = "the chain reaches nothing"
+needs = ["build/scan-area/eag_rvt.v"]
+
+# A spare flop whose scan input leaves its tie cell must fail both the scan shift run and the floorplan check.
+[[fault]]
+name = "spare_loose_netlist"
+build = "python3 tests/faults/loosen_spare.py build/scan-area/eag_rvt.v"
+command = "make -o build/scan-area/eag_rvt.v area-scan-shift"
+says = "not tied"
+needs = ["build/scan-area/eag_rvt.v"]
+
+[[fault]]
+name = "spare_loose_layout"
+build = "python3 tests/faults/loosen_spare.py build/area/backend/results/7_final.def"
+command = "make -o build/area/backend/results/7_final.def area-check-floorplan"
+says = "not tied"
+needs = ["build/area/backend/results/7_final.def", "build/area/synth/eag.v"]
+
+# The chains are near 530 flops, so a bound of 500 stands for a chain longer than the 574 allowed, in both
+# checks that trace them.
+[[fault]]
+name = "chain_over_bound_netlist"
+build = "sed -i 's/^AREA_CHAIN_MAX = 574$/AREA_CHAIN_MAX = 500/' area/checks.mk"
+command = "make -o build/scan-area/eag_rvt.v area-scan-shift"
+says = "cells, above 500"
+needs = ["build/scan-area/eag_rvt.v"]
+
+[[fault]]
+name = "chain_over_bound_layout"
+build = "sed -i 's/^AREA_CHAIN_MAX = 574$/AREA_CHAIN_MAX = 500/' area/checks.mk"
+command = "make -o build/area/backend/results/7_final.def area-check-floorplan"
+says = "flops, above 500"
+needs = ["build/area/backend/results/7_final.def", "build/area/synth/eag.v"]
+
+# FOUR-STATE RESET RUN
+[[fault]]
+name = "pass_ending_no_reset"
+patch = "tests/faults/pass_ending_no_reset_area.patch"
+command = "make -o build/scan-area/eag_rvt.v -o area-sources area-xcheck"
+says = "rtl: FAIL"
+needs = ["build/scan-area/eag_rvt.v"]
+
+# OUTLINE
+# Release 1.6's height on the new width: the die is 28 um too high for the outline that the check is given.
+[[fault]]
+name = "die_old_height"
+build = "python3 tests/faults/damage_def.py build/area/backend/results/7_final.def die-height --height 139.05"
+command = "make -o build/area/backend/results/7_final.def area-check-floorplan"
+says = "FAIL outline: die 208.575 x 139.050 um"
+needs = ["build/area/backend/results/7_final.def", "build/area/synth/eag.v"]
+
+# Bank 0's low macro one legal step (2.16 um) below the north edge.
+[[fault]]
+name = "macro_not_flush"
+build = "python3 tests/faults/damage_def.py build/area/backend/results/7_final.def shift-macro --master fakeram_256x128 --dy -2.16"
+command = "make -o build/area/backend/results/7_final.def area-check-floorplan"
+says = "FAIL macro row: g_bank[0].u_bank.u_low.u_macro lower edge at y"
+needs = ["build/area/backend/results/7_final.def", "build/area/synth/eag.v"]
+
+# FLOORPLAN AND SCAN
+[[fault]]
+name = "macro_turned"
+build = "python3 tests/faults/damage_def.py build/area/backend/results/7_final.def turn-macro --master fakeram_256x128 --orient S"
+command = "make -o build/area/backend/results/7_final.def area-check-floorplan"
+says = "FAIL macro orientation"
+needs = ["build/area/backend/results/7_final.def", "build/area/synth/eag.v"]
+
+# Bank 0's high macro upright: still a legal orientation, but its pins then face the low group's last macro.
+[[fault]]
+name = "macro_pins_away"
+build = "python3 tests/faults/damage_def.py build/area/backend/results/7_final.def turn-macro --master fakeram_256x128 --orient N"
+command = "make -o build/area/backend/results/7_final.def area-check-floorplan"
+says = "whose pins are on its west edge"
+needs = ["build/area/backend/results/7_final.def", "build/area/synth/eag.v"]
+
+# The new rows must stay out of the macros and fill the channels over the whole macro band.
+[[fault]]
+name = "row_under_macro"
+build = "python3 tests/faults/damage_def.py build/area/backend/results/7_final.def row-under-macro --master fakeram_256x128"
+command = "make -o build/area/backend/results/7_final.def area-check-floorplan"
+says = "FAIL rows: 1 row within the halo of g_bank[0].u_bank.u_low.u_macro"
+needs = ["build/area/backend/results/7_final.def", "build/area/synth/eag.v"]
+
+[[fault]]
+name = "channel_without_rows"
+build = "python3 tests/faults/damage_def.py build/area/backend/results/7_final.def clear-channel --master fakeram_256x128 --channel 0"
+command = "make -o build/area/backend/results/7_final.def area-check-floorplan"
+says = "FAIL rows: channel g_bank[0].u_bank.u_low.u_macro | g_bank[1].u_bank.u_low.u_macro lacks a row"
+needs = ["build/area/backend/results/7_final.def", "build/area/synth/eag.v"]
+
+# The pin-access strip west of bank 1's low macro, with a VDD strap on M4 over a pin track in one fault and a
+# spare cell in the other.
+[[fault]]
+name = "strap_over_pin_track"
+build = "python3 tests/faults/damage_def.py build/area/backend/results/7_final.def strap-strip --master fakeram_256x128 --channel 0"
+command = "make -o build/area/backend/results/7_final.def area-check-floorplan"
+says = "FAIL pin strips: 1 M4 power shape over a pin track in the pin strip of g_bank[1].u_bank.u_low.u_macro"
+needs = ["build/area/backend/results/7_final.def", "build/area/synth/eag.v"]
+
+[[fault]]
+name = "spare_in_pin_strip"
+build = "python3 tests/faults/damage_def.py build/area/backend/results/7_final.def spare-strip --master fakeram_256x128 --channel 0"
+command = "make -o build/area/backend/results/7_final.def area-check-floorplan"
+says = "in the pin strip of g_bank[1].u_bank.u_low.u_macro"
+needs = ["build/area/backend/results/7_final.def", "build/area/synth/eag.v"]
+
+# A spare inverter lost, on the placed layout that CI checks. The cell is gone from the DEF only, since the
+# check counts each cluster's cells by the layout.
+[[fault]]
+name = "spare_cell_lost"
+build = "python3 tests/faults/damage_def.py build/area/layout/results/3_place.def drop-cell --cell spare_0_inv_0"
+command = "make -o build/area/layout/results/3_place.def area-check-placed"
+says = "FAIL spare clusters: cluster 0: 1 inverter cells for 2"
+needs = ["build/area/layout/results/3_place.def", "build/area/synth/eag.v"]
+
+[[fault]]
+name = "signal_on_m8"
+build = "python3 tests/faults/damage_def.py build/area/backend/results/7_final.def route-top --net ingress_valid --layer M8"
+command = "make -o build/area/backend/results/7_final.def area-check-floorplan"
+says = "FAIL routing layers: net ingress_valid on M8"
+needs = ["build/area/backend/results/7_final.def", "build/area/synth/eag.v"]
+
+# SLVT SHARE
+[[fault]]
+name = "slvt_over_share"
+build = "python3 tests/faults/damage_def.py build/area/backend/results/7_final.def swap-vt --percent 40"
+command = "python3 scripts/slvt_share.py build/area/backend/results/7_final.def"
+says = "FAIL SLVT share"
+needs = ["build/area/backend/results/7_final.def"]
+
+# INGRESS WINDOW
+# A fault's copy holds no sign-off run folder, so the ingress window is read from the sample of run eco1-1, cut
+# below the bound of 30 ps.
+[[fault]]
+name = "ready_slack_short"
+build = "python3 tests/faults/cut_ready_slack.py tests/faults/ready_sample --slack 0.025"
+command = "python3 scripts/port_slack.py tests/faults/ready_sample --ready-min 0.030"
+says = "FAIL func: ingress_ready has 25.0 ps of setup slack"
+
+# HOLD BUFFER CLASSES
+# The bounds are 1,900 hold buffers with the scan class at most 593: 600 more in front of scan inputs break the
+# scan class's.
+[[fault]]
+name = "scan_holds_over"
+build = "python3 tests/faults/damage_def.py build/area/backend/results/7_final.def pad-scan --count 600"
+command = "python3 scripts/hold_classes.py --def build/area/backend/results/7_final.def --max 1900 --scan-max 593"
+says = "FAIL hold buffers of the scan class"
+needs = ["build/area/backend/results/7_final.def"]
+
+# POWER BY CLASS
+# The leakage bound at SS: a fault's copy holds no sign-off output, so the split reads the committed cut of
+# release 1.3's report (tests/faults/power_sample) as both corners, with one cell leaking 0.31 mW.
+[[fault]]
+name = "leakage_over"
+build = "python3 tests/faults/raise_leakage.py tests/faults/power_sample/instances.tsv --mw 0.31"
+command = "python3 scripts/power_classes.py --tsv tests/faults/power_sample/instances.tsv --def tests/faults/power_sample/eag.def --leakage-tsv tests/faults/power_sample/instances.tsv --leakage-max 0.30"
+says = "FAIL cells' leakage at the other corner"
+
+# IR WORST INSTANCES
+[[fault]]
+name = "ir_report_missing"
+build = "rm tests/faults/ir_sample/VSS.voltage.csv"
+command = "python3 scripts/ir_worst.py tests/faults/ir_sample"
+says = "FAIL VSS"
+
+# REVISION TIE PAIRS
+# Bit 1 moved onto its TIEHI, as a metal revision would move it: the pairs then read 7, the code kept for
+# release 1.7's next metal fix.
+[[fault]]
+name = "tie_wrong_revision"
+build = "python3 tests/faults/damage_def.py build/area/backend/results/7_final.def flip-tie --prefix area_ --bit 1"
+command = "make -o build/area/backend/results/7_final.def area-check-ties"
+says = "FAIL 1: area_revision_1_high is used, so the bit reads 1, where REVISION 5 gives 0"
+needs = ["build/area/backend/results/7_final.def"]
+
+# REVISION 5 has bit 0 on its TIEHI, so bit 0's TIELO is the unused cell that goes missing.
+[[fault]]
+name = "tie_unused_removed"
+build = "python3 tests/faults/damage_def.py build/area/backend/results/7_final.def drop-tie --prefix area_ --bit 0"
+command = "make -o build/area/backend/results/7_final.def area-check-ties"
+says = "FAIL 0: area_revision_0_low is missing from the DEF"
+needs = ["build/area/backend/results/7_final.def"]
+
+# A neighbouring net of bit 2's gate gets an M2 wire over the unused TIELO on every track of its row.
+[[fault]]
+name = "tie_access_covered"
+build = "python3 tests/faults/damage_def.py build/area/backend/results/7_final.def cover-tie --prefix area_ --bit 2"
+command = "make -o build/area/backend/results/7_final.def area-check-ties"
+says = "FAIL 2: no free M2 access over area_revision_2_low L"
+needs = ["build/area/backend/results/7_final.def"]
+
+# Bit 0's gate two sites away from its pair, on the placed layout that CI checks.
+[[fault]]
+name = "tie_gate_apart"
+build = "python3 tests/faults/damage_def.py build/area/layout/results/3_place.def part-tie --prefix area_ --bit 0"
+command = "make -o build/area/layout/results/3_place.def area-check-ties-placed"
+says = "does not abut the pair"
+needs = ["build/area/layout/results/3_place.def"]
+
+# STATUS COPY CROSSING
+# A status copy that loads at other edges shows the same values at the ports, only sooner, so the bench passes
+# and the status-copy check must fail.
+[[fault]]
+name = "status_copy_early"
+patch = "tests/faults/status_copy_early_area.patch"
+command = "make -o build/area/src/patched area-status-copy"
+says = "FAIL status copy"
