@@ -75,7 +75,7 @@ $(BACKEND_RESULTS)/5_route.spef: $(BACKEND_RESULTS)/5_route.odb ;
 
 $(BACKEND_STAMPS)/eco: $(BACKEND_RESULTS)/5_route.odb $(foreach spef,$(ECO_SPEF),$(lastword $(subst :, ,$(spef)))) \
   $(FLOW)/eco.tcl $(ECO_STEPS) $(BACKEND_INPUTS) FORCE
-	$(call stamp,$(filter-out FORCE,$^),$(ECO_SPEF) $(HOLD_REPAIR_ARGS)$(if $(ECO_KEEP_VT_WIRES), $(ECO_KEEP_VT_WIRES)))
+	$(call stamp,$(filter-out FORCE,$^),$(ECO_SPEF) $(HOLD_REPAIR_ARGS)$(if $(ECO_KEEP_VT_WIRES), $(ECO_KEEP_VT_WIRES))$(if $(LP_RECOVER_MARGIN), LP_RECOVER_MARGIN=$(LP_RECOVER_MARGIN)))
 
 $(BACKEND_RESULTS)/6_eco.odb: $(BACKEND_STAMPS)/eco
 	$(call backend_stage,$(BACKEND_RESULTS)/5_route.odb,eco.tcl)
