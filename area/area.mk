@@ -3,7 +3,7 @@
 # outline, the tracks, the macros at release 1.4's x positions and orientations flush with the north edge, and
 # every signal pin, written by scripts/area_floorplan.py from release 1.6's final DEF; the rows, taps, grid,
 # tie pairs and spare clusters are the layout's own. The shared stages run in a build folder of their own with
-# release 1.3's tree, hold repair and ECO steps and settings.
+# release 1.3's tree, hold repair and ECO steps and settings, but for the settings below.
 AREA_DIR = $(BUILD)/area
 AREA_RESULTS = $(AREA_DIR)/backend/results
 AREA_FINAL = $(AREA_RESULTS)/7_final
@@ -15,6 +15,22 @@ AREA_START_DEF = $(ECO3_FINAL).def
 # The committed floorplan is written at it; a trial writes its own at another height in its build folder.
 AREA_HEIGHT ?= 110.97
 AREA_FLOORPLAN_DEF ?= area/floorplan.def
+
+# BAND AND CHANNEL MOUTHS
+# The thin band takes every wire that leaves a channel through the channel's south mouth. With the rows placed
+# up to the macros' lower edge, the global route after the tree left an M2 edge over capacity at the mouth of
+# the east channel, so global placement keeps out of each south mouth, from 2 um below the macros to 8 um up
+# the channel. The egress buffer keeps to the east zone at a density of 0.45, where release 1.6 took 0.35: the
+# zone is 28 um shorter, and at 0.35 its region ran 34 um into the band under banks 2 and 3, which lengthened
+# the egress and port buffer wires (run area-1).
+AREA_SOUTH_MOUTH = 2 8
+AREA_EDGE_REGION_DENSITY = 0.45
+
+# TREE
+# Release 1.3's tree settings, but with leaf clusters of up to 25 um, the flow's own bound, in place of 20 um: the
+# shorter band packs the registers closer, and the larger clusters took 0.07 mW off the logic power on the power
+# virus with the clock slew at 40.7 ps (run area-1).
+AREA_CTS_SETTINGS = $(subst CTS_CLUSTER_DIAMETER=20,CTS_CLUSTER_DIAMETER=25,$(LP_CTS_SETTINGS))
 
 # SPARES AND TIE PAIRS
 # Release 1.1's rule through release 1.5's step: a cluster of release 1.4's cells in each 40 um square of the
@@ -38,9 +54,10 @@ AREA_MAKE = $(MAKE) --no-print-directory AREA_INNER=1 \
   SDC_FILE=constraints/eag.sdc LAYOUT_EXTRA_INPUTS="$(AREA_FLOORPLAN_DEF) flow/area_rows.tcl" \
   LAYOUT_DIR=$(AREA_DIR)/layout BACKEND_DIR=$(AREA_DIR)/backend \
   FLOORPLAN_SCRIPT=$(FLOW)/grade_floorplan.tcl FLOORPLAN_DEF=$(AREA_FLOORPLAN_DEF) READY_COPY=0 \
-  FLOORPLAN_MACROS_TCL=flow/area_rows.tcl PLACE_PINS=0 \
+  FLOORPLAN_MACROS_TCL=flow/area_rows.tcl PLACE_PINS=0 CHANNEL_SOUTH_MOUTH="$(AREA_SOUTH_MOUTH)" \
+  EDGE_REGION_DENSITY=$(AREA_EDGE_REGION_DENSITY) \
   PLACE_STEPS=flow/w256_spares.tcl MACRO_PIN_STRIP=$(AREA_PIN_STRIP) REVISION_PREFIX=area \
-  CTS_STEPS="$(FLOW)/scan.tcl $(FLOW)/grade_cts.tcl $(FLOW)/lp_cts.tcl" CTS_SETTINGS='$(LP_CTS_SETTINGS)' $(LP_CTS_SETTINGS) \
+  CTS_STEPS="$(FLOW)/scan.tcl $(FLOW)/grade_cts.tcl $(FLOW)/lp_cts.tcl" CTS_SETTINGS='$(AREA_CTS_SETTINGS)' $(AREA_CTS_SETTINGS) \
   ECO_STEPS=$(FLOW)/lp_eco.tcl ECO_KEEP_VT_WIRES=1 GLOBAL_ROUTE_ARGS="$(GRADE_GLOBAL_ROUTE_ARGS)" ROUTE_UPPER_ADJUSTMENT=0 \
   DETAILED_ROUTE_ARGS="$(AREA_ROUTE_ARGS)"
 

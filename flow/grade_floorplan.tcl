@@ -146,5 +146,24 @@ foreach left [lrange $boxes 0 end-1] right [lrange $boxes 1 end] {
 }
 puts "floorplan: soft blockages over the top $channel_mouth um of $mouths channels"
 
+# A low die leaves a thin band, so each channel's wires reach the band
+# through its south mouth, where the band's cells crowd the macro corners.
+# CHANNEL_SOUTH_MOUTH (um below and above the macros' lower edge) keeps global
+# placement out of each channel's south mouth as well.
+if {[info exists ::env(CHANNEL_SOUTH_MOUTH)] && $::env(CHANNEL_SOUTH_MOUTH) ne ""} {
+  lassign $::env(CHANNEL_SOUTH_MOUTH) below above
+  set bottom [tcl::mathfunc::min {*}[lmap inst $macros {[$inst getBBox] yMin}]]
+  set mouths 0
+  foreach left [lrange $boxes 0 end-1] right [lrange $boxes 1 end] {
+    if {[lindex $right 0] - [lindex $left 1] > $halo_x * 2} {
+      set blockage [odb::dbBlockage_create $block [expr {[lindex $left 1] + $halo_x}] \
+        [expr {$bottom - round($below * $dbu)}] [expr {[lindex $right 0] - $halo_x}] [expr {$bottom + round($above * $dbu)}]]
+      $blockage setSoft
+      incr mouths
+    }
+  }
+  puts "floorplan: soft blockages from $below um below to $above um above the macros over the south mouths of $mouths channels"
+}
+
 write_db $::env(OUTPUT_DB)
 write_def [file rootname $::env(OUTPUT_DB)].def

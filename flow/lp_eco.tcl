@@ -19,7 +19,12 @@ set eco_always 1
 # A register is judged at its data pins and output, not at its clock pin.
 # Clock tree cells and gates, hold and port buffers and the scan enable tree
 # are left as they are. The cells with the most slack are tried first.
+# LP_RECOVER_MARGIN sets another margin for a layout whose sign-off keeps
+# more setup slack than its goal.
 set recover_margin 40
+if {[info exists ::env(LP_RECOVER_MARGIN)] && $::env(LP_RECOVER_MARGIN) ne ""} {
+  set recover_margin $::env(LP_RECOVER_MARGIN)
+}
 set recover_slew 100
 
 proc synthesized_masters {files} {
