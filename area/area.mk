@@ -27,10 +27,13 @@ AREA_SOUTH_MOUTH = 2 8
 AREA_EDGE_REGION_DENSITY = 0.45
 
 # TREE
-# Release 1.3's tree settings, but with leaf clusters of up to 25 um, the flow's own bound, in place of 20 um: the
-# shorter band packs the registers closer, and the larger clusters took 0.07 mW off the logic power on the power
-# virus with the clock slew at 40.7 ps (run area-1).
-AREA_CTS_SETTINGS = $(subst CTS_CLUSTER_DIAMETER=20,CTS_CLUSTER_DIAMETER=25,$(LP_CTS_SETTINGS))
+# Release 1.3's tree settings with two changes for the denser band (run area-1). The leaf clusters span up to
+# 25 um, the flow's own bound, in place of 20 um, and the leaves may also take the SLVT BUFx2 and BUFx3, which
+# drive the smaller clusters within the tree's 40 ps slew aim. Together they took 0.43 mW off the logic power on
+# the power virus, with the clock slew at sign-off at 43.7 ps.
+AREA_LEAF_BUFFERS = BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL $(LP_LEAF_BUFFERS)
+AREA_CTS_SETTINGS = $(subst CTS_LEAF_BUFFERS="$(LP_LEAF_BUFFERS)",CTS_LEAF_BUFFERS="$(AREA_LEAF_BUFFERS)",\
+  $(subst CTS_CLUSTER_DIAMETER=20,CTS_CLUSTER_DIAMETER=25,$(LP_CTS_SETTINGS)))
 
 # SPARES AND TIE PAIRS
 # Release 1.1's rule through release 1.5's step: a cluster of release 1.4's cells in each 40 um square of the
