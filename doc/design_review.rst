@@ -6,7 +6,8 @@ operation; limits, errors and mode changes; and the budgets. A later review of t
 the findings from the signed-off layout of run signoff-4 are R-3 to R-5. Each row gives the failing case, its
 severity, the fix now in the design, and the test or run that covers it. Bench runs are named by their plusargs.
 The reviews of the release 1.1 ECO, the release 1.2 speed grade, the release 1.3 power recovery, the release 1.4
-revision in metal, the release 1.5 derivative and the release 1.6 metal-only change are in their own tables below.
+revision in metal, the release 1.5 derivative, the release 1.6 metal-only change and the release 1.7 smaller
+outline are in their own tables below.
 
 .. list-table::
    :header-rows: 1
@@ -616,3 +617,69 @@ a new term on the enable leaves it unchanged.
        chosen at run time and off by default. The eight single-macro tests are spread over the existing runs
        within their cycle limits.
      - ``bench`` in ``eag-eco3``, with the planted fault that swaps two BIST_MASK bits
+
+Release 1.7 smaller outline
+---------------------------
+
+The plan of release 1.7 was read against the requirements and the whole plan, with release 1.6's floorplan, grid
+and pin scripts, the bump-source script, the layout picture and the records of runs eco2-1, lp-1 and eco3-1. The
+reading looked for faults in ordinary operation, at limits and mode changes, and against the budgets, and
+recomputed the heights, the core, the utilization and the bump rows. AR-1 to AR-3 are its findings and AR-4 and
+AR-5 its minor ones. The area figures, REVISION 5's tie bits, the chain limit and the IR limit were worked through
+and held. The departure from the requirements' 3:2 outline at 54% is the purpose of the release, and the plan
+states that the rule still binds releases 1.0 to 1.6.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - AR-1
+     - The floorplan places the west and east pins with the pin placer, which gives each pin the slot nearest its
+       register in that day's placement. Release 1.7's placement is new, in a 24.84 um band on a 108.81 um edge,
+       so the first two ingress pins that swap fail ``frozen`` ``pin_order`` at sign-off.
+     - Major
+     - A script reads every pin from release 1.6's final DEF. South pins keep their shapes and x positions, and
+       each west and east pin takes its y scaled by the new core height over the old, snapped to its layer's
+       tracks in release 1.6's order, each above the previous pin. The pin placer is never called for this part.
+     - ``frozen`` ``ports`` and ``pin_order`` in ``eag-area``, and the floorplan check's pin sides
+   * - AR-2
+     - The plan's choice rule, placed timing within about 5% of the period, allows 55.6 ps, while release 1.6
+       closes at +44.0 ps against the locked +30 ps, so a 102.33 um die that places at -50 ps would pass. The
+       rule also read the hold-buffer count before the tree, where it is zero.
+     - Major
+     - A smaller die is taken only with no global-route overflow and a placed setup WNS that is positive and
+       within about 10 ps of the 110.97 um candidate's. The tree and hold repair run on the chosen height and the
+       next larger one before the outline is fixed, and the hold buffers are counted there.
+     - The outline trial's record (run area-trial-1), with the tree and hold repair on two heights
+   * - AR-3
+     - Centred on a 110.97 um die, the bump rows fall at 5.49, 55.49 and 105.49 um, so the VDD gap of the south
+       row at x 104.3 um (lanes 3 and 4, APB) and the VSS gaps at 54.3 and 154.3 um lie inside the lane band,
+       50 um from their nearest bumps. At 102.33 um the south row's pads are half off the die. The trial did not
+       measure IR.
+     - Major
+     - The grid keeps its pitch and alternation, and its offset in y is chosen with an IR estimate at each trial
+       height. Local straps are planned at the gaps, an IR estimate within 2.4% a rail is part of the choice
+       rule, and the integration notes state the offset.
+     - The trial's IR estimates, sign-off's ``ir`` on the routed layout, and the ten worst instances of each rail
+       before and after the hot-spot means (run area-ir-1)
+   * - AR-4
+     - The plan's 111.2 um is not a legal height, because the flush macros' row and M4 grids meet only every
+       2.16 um. The next legal height above 110.97 um, 113.13 um, gives 23,596 um2, so a lock at 23,200 um2
+       leaves no fallback if 110.97 um fails.
+     - Minor
+     - The plan states the legal heights (139.05 - 2.16k um) and the trial's three (110.97, 106.65 and
+       102.33 um). The lock holds 23,600 um2, the fallback height, and the target stays at most 23,200 um2.
+     - The locked ``die_area_um2`` goal (23,600 um2) and the project's goal ``die_area_target_um2`` (23,200 um2)
+       in ``eag-area``
+   * - AR-5
+     - With release 1.6 kept for the old slots, both parts count up into the same two codes, 6 and 7, so one fix
+       needed in both would take both.
+     - Minor
+     - 6 is kept for release 1.6's next metal fix and 7 for release 1.7's, each a flip of bit 1, and the
+       integration notes say that each part has one metal revision left.
+     - The integration notes, and the tie check at REVISION 5 (``make area-check-ties``)

@@ -5,7 +5,7 @@ Damselfish-EAG is the edge-to-node scatter aggregator of one spatial-domain tile
 accelerator, one flat block, ``eag``, in ASAP7. It was first released at 900 MHz and has since been changed by
 functional ECOs, laid out again as a 1.0 GHz grade and for lower power, given spare cells and a REVISION set in
 metal, and built as a four-macro derivative for the next tile. This note keeps the record of each release up to
-release 1.6: what it is, how it was built and signed off, its targets against its measured figures, what it
+release 1.7: what it is, how it was built and signed off, its targets against its measured figures, what it
 changed and what was closed and open. The README gives the part of record, the parts and how to build them.
 
 Releases
@@ -75,6 +75,14 @@ beside it.
   for ``eag`` (30 passed) and the six other databases and the rehearsal (31 each), with the project's own checks
   passing, the views of the seven databases written and all eight layouts byte for byte those of their runs (run
   release-1.6).
+- **Release 1.7** (``eag-area``, not yet given a release commit or tag) lays release 1.6's function out anew at
+  900 MHz in a die of 208.575 x 110.970 um (23,146 um2, 80% of release 1.6's), with REVISION 5 from four tie pairs
+  and release 1.6's ports in their order (``frozen`` passes against release 1.6). The outline trial (run
+  area-trial-1) chose the height, and the layout (run area-1, commit 4972390) passed sign-off with the project's
+  own checks: setup +37.8 ps, hold +10.2 ps, logic power 17.930 mW on the power virus, static drop 1.84 / 1.76%.
+  ``signoff/eag-area.toml`` includes the locked limits of release 1.7 and lists the departure from the
+  requirements' 3:2 outline for this part alone. The clean rebuild of all eight databases and the rehearsal,
+  which makes it a release and the part of record for tile slots of its outline, has not been run yet.
 
 Pictures
 --------
@@ -83,7 +91,8 @@ The README's picture (``doc/layout.png``) is the final layout of release 1.0 (ru
 hidden. The release 1.1 layout is the same with 467 cells added (``runs/eco1-1_layout.png``); the 1.0 GHz grade
 (``runs/grade-1_layout.png``) and release 1.3 (``runs/lp-1_layout.png``) are laid out anew in the same outline,
 and release 1.4 is release 1.3 with 149 cells added (``runs/eco2-1_layout.png``). The four-macro derivative is
-``runs/w256-1_layout.png``, and ``runs/eco3-1_layout.png`` shows the wires that release 1.6 adds.
+``runs/w256-1_layout.png``, and ``runs/eco3-1_layout.png`` shows the wires that release 1.6 adds. Release 1.7's
+smaller outline is ``runs/area-1_layout.png``.
 
 How the releases are built
 --------------------------
@@ -102,7 +111,11 @@ final database in ``build/eco2``; the rehearsal flips one net of that result in 
 (``w256/``, ``flow/w256_*.tcl``) patches a copy of release 1.4's sources, synthesizes it with the 256x256 macro
 and runs the shared stages in ``build/w256`` from a committed cut of the release 1.4 final DEF
 (``w256/floorplan.def``: die, tracks and pins), with its own rows, macro row, grid rule, tie pairs and spare
-clusters. ``make signoff`` builds and signs off all six databases and the rehearsal.
+clusters. Release 1.7 (``area/``, ``flow/area_*.tcl``) patches a copy of release 1.6's sources for REVISION 5,
+synthesizes it and runs the shared stages in ``build/area`` from a floorplan that ``scripts/area_floorplan.py``
+writes from release 1.6's final DEF at the chosen height (``area/floorplan.def``: die, tracks, macros and pins),
+with its own rows, grid, tie pairs and spare clusters and its own tree settings. ``make signoff`` builds and
+signs off all eight databases and the rehearsal.
 
 Targets and results
 -------------------

@@ -2,7 +2,8 @@ Damselfish-EAG integration notes
 ================================
 
 Damselfish-EAG is the edge-to-node scatter aggregator of one spatial-domain tile, and the accelerator carries 32
-of them. It is a flat ASAP7 block of 208.575 x 139.050 um. Beats come in on the west edge from the tensor-product
+of them. It is a flat ASAP7 block of 208.575 x 139.050 um, and release 1.7 is the same function in a block of
+208.575 x 110.970 um. Beats come in on the west edge from the tensor-product
 unit and accumulated rows leave on the east edge for the node-update unit, while APB, test and the clocks enter on
 the south edge. These notes are for the chip team that places the block. What is seen at the ports and registers
 is specified in the interface document, and the implementation plan explains how the block is built.
@@ -10,7 +11,7 @@ is specified in the interface document, and the implementation plan explains how
 Views
 -----
 
-Four databases are handed over. Release 1.0 (commit c0b31f2, tag ``v1.0``) is the signed-off tape-out database.
+These databases are handed over. Release 1.0 (commit c0b31f2, tag ``v1.0``) is the signed-off tape-out database.
 Release 1.1 (commit de1205f, tag ``v1.1``) is a functional ECO on that database, which adds the STALL_CYCLES
 register and sets REVISION in CONFIG to 1 (see Registers in release 1.1 below); its ports, pins, outline and
 every start cell's place are those of release 1.0. Release 1.2 adds the 1.0 GHz grade of release 1.1, laid out
@@ -19,14 +20,16 @@ function out again at 900 MHz for lower power and takes release 1.1's place in t
 the power-recovered layout, below). Release 1.4 adds spare cells and a REVISION of 2 that is set in metal, as a
 functional ECO on the release 1.3 database, and is the 900 MHz database of record (see Release 1.4, spare cells
 and the revision in metal, below). Release 1.6 changes release 1.4's function in metal alone and takes its
-place as the 900 MHz database of record (see Release 1.6, a change of function in metal, below). A clone carries
-no tags, so a release is built from its commit.
+place as the 900 MHz database of record (see Release 1.6, a change of function in metal, below). Release 1.7
+lays release 1.6's function out anew in a lower die with the same ports in the same order, for tile slots of its
+own outline (see Release 1.7, the smaller outline, below). A clone carries no tags, so a release is built from
+its commit.
 
 ``make handoff`` writes the views of release 1.0 into ``build/handoff``, ``make handoff-eco1`` those of release
 1.1 into ``build/handoff-eco1``, ``make handoff-1g`` those of the grade into ``build/handoff-1g`` and ``make
 handoff-lp`` those of release 1.3 into ``build/handoff-lp`` and ``make handoff-eco2`` those of release 1.4 into
-``build/handoff-eco2``, and ``make handoff-eco3`` those of release 1.6 into ``build/handoff-eco3``, with the
-same files and names. ``make signoff`` writes them all. Nothing there is committed, since every view is
+``build/handoff-eco2``, ``make handoff-eco3`` those of release 1.6 into ``build/handoff-eco3`` and ``make
+handoff-area`` those of release 1.7 into ``build/handoff-area``, with the same files and names. ``make signoff`` writes them all. Nothing there is committed, since every view is
 rebuilt from the sources. The layout views are written from the final database.
 The parasitics and the IR reports are copied from the sign-off run, so that a view holds what sign-off judged.
 The target stops before it writes anything when that run is missing, when it judged another DEF or GDS than the
@@ -456,6 +459,151 @@ proved against the changed RTL before routing. The metal stage (``flow/eco3_patc
 its check fails on any other change. A REVISION bit is flipped by moving its net's V1 to the other cell of its
 pair, as release 1.6 did for bits 1 and 2. Note that the mask registers' old clear path now passes
 ``spare_6_ao22`` and keeps about 116 ps of setup at SS instead of release 1.4's 217 ps (run eco3-1).
+
+Release 1.7, the smaller outline
+--------------------------------
+
+Release 1.7 is release 1.6's function laid out anew at 900 MHz in a die of the same width and a lower height. It
+reads REVISION 5, and its constraints, port budgets, clocks, resets and modes are release 1.6's. Its ports keep
+release 1.6's edges and their order along each edge (sign-off's ``frozen`` checks ``ports`` and ``pin_order``
+against the release 1.6 final layout), but the west and east pins stand at new heights, so release 1.7 fits only
+tile slots of its own outline and release 1.6 stays the part for slots of the old one. Its views are in
+``build/handoff-area``. The scan chains are stitched anew, so its scan patterns differ from release 1.6's, and the
+tester and failure analysis must know which of the two dies they hold.
+
+Its figures come from run area-1 on the layout of commit 4972390, which sign-off passed (SIGNOFF PASS, 30 passed).
+
+The die is 208.575 um wide and its height is a legal height of the flush macros' row and M4 grids
+(139.05 - 2.16k um), chosen by the outline trial. The eight macros keep release 1.4's x positions, orientations
+and 15 um channels (see Outline, pins and keep-outs) and stand flush with the north edge of the core, so only
+their y changes.
+
+The outline trial (run area-trial-1) took 110.97 um, so the die is 208.575 x 110.97 um (23,146 um2) and the core
+206.388 x 108.81 um from (1.08, 1.08). The macros' lower edge is at y 25.92 um, 28.08 um below release 1.6's, and
+the band below them is 24.84 um high.
+
+The south pins keep release 1.6's shapes and x positions. Each west and east pin keeps its layer, and its y is
+release 1.6's scaled by the new core height over the old, about the core's south edge, and snapped to its layer's
+tracks, in release 1.6's order along the edge. The exact positions are in ``eag.lef``.
+
+On the west edge the M4 pins run from y 12.684 to 109.740 um and the M6 pins from 12.752 to 109.712 um; on the
+east edge from 12.828 to 106.908 um (M4) and 12.368 to 106.960 um (M6). Every pin but one on the east edge stands
+within one track of its scaled place; the south pins run from x 34.3 to 174.3 um as in release 1.6.
+
+The bumps keep their 50 um pitch and the alternation of VDD and VSS. The grid's offset in y from the die's centre
+was chosen with the trial's IR estimate, in multiples of the 10 um M8 strap pitch, which move the feed points and
+not the grid. The chip must place the block on its bump grid with this offset, and sign-off's sources are the feed
+points of that grid.
+
+At 110.97 um the centred grid gave the lowest IR estimate of the offsets tried (-20 to +20 um), so the offset is
+0: the bump rows stand at y 5.485, 55.485 and 105.485 um and the columns at x 4.2875 + 50k um, with VDD at the
+die's centre (104.2875, 55.485) and the rails alternating along both axes, as in Supplies and bumps. The rows'
+pads reach past the die's south and north edges, and only the part over the die feeds the M9 straps
+(``signoff/bumps-area.toml``, written by ``scripts/power_sources.py`` from the final DEF: 7 VDD and 8 VSS bumps).
+
+On the power virus the static drop is 1.84% on VDD, over the ingress port buffers at the west end of the band's
+top edge, and 1.76% on VSS, in the band under lanes 1 and 2 (run area-1). The ten worst instances of each rail,
+with and without the hot-spot means, are in run area-ir-1 and in the hand-off folder's hot-spot record.
+
+The spare clusters follow release 1.1's rule, one in each 40 um square of the core with a quarter of its area
+clear, and hold release 1.4's cells under the same names (``spare_N_KIND``). Each input is on the cluster's own
+TIELO, the outputs are open and the flops are on no chain. The clusters lie outside the macros, their halos and
+the 4 um pin-access strips beside the macros' pin edges, and are fixed in place.
+
+The rule gives six clusters, where release 1.6's outline held 13. Five lie in the band and one in the west
+channel; the channels' middles and the macro band hold none, since no 40 um square there has a quarter of its
+area clear.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cluster
+     - Tie cell
+     - Box of its cells (um)
+   * - 0
+     - ``spare_0_tie_low``
+     - x 15.7 to 21.7, y 20.52 to 22.68
+   * - 1
+     - ``spare_1_tie_low``
+     - x 28.1 to 29.9, y 59.94 to 61.29
+   * - 2
+     - ``spare_2_tie_low``
+     - x 58.9 to 62.3, y 19.71 to 21.87
+   * - 3
+     - ``spare_3_tie_low``
+     - x 99.5 to 102.2, y 19.98 to 22.95
+   * - 4
+     - ``spare_4_tie_low``
+     - x 139.6 to 143.3, y 20.25 to 23.22
+   * - 5
+     - ``spare_5_tie_low``
+     - x 179.4 to 181.7, y 19.44 to 21.33
+
+Each REVISION bit is a net on one cell of a TIEHI and TIELO pair, which abut a BUFx2 that takes the bit into the
+read logic, as in release 1.5. The used cell lies outermost, so a later metal revision moves the net's V1 to the
+other cell's output and cuts or extends the M2 stub, with no cell placed or moved. REVISION 5 has bits 0 and 2 on
+their TIEHI and bits 1 and 3 on their TIELO.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bit (CONFIG)
+     - TIEHI
+     - TIELO
+     - Buffer
+     - Release 1.7
+   * - 0 (12)
+     - ``area_revision_0_high``
+     - ``area_revision_0_low``
+     - ``area_revision_0_buffer``
+     - 1, on the TIEHI
+   * - 1 (13)
+     - ``area_revision_1_high``
+     - ``area_revision_1_low``
+     - ``area_revision_1_buffer``
+     - 0, on the TIELO
+   * - 2 (14)
+     - ``area_revision_2_high``
+     - ``area_revision_2_low``
+     - ``area_revision_2_buffer``
+     - 1, on the TIEHI
+   * - 3 (15)
+     - ``area_revision_3_high``
+     - ``area_revision_3_low``
+     - ``area_revision_3_buffer``
+     - 0, on the TIELO
+
+The pairs stand in the band near the APB logic, each row flipped (FS): bit 0 at x 107.352 to 107.676, y 3.51 um;
+bit 1 at x 105.300 to 105.624, y 2.97 um; bit 2 at x 108.432 to 108.756, y 3.51 um; and bit 3 at x 108.756 to
+109.080, y 2.43 um (the lower left corners of the TIEHI, the TIELO and the buffer in each row).
+
+The eight-macro parts have the REVISION values 0 to 7, and only 6 and 7 are left. 6 is kept for release 1.6's
+next metal fix and 7 for release 1.7's, each a move of bit 1 from its TIELO to its TIEHI. Each part then has one
+metal revision left, and a later fix to either needs a wider code space, which only a release with new base layers
+can add.
+
+For the chip, release 1.7 differs from release 1.6 at its ports and clock as below (runs eco3-1 and area-1). The
+chains are stitched anew, 16 as before (15 on ``clk`` with 112 to 545 flops, one on ``pclk``), so the scan
+patterns of the two dies differ.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.6
+     - Release 1.7
+   * - Ingress inputs, setup at SS / hold at FF
+     - +45.8 / +13.1 ps
+     - +46.9 / +10.2 ps
+   * - ``ingress_ready``, setup at SS / hold at FF
+     - +56.0 / +134.4 ps
+     - +38.9 / +149.3 ps
+   * - Mean ``clk`` arrival at SS, TT, FF
+     - 196.3, 150.5, 127.0 ps
+     - 191.8, 144.6, 120.1 ps
+   * - Logic power on the power virus at TT; cells' leakage at SS
+     - 18.082; 0.2876 mW
+     - 17.930; 0.2566 mW
 
 Outline, pins and keep-outs
 ---------------------------

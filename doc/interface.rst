@@ -350,9 +350,10 @@ register completes with ``pslverr`` high and changes nothing.
 Release 1.1 adds the STALL_CYCLES register and the REVISION field of CONFIG. Release 1.0 reads REVISION as 0 and
 has no register at 0x018, so an access there completes with ``pslverr`` high. Releases 1.1 to 1.3 read REVISION
 as 1, and release 1.4 reads it as 2. Release 1.6 reads REVISION as 4, and its CLEAR_FLAGS also clears BIST_MASK
-while the memory test controller is idle (see Memory test). Nothing else in the register map or at the ports
-differs between the releases. The four-macro derivative (release 1.5) reads REVISION as 8 and has a BIST_MASK of
-four bits (see Four-macro derivative).
+while the memory test controller is idle (see Memory test). Release 1.7 has release 1.6's function in a smaller
+outline and reads REVISION as 5, and what this document says of release 1.6 holds for it as well. Nothing else in
+the register map or at the ports differs between the releases. The four-macro derivative (release 1.5) reads
+REVISION as 8 and has a BIST_MASK of four bits (see Four-macro derivative).
 
 .. list-table::
    :header-rows: 1
@@ -367,7 +368,7 @@ four bits (see Four-macro derivative).
      - RO
      - see contents
      - [7:0] LANES (8 or 4), [11:8] banks (4), [15:12] REVISION (0 in release 1.0, 1 in releases 1.1 to
-       1.3, 2 in release 1.4, 8 in release 1.5, 4 in release 1.6), [31:16] nodes (256)
+       1.3, 2 in release 1.4, 8 in release 1.5, 4 in release 1.6, 5 in release 1.7), [31:16] nodes (256)
    * - 0x004
      - CONTROL
      - RW
@@ -547,6 +548,62 @@ never a release's value of REVISION.
 Release 1.6 is made in metal on the release 1.4 database. It moves bit 1 to its TIELO and bit 2 to its TIEHI,
 so that REVISION reads 4, and wires in spare cells for its change of function on M5 and below. No cell is
 placed, moved or removed.
+
+Release 1.7 is laid out anew and reads REVISION 5. Its four tie pairs are placed by the same rule, each beside the
+buffer that takes its bit into the read logic, with bits 0 and 2 on their TIEHI.
+
+.. list-table::
+   :header-rows: 1
+
+   * - REVISION bit
+     - CONFIG bit
+     - TIEHI cell
+     - TIELO cell
+     - Net
+     - Value in release 1.7
+   * - 0
+     - 12
+     - ``area_revision_0_high``
+     - ``area_revision_0_low``
+     - ``area_revision_0``
+     - 1 (TIEHI)
+   * - 1
+     - 13
+     - ``area_revision_1_high``
+     - ``area_revision_1_low``
+     - ``area_revision_1``
+     - 0 (TIELO)
+   * - 2
+     - 14
+     - ``area_revision_2_high``
+     - ``area_revision_2_low``
+     - ``area_revision_2``
+     - 1 (TIEHI)
+   * - 3
+     - 15
+     - ``area_revision_3_high``
+     - ``area_revision_3_low``
+     - ``area_revision_3``
+     - 0 (TIELO)
+
+The eight-macro parts have the values 0 to 7, and with release 1.7 only 6 and 7 are left. Since a fix needed in
+both parts would take both at once, they are assigned now:
+
+.. list-table::
+   :header-rows: 1
+
+   * - REVISION
+     - Part
+     - Change in metal
+   * - 6
+     - Release 1.6's next metal fix
+     - Bit 1 of release 1.6 moves from its TIELO to its TIEHI
+   * - 7
+     - Release 1.7's next metal fix
+     - Bit 1 of release 1.7 moves from its TIELO to its TIEHI
+
+Each part then has one metal revision left. A later fix to either needs a wider code space, which only a release
+with new base layers can add.
 
 Resets
 ------

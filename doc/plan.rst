@@ -741,3 +741,227 @@ paths. Release 1.6's bench (``eco3/bench.patch``, ``make eco3-bench``) checks RE
 rule, and checks BIST_MASK's bit order with the project's own macro model, which the configuration names and which
 can fail one macro's reads, chosen at run time and off by default. ``make signoff`` builds and signs off all seven
 databases and the rehearsal, and release 1.6 then becomes the 900 MHz eight-macro part of record.
+
+Release 1.7 area recovery in a smaller outline
+----------------------------------------------
+
+The accelerator carries 32 of these blocks, so every square micron of one counts 32 times in the tile array.
+Release 1.6 still has the outline that the first synthesis gave at 54% starting utilization, 208.575 x 139.050 um
+(29,002 um2). Its 5,167 um2 of placed cells (run eco3-1) fill 30% of the core outside the macros, and the southern
+half of the south band is nearly empty. Release 1.7 lays release 1.6's function out anew at 900 MHz in a die of at
+most 23,200 um2, 80% of release 1.6's, which saves about 5,800 um2 a block and 0.19 mm2 over the array. Release
+1.6 stays the part for tile slots of the old outline.
+
+The requirements ask for a 3:2 outline at 54% starting utilization. Release 1.7 departs from that rule for this
+part alone, because a smaller outline is its purpose. Releases 1.0 to 1.6 are still bound by the rule and keep
+their outline, and the README and release 1.7's sign-off configuration list the departure.
+
+The RTL and bench are release 1.6's patched sources with one more patch of each, which make applies to a copy in
+``build/area/src``. The RTL patch sets REVISION 5 from four tie pairs at the top level, and the bench patch
+changes the expected REVISION alone. ``area/`` holds the patches and the make rules, the stages are
+``flow/area_*.tcl``, the build runs in ``build/area`` and the views go to ``build/handoff-area``. The sign-off
+configuration ``signoff/eag-area.toml`` includes locked limits of its own. Ports, clocks, resets, modes, port
+budgets and uncertainties are release 1.6's, and releases 1.0 to 1.6 and the rehearsal rebuild byte for byte. The
+chains are stitched anew in this layout, so its scan patterns differ from release 1.6's.
+
+Outline
+~~~~~~~
+
+The width stays 208.575 um. The eight macros (16.72 x 84.0 um) keep release 1.4's x positions, orientations and
+15 um channels, so the channels, the pin-access strips and the M4, M5 and M7 strap rules carry over unchanged.
+They stay flush with the north edge, and the height comes off the south band below them, which shrinks from
+about 53 um to about 25 um. The arrangement in the band is release 1.4's, and the rows, taps and halos are made
+anew over the new core.
+
+A flush macro must start on a row (0.27 um) with its pins on M4 tracks (0.048 um). The two grids meet every
+2.16 um, so the legal die heights are 139.05 - 2.16k um: 113.13, 110.97, 108.81, 106.65, 104.49, 102.33 um and so
+on. With the core margin of 1.08 um and release 1.6's 5,167 um2 of placed cells, the heights that matter give:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Die height
+     - Die area
+     - Core
+     - South band
+     - Utilization with the macros
+     - Cells' share of the core outside the macros
+   * - 139.05 um (release 1.6)
+     - 29,002 um2
+     - 206.388 x 136.89 um
+     - 52.92 um
+     - 58.1%
+     - 30.4%
+   * - 113.13 um
+     - 23,596 um2
+     - 206.388 x 110.97 um
+     - 27.00 um
+     - 71.6%
+     - 44.3%
+   * - 110.97 um
+     - 23,146 um2
+     - 206.388 x 108.81 um
+     - 24.84 um
+     - 73.0%
+     - 46.0%
+   * - 106.65 um
+     - 22,245 um2
+     - 206.388 x 104.49 um
+     - 20.52 um
+     - 76.1%
+     - 50.0%
+   * - 102.33 um
+     - 21,343 um2
+     - 206.388 x 100.17 um
+     - 16.20 um
+     - 79.3%
+     - 54.7%
+
+110.97 um is the largest height within 23,200 um2, so it is the candidate that the others are measured against.
+
+Outline trial
+~~~~~~~~~~~~~
+
+The trial places the layout at 110.97, 106.65 and 102.33 um, each height in a build folder of its own (``make
+area-trial``). At each height it reads the global route's congestion at the channel mouths and along the band,
+the placement density and each lane's bounding box. It times the worst lane and ingress paths at SS with scan
+flops, clock gates, OCV and uncertainty in, and estimates the static IR drop (see Power grid and bumps below).
+Each lane's recurrence loop must stay inside that lane's region under its group and the channel mouths.
+
+A die smaller than 110.97 um is taken only if all of these hold:
+
+- The global route has no overflow.
+- The placed setup WNS is positive and within about 10 ps of the 110.97 um candidate's.
+- The IR estimate is within 2.4% on each rail.
+
+The clock tree and hold repair then run on the chosen height and on the next larger one, and the hold buffers are
+counted there before the outline is fixed, because the denser band narrows the room that repair and hold buffers
+take. If 110.97 um itself fails the rule, the die is 113.13 um (23,596 um2), and the trial's record says why. A
+narrower die, with the east zone or the channels cut, is tried only if the trial's maps show room for it.
+
+The trial (run area-trial-1) took 110.97 um. All four heights it placed (113.13 um as well) routed globally
+without overflow and placed with positive slack, with no trend in the height. At 106.65 and 102.33 um the IR
+estimate kept under 2.4% at the best offset by about 0.1 point, but scaled to the power of a routed layout, with
+its clock tree, it exceeded 2.4% on one rail (2.51% and 2.49%), while 110.97 um came to 1.69%. After the tree and
+hold repair 110.97 um did better than 113.13 um on setup, hold buffers and insertion. The die is 208.575 x
+110.97 um (23,146 um2), with the bump grid centred on it.
+
+Pins
+~~~~
+
+Pins keep release 1.6's edges and order along each edge. Release 1.0's floorplan gave each west and east pin the
+slot nearest its register in that day's placement, so a new placement would reorder them, and the pin placer is
+never called for this part. A script (``scripts/area_floorplan.py``) reads every signal pin from release 1.6's
+final DEF instead. South pins keep their shapes and x positions, since the width is unchanged. Each west and east
+pin takes its y scaled by the new core height over the old, about the core's south edge, and snapped to its
+layer's tracks (0.048 um on M4, 0.064 um on M6). The pins of an edge are taken in release 1.6's order, and each
+goes to the nearest free track above the previous pin, so no two pins swap. The ingress capture registers are then
+placed within a few microns of their pins.
+
+Power grid and bumps
+~~~~~~~~~~~~~~~~~~~~
+
+The bumps keep their 50 um pitch and the alternation of VDD and VSS. Centred on a 110.97 um die, their rows would
+fall at y 5.49, 55.49 and 105.49 um. The gaps of each rail in the south row (VDD at x 104.3 um, under lanes 3 and 4
+and the APB logic, and VSS at 54.3 and 154.3 um) would then lie inside the lane band, 50 um from the nearest bump
+of their rail, where release 1.6 had them in the empty south half of its band. At 102.33 um the south row's pads
+would be half off the die.
+
+The grid's offset in y from the die's centre is therefore chosen with the trial's IR estimate at each height.
+The M8 straps stand 10 um apart, so an offset in multiples of 10 um leaves the grid as it is and moves only the
+feed points. The integration notes state the offset, because the chip must place the block on its bump grid. At
+110.97 um the centred grid gave the lowest estimate of the five offsets, so the grid keeps release 1.6's rules
+and pitches unchanged. Release 1.0's hot-spot means stay in: the local M5 and M6 straps at the north ends of the
+channels, the M6 pairs in the band under the western macros, which in the lower band reach its whole depth, and
+the free sites beside the clock and hold cells.
+
+The estimate (``make area-ir-estimate``) is the router's static analysis with sign-off's feed points, the
+activity that sign-off's power check writes for the placed netlist, and sign-off's adjustment for each macro,
+for offsets of -20 to +20 um. It has no tree, repair or routed wires, so it stays an estimate until sign-off's run
+on the routed layout. On release 1.6's routed layout the same analysis read within about 0.1 point of sign-off.
+The same power now flows in 80% of the area, so the worst drop will rise from release 1.6's 1.54% on VDD and
+1.41% on VSS (run eco3-1). The ten worst IR instances of each rail with and without the hot-spot means are in
+run area-ir-1.
+
+Clock tree and repair
+~~~~~~~~~~~~~~~~~~~~~
+
+The tree, hold repair and sizing recovery are release 1.3's, and each macro's clock gate keeps its leaf with the
+macro's port registers. The tree spans a shorter die, so the mean insertion at SS should fall below release 1.6's
+196.3 ps, and it must stay no later than 197.4 ps because ``ingress_ready`` is timed against the pin. Two tree
+settings differ from release 1.3's (run area-1). The leaf clusters span up to 25 um, the flow's own bound, where
+release 1.3 drew them at 20 um, and the leaves may take the SLVT BUFx2 and BUFx3 as well as BUFx4f and up. The
+shorter band packs its registers closer, so smaller leaf buffers meet the tree's 40 ps slew aim, and the two
+changes took 0.43 mW off the logic power on the power virus, which release 1.7's wires had raised above its
+target.
+
+The thin band also changes two floorplan settings (run area-1). Every wire that leaves a channel reaches the
+band through the channel's south mouth, and with cells placed up to the macros' lower edge the global route after
+the tree left an M2 edge over capacity at the east channel's mouth. Global placement therefore keeps out of each
+south mouth, from 2 um below the macros to 8 um up the channel, as release 1.0 keeps out of the north ones. The
+east zone is 28 um shorter than release 1.6's, and at release 1.6's density of 0.35 the egress buffer's region ran
+34 um into the band under banks 2 and 3. It is held at 0.45, which keeps the egress and port-buffer wires
+shorter.
+
+Spare cells and revision
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The spare clusters follow release 1.1's rule, one cluster of release 1.4's cells in each 40 um square of the core
+with a quarter of its area clear. Release 1.5's placement step puts them in before routing, outside the macros,
+their halos and a 4 um pin-access strip beside each macro's pin edge, and fixes them. REVISION 5 comes from four
+tie pairs by release 1.4's rule, each pair abutting the buffer that takes its bit into the read logic with the used
+cell outermost. Bits 0 and 2 are on their TIEHI and bits 1 and 3 on their TIELO. The bit nets are routed first, so
+that each stays on M1 and M2 over its pair. The integration notes give each cluster's contents and each pair's
+place.
+
+Targets
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.6 (run eco3-1)
+     - Release 1.7
+   * - Die area
+     - 29,002 um2 (208.575 x 139.050 um)
+     - at most 23,200 um2, the smallest legal height that the trial's rule takes; at most 23,600 um2 (locked),
+       the fallback height
+   * - Ports; pin edges and order
+     -
+     - release 1.6's (``frozen``)
+   * - Setup at SS, ``func`` and ``bist``; hold at FF, every mode
+     - +44.0; +11.5 ps
+     - at least +30; at least +7 ps (locked)
+   * - ``ingress_ready``; mean ``clk`` insertion; port-register skew; clock slew
+     - +56.0; 196.3; 45.1; 33.1 ps
+     - at least +30; at most 197.4; at most 55.6; at most 60 ps
+   * - Logic power, power virus at TT; cells' leakage at SS
+     - 18.08; 0.2876 mW
+     - at most 18.10 (18.5 locked); at most 0.30 mW
+   * - Hold buffers
+     - 1,176
+     - at most 1,900, the scan class at most 593
+   * - Static IR, power virus; stall share; SLVT
+     - 1.54 / 1.41%; 3.07%; 5.67%
+     - within 2.4% a rail; within 10%; within 35%
+   * - Cells at synthesis
+     - 27,486
+     - at most 54,972 (locked)
+   * - Chains; spares; REVISION
+     - 16; 13 clusters; 4
+     - 16, none longer than 574 flops; by release 1.1's rule; 5
+   * - DRC, LVS; ``equiv``, ``rtl``
+     - clean
+     - clean; against release 1.7's RTL
+
+Sign-off
+~~~~~~~~
+
+``eag-area`` must pass every check that release 1.3 passes. Its ``frozen`` table keeps ``ports`` and
+``pin_order`` against the release 1.6 final layout, and ``equiv`` and ``rtl`` judge release 1.7's RTL. On the
+final netlist we run the scan shift through every chain and BIST, and the floorplan, scan, tie (at REVISION 5),
+SLVT, skew, slew, hold-buffer and port-slack checks, each taught the new outline and seen to fail once on a bad
+input. The floorplan check reports the core utilization and the cells' share of the core outside the macros.
+``make signoff`` builds and signs off all eight databases and the rehearsal, and release 1.7 then becomes the
+900 MHz eight-macro part of record for tile slots of its outline.

@@ -34,3 +34,6 @@ release-1.5,cd90ca7 + eco d9c6b63 + eco2 685ceba + w256 a9c4647,"sign-off of the
 eco3-rehearsal-1,cd90ca7 + eco d9c6b63 + eco2 685ceba,"metal stage of release 1.6 on one spare connection (not signed off)",,,,,0,31606,5167,,,,,,,,,,1176,eco3-rehearsal-1.rst
 eco3-1,cd90ca7 + eco d9c6b63 + eco2 685ceba + eco3 c0fe8a8,"sign-off (release 1.6, the metal-only change)",44.0,0,11.5,,0,31606,5167,44.0,0,11.5,4957.7,0,11.5,44.0,0,11.5,1176,eco3-1.rst
 release-1.6,cd90ca7 + eco d9c6b63 + eco2 685ceba + w256 a9c4647 + eco3 c0fe8a8,"sign-off of the seven databases and the rehearsal (clean rebuild of 5483e9e, release 1.6)",44.0,0,11.5,,0,31606,5167,44.0,0,11.5,4957.7,0,11.5,44.0,0,11.5,1176,release-1.6.rst
+area-trial-1,cd90ca7 + eco d9c6b63 + eco2 685ceba + eco3 c0fe8a8 + area 7d22daf,"placement and global route of the outline trial (113.13, 110.97, 106.65 and 102.33 um; figures at 110.97 um, placed)",15.6,0,,0,,,5020,,,,,,,,,,,area-trial-1.rst
+area-ir-1,cd90ca7 + eco d9c6b63 + eco2 685ceba + eco3 c0fe8a8 + area 7d22daf,"sign-off's timing, power and IR checks without the hot-spot means (release 1.7)",43.4,0,11.2,,,31359,,43.4,0,11.2,,,,43.4,0,11.2,1178,area-ir-1.rst
+area-1,cd90ca7 + eco d9c6b63 + eco2 685ceba + eco3 c0fe8a8 + area 7d22daf,"sign-off (release 1.7, the smaller outline)",37.8,0,10.2,,0,31399,5149,37.8,0,10.2,5057.7,0,10.2,37.8,0,10.2,1169,area-1.rst

@@ -27,6 +27,23 @@ eag-1g,setup_slack_ns,0.036946
 eag-1g,synth_cells,27294
 eag-1g,timed_endpoints,52925
 eag-1g,wire_length_um,313838
+eag-area,bench_sustained_stall_pct,3.07
+eag-area,cell_area_um2,5148.55
+eag-area,core_area_um2,22457.1
+eag-area,die_area_target_um2,23145.6
+eag-area,die_area_um2,23145.6
+eag-area,excepted_endpoints,876
+eag-area,exceptions,17
+eag-area,hold_slack_ns,0.010165
+eag-area,logic_power_area_mw,17.9297
+eag-area,logic_power_mw,17.9297
+eag-area,max_delays_ns,11.111
+eag-area,period_ns,1.111
+eag-area,power_mw,35.1539
+eag-area,setup_slack_ns,0.037842
+eag-area,synth_cells,26586
+eag-area,timed_endpoints,52919
+eag-area,wire_length_um,338929
 eag-eco1,bench_sustained_stall_pct,3.07
 eag-eco1,cell_area_um2,5318.84
 eag-eco1,core_area_um2,28252.5

@@ -8,8 +8,11 @@ node-update unit and clears the banks. It is one flat block, `eag`, in ASAP7 at 
 
 The 900 MHz eight-macro part of record is release 1.6: the power-recovered layout of release 1.3 with release
 1.4's spare cells and metal-set REVISION, in which CLEAR_FLAGS also clears BIST_MASK, a change made in metal
-alone. The other parts are a 1.0 GHz grade and a derivative built from four 256x256 SRAMs, and the table of parts
-and releases below lists them all.
+alone. Release 1.7 lays the same function out again in a die of 208.575 x 110.970 um (23,146 um2, 80% of release
+1.6's) and reads REVISION 5; it signed off in run area-1, and it becomes the part of record for tile slots of its
+outline once its clean rebuild passes, while release 1.6 stays the part for slots of the old one. The other parts
+are a 1.0 GHz grade and a derivative built from four 256x256 SRAMs, and the table of parts and releases below
+lists them all.
 
 ![Final layout, cells only: the eight SRAMs along the north edge, lanes below them, ingress at the west edge, egress at the east](doc/layout.png)
 
@@ -44,6 +47,31 @@ another run. The clean rebuild of commit 5483e9e (run release-1.6) gave the same
 | Scan | full scan, 16 chains, none over 574 flops | 16 chains shift on the final netlist; 26 tied spare flops on none |
 | REVISION | 4, bits set in metal | 4; the tie check passes with bit 1 on its TIELO and bit 2 on its TIEHI |
 
+## Targets of release 1.7
+
+Release 1.7 (`eag-area`) is release 1.6's function at REVISION 5, laid out anew in a lower die with release 1.6's
+width, macro columns, ports and pin order. Its figures come from run area-1 on the layout of commit 4972390; the
+outline trial is run area-trial-1 and the hot spots run area-ir-1.
+
+| Figure | Target | Release 1.7 (run area-1) |
+| --- | --- | --- |
+| Die area | at most 23,200 um2 (23,600 um2 locked) | 23,146 um2 (208.575 x 110.970 um) |
+| Ports; pin edges and order | release 1.6's | `frozen` passes against release 1.6 (`ports`, `pin_order`) |
+| Setup at SS, func and bist; hold at FF | at least +30 ps; at least +7 ps (locked) | +37.8 ps (egress); +10.2 ps; TNS 0 |
+| `ingress_ready`; mean `clk` insertion at SS | at least +30 ps; at most 197.4 ps | +38.9 ps; 191.8 ps |
+| Port-register skew; clock slew | at most 55.6 ps; at most 60 ps | 24.7 ps; 43.7 ps |
+| Logic power, power virus at TT; cells' leakage at SS | at most 18.10 mW (18.5 locked); at most 0.30 mW | 17.930 mW; 0.2566 mW |
+| Hold buffers | at most 1,900, the scan class at most 593 | 1,169 (scan 88) |
+| Static IR drop, power virus | at most 2.4% a rail | VDD 1.84%, VSS 1.76% |
+| Stall share; SLVT share | at most 10%; at most 35% | 3.07%; 5.52% |
+| Cells at synthesis | at most 54,972 (locked) | 26,586 |
+| Chains; spares; REVISION | 16, at most 574 flops; release 1.1's rule; 5 | 16; 6 clusters; 5, the tie check passes |
+| DRC, LVS; `equiv`, `rtl` | clean; against release 1.7's RTL | 0 violations; LVS clean; both pass |
+
+The requirements ask for a 3:2 outline at 54% starting utilization. Release 1.7 departs from that rule, for this
+part alone and as its purpose: its outline is 1.88:1 with the cells and macros at 73% of the core. Releases 1.0 to
+1.6 keep the rule and their outline.
+
 Figures that rest on the SRAM power model or on its typical-only timing view are estimates. Every release's own
 targets and results, what each changed, and what was closed and open at each step are in the release history
 ([doc/history.rst](doc/history.rst)).
@@ -60,6 +88,7 @@ targets and results, what each changed, and what was closed and open at each ste
 | Rehearsal | `eag-metal` | 21eb9d9 | `v1.4` | REVISION bit 0 moved to its TIEHI in metal on release 1.4, reading 3; not a release | SIGNOFF PASS (runs metal-1, release-1.4) |
 | 1.5 | `eag-w256` | a097abf | `v1.5` | A derivative of release 1.4 for the next tile, with four 256x256 SRAMs and REVISION 8 | SIGNOFF PASS (runs w256-1, release-1.5) |
 | 1.6 | `eag-eco3` | 5483e9e | `v1.6` | CLEAR_FLAGS also clears BIST_MASK, and REVISION reads 4, made in metal alone on release 1.4 | SIGNOFF PASS (runs eco3-1, release-1.6); the 900 MHz eight-macro part of record |
+| 1.7 | `eag-area` | not yet | not yet | Release 1.6's function at REVISION 5 in a die of 23,146 um2, laid out anew | SIGNOFF PASS (run area-1); the clean rebuild is still to run |
 
 One uninterrupted `make signoff` on a clean clone of commit 5483e9e gave SIGNOFF PASS for the seven databases and
 the rehearsal, with the project's own checks passing and all eight layouts byte for byte those of their runs
@@ -68,10 +97,11 @@ the rehearsal, with the project's own checks passing and all eight layouts byte 
 
 ## Building and signing off
 
-`make ci` is the test command that CI runs. It runs the model and lane-count checks, the bench of all six
-configurations, release 1.0's coverage and mutants under the sign-off command, and each layout through placement
+`make ci` is the test command that CI runs. It runs the model and lane-count checks, the bench of every
+configuration, release 1.0's coverage and mutants under the sign-off command, and each layout through placement
 with its checks and early sign-off run, release 1.3's to its end with release 1.4's ECO and the rehearsal on it.
-The release history lists each step. A clean clone's `make ci` took 18 minutes on 7 cores beside another run.
+Release 1.5's placement and its checks are left to `make signoff`, so that CI keeps to about 20 minutes. The
+release history lists each step. A clean clone's `make ci` took 21 minutes on 12 cores beside another run.
 
 `make signoff` builds every database from a clean checkout to the GDS, runs the whole sign-off with its planted
 faults and the project's own checks, and writes the hand-off views (GDS, LEF, Liberty per corner, netlist, SPEF
@@ -94,6 +124,10 @@ free for the build folders and the planted faults' copies (`make disk-check`). P
 | `make eco3-mutants` | Mutants on release 1.6's RTL, outside CI | |
 | `make w256-trial W256_CHANNEL=W W256_DIR=build/w256-channel-W` | Release 1.5's channel trial at a width of W um | |
 | `make w256-grid-check` | Release 1.5's empty-grid check | |
+| `make signoff-area` | Release 1.7 from a built release 1.6, power by class in `build/signoff/power-area` | `build/handoff-area` |
+| `make area-checks` | The project checks of release 1.7: scan shift, reset run, floorplan with the core utilization, tie pairs at REVISION 5, SLVT, hold buffers, equivalence and the status copy | |
+| `make area-trial AREA_HEIGHT=H` | Release 1.7's outline trial at a legal die height of H um, in `build/area-trial-H` | |
+| `make area-variant AREA_VARIANT=NAME AREA_VARIANT_SETTINGS=...` | A comparison layout of release 1.7 with some means left out | |
 | `make eco-status-copy`, `make w256-status-copy` | The status-copy checks of releases 1.1 and 1.5, outside CI | |
 | `make model` | The Murphi models, outside CI | |
 
@@ -103,6 +137,19 @@ KLayout, Verilator, Python 3 with NumPy, and the ASAP7 platform of OpenROAD-flow
 Everything that names those four tools stands in `tools/`. `build/` may be a link to a cache folder.
 
 ## Open
+
+- Release 1.7 has no release commit or tag yet: the clean rebuild of all eight databases and the rehearsal
+  (`make signoff` on a clean clone) has not been run for it, so it is not yet the part of record for its slots.
+- Release 1.7's hot-spot means take 0.54 point off the drop but leave 5.6 ps less setup (+37.8 against +43.4 ps)
+  and 1.0 ps less hold than the same layout without them, both above their bounds (run area-ir-1).
+- Release 1.7's outline trial took 110.97 um because the IR estimate, scaled to a routed layout's power, put
+  106.65 and 102.33 um over 2.4%; unscaled they kept under it by 0.1 point, and no lower height was tried with
+  local straps at its gaps (run area-trial-1).
+- Release 1.7's spare rule gives six clusters, five of them in the band, where release 1.6 has 13; the macro rows
+  and the channels' middles have none within 40 um.
+- One release 1.7 layout tried at egress density 0.45 without the south-mouth blockages stopped in release 1.3's
+  tree step, whose chain check found a scan output fed through repair inverters from a flop other than its
+  chain's last; the cause was not traced (run area-1).
 
 - The four-macro derivative keeps release 1.4's function, and bringing release 1.6's change to it is a later job.
 - Release 1.6's old mask clear now passes the new AO22 and keeps +102 to +122 ps of setup instead of release
@@ -148,6 +195,7 @@ The release history gives each item in full. `signoff/pending` is empty.
 | `eco2/` | Release 1.4: RTL and bench patches, patch logic, netlist patch, make rules of the ECO, rehearsal and checks |
 | `w256/` | Release 1.5: RTL and bench patches, the 256x256 model, floorplan cut, make rules of the layout and checks |
 | `eco3/` | Release 1.6: RTL and bench patches, the logic mapping and the make rules |
+| `area/` | Release 1.7: RTL and bench patches, the floorplan written from release 1.6, make rules of the layout, trial and checks |
 | `tb/` | Testbench and simulation models |
 | `model/` | Reference model, case generator, Murphi models |
 | `tests/` | Generated cases, scan shift and reset benches, bench checks outside sign-off, planted faults |
