@@ -11,7 +11,9 @@ skipped), the four-state reset run (``rtl`` and ``netlist`` PASS), the floorplan
 utilization 73.0% with the macros, the cells 45.9% of the core outside the macros), the tie check at REVISION 5,
 the SLVT share, the hold buffers by class, ``scripts/port_slack.py`` and ``scripts/ir_worst.py``, and the
 equivalence proof (EQUIVALENT against release 1.7's RTL). BIST ran on the final netlist in sign-off's ``gatesim``
-check (24 of 24 runs of the bench, ``bist_drain``, ``bist_pass`` and ``bist_fail`` among them).
+check (24 of 24 runs of the bench, ``bist_drain``, ``bist_pass`` and ``bist_fail`` among them). ``make
+area-status-copy`` passed its twelve runs, and ``make handoff-area`` wrote the views into ``build/handoff-area``
+with each mode's SDC passing its standalone check at SS and FF.
 
 The layout picture is ``runs/area-1_layout.png``: the eight macros along the north edge with the bank port
 registers in the channels, the lanes, issue logic and APB in the 24.84 um band, the ingress zone along the west
@@ -293,6 +295,17 @@ Worst path of each class
 
 The worst path is the egress one, from the ``egress_ready`` pin on the east edge to the egress buffer's store
 count; release 1.6's was in lane 5 (+44.0 ps).
+
+Older releases
+--------------
+
+Release 1.7 changed scripts that older layouts share, each keeping its old behaviour by default: the place stage
+(``PLACE_PINS``), the floorplan (``CHANNEL_SOUTH_MOUTH``), release 1.5's tie-pair and spare step (its name
+prefix), release 1.3's ECO step (``LP_RECOVER_MARGIN``), the bump-source script and the sign-off configurations,
+whose bump feed points moved to a file of their own. Release 1.3's layout, built again at commit f111855 in a
+folder of its own, came out byte for byte (DEF and GDS) as built in the work tree before these changes, and
+release 1.5's, built at the same commit, byte for byte as built on a clone of commit 57167b1. The other layouts
+were not built again here; the clean rebuild will compare all eight.
 
 What was not run
 ----------------
