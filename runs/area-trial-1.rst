@@ -135,7 +135,8 @@ keep under 2.4% at their best offset, by 0.09 and 0.10 point. Projected to the p
 its clock tree, both exceed 2.4% (2.51% and 2.49%), while 110.97 um projects to 1.69%. The limit binds the
 signed-off drop, which the projection foretells within about 0.1 point, so neither lower height meets the rule,
 and we chose 110.97 um with the grid centred on the die (offset 0), the best offset there. A lower height with
-local straps at its gaps was not tried.
+local straps at its gaps was not tried. Sign-off later read 1.84 / 1.76% on the routed 110.97 um layout (run
+area-1), above its projection of 1.62 / 1.69%, so the projection, if anything, understates the drop.
 
 The tree and hold repair then ran on 110.97 um and on the next larger legal height, 113.13 um, each on its trial
 placement with the tree stage of the flow (``make area-cts``, release 1.3's tree settings with the DR-16 macro
