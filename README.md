@@ -140,6 +140,9 @@ Everything that names those four tools stands in `tools/`. `build/` may be a lin
 
 - Release 1.7 has no release commit or tag yet: the clean rebuild of all eight databases and the rehearsal
   (`make signoff` on a clean clone) has not been run for it, so it is not yet the part of record for its slots.
+- Release 1.7's tree keeps release 1.3's settings and the DR-16 macro leaves but for two: leaf clusters of up to
+  25 um and leaves from the SLVT BUFx2. With release 1.3's own settings its logic power read 18.358 mW at best,
+  over the 18.10 mW goal (run area-1).
 - Release 1.7's hot-spot means take 0.54 point off the drop but leave 5.6 ps less setup (+37.8 against +43.4 ps)
   and 1.0 ps less hold than the same layout without them, both above their bounds (run area-ir-1).
 - Release 1.7's outline trial took 110.97 um because the IR estimate, scaled to a routed layout's power, put
