@@ -142,25 +142,27 @@ All ports are synchronous to ``clk`` unless the table says otherwise.
      - At least one macro failed, valid with ``bist_done``
 
 ``ingress_ready``, ``egress_valid`` and ``pready`` are forced low asynchronously while their domain's reset
-is asserted, so that no transfer is taken or offered by logic in reset.
+is asserted, so that no transfer is taken or offered by logic in reset. The other outputs with a reset value
+(``egress_last``, ``bist_done``, ``bist_fail`` and ``pslverr``) take it at the first edge of their clock in
+reset, and are undefined from power-up until that edge. ``egress_data``, ``egress_node``, ``egress_row`` and
+``prdata`` have no reset value.
 
 Ingress
 -------
 
-A beat is taken at a rising edge of ``clk`` where ``ingress_valid`` and ``ingress_ready`` are both high. The
-block never depends on the source holding a beat, but a source must keep ``ingress_valid`` and the beat
-stable until it is taken, as usual for valid/ready. ``ingress_ready`` comes straight from a register and never
-depends on ``ingress_valid`` in the same cycle.
+A beat is taken at a rising edge of ``clk`` where ``ingress_valid`` and ``ingress_ready`` are both high. A
+source may withdraw or change a beat that has not been taken. ``ingress_ready`` comes straight from a register
+and never depends on ``ingress_valid`` in the same cycle.
 
 ``ingress_ready`` is low
 
 - while the core is in reset, and for the 256-cycle clear that follows every core reset;
-- from the edge that takes a beat with ``ingress_last`` set until the drain of that pass has ended;
+- from the edge that takes a beat with ``ingress_last`` set until the last egress beat of that pass is taken;
 - while the APB clear runs;
 - from two to four cycles after ``bist_enable`` rises until the clear that follows the memory test has ended;
 - when the two-entry input buffer is full, which ordered traffic never causes at ``LANES`` = 8. At ``LANES`` = 4
   a beat occupies the lanes for two cycles, so a source that offers a beat in every cycle is refused in every
-  other cycle.
+  other cycle once the first two beats have filled the input buffer.
 
 Accumulation
 ------------
@@ -235,9 +237,11 @@ Flags
 -----
 
 The overflow and invalid flags are sticky. They are set by any lane in any beat and are read in the STATUS
-register. They are cleared by a core reset and by the CLEAR_FLAGS command, which also clears the ABANDONED flag
-of the memory test and, in release 1.1, STALL_CYCLES. In release 1.6 the same command also clears BIST_MASK while
-the memory test controller is idle (see Memory test). A drain leaves them as they are.
+register. A beat's flags are set in the core at most 20 ``clk`` cycles after the beat is taken, or after the end
+of a clear that it waited for. They are cleared by a core reset and by the CLEAR_FLAGS command, which also
+clears the ABANDONED flag of the memory test and, in release 1.1, STALL_CYCLES. In release 1.6 the same command
+also clears BIST_MASK while the memory test controller is idle (see Memory test). A drain leaves them as they
+are.
 
 Drain
 -----
@@ -247,7 +251,9 @@ update of the pass has been written, the block sends 1,024 egress beats in the o
 1, node 0 row 2, node 0 row 3, node 1 row 0 and so on to node 255 row 3. Beat k carries ``egress_node`` =
 k / 4 and ``egress_row`` = k mod 4, and ``egress_last`` is high on beat 1,023 only, and low whenever ``egress_valid`` is low. Every accumulator is +0
 after the drain, so the next pass starts from zero. With ``egress_ready`` held high, the drain sends one beat
-per cycle. The first egress beat is offered at most 40 cycles after the last beat was taken.
+per cycle. From the first egress beat to the last, ``egress_valid`` stays high unless the core is reset. The
+first egress beat is offered at most 40 cycles after the last beat was taken, or after the end of a clear that
+the beat waited for.
 
 An egress beat is taken at a rising edge of ``clk`` where ``egress_valid`` and ``egress_ready`` are both high.
 Once ``egress_valid`` is high it stays high, with the beat unchanged, until the beat is taken, unless the core
@@ -259,7 +265,10 @@ pass with no beats is not possible: a beat with ``ingress_last`` always carries 
 Memory test
 -----------
 
-``bist_enable`` is a level. It is synchronized into the core, which takes two to three ``clk`` cycles.
+``bist_enable`` is a level. It is synchronized into the core, which takes two to three ``clk`` cycles. Each
+level must last at least two ``clk`` cycles. The core may or may not see a level that ends between one ``clk``
+cycle before ``rst_n`` rises and two ``clk`` cycles after it. A request that is seen and then withdrawn ends in
+a clear.
 
 When it rises:
 
@@ -276,12 +285,14 @@ When it rises:
    any macro failed. BIST_MASK gives one bit per macro.
 
 When ``bist_enable`` falls, ``bist_done`` and ``bist_fail`` fall, and the block clears all accumulators (256
-cycles) before ``ingress_ready`` rises again. If ``bist_enable`` falls before the test has finished, the
+cycles) before ``ingress_ready`` rises again. After a finished test, ``ingress_ready`` rises 260 to 261 ``clk``
+cycles after ``bist_enable`` falls. If ``bist_enable`` falls before the test has finished, the
 controller stops at the end of the current March element, ``bist_done`` never rises, and the clear follows.
 If it falls before the test has started, while the block still waits for the pipeline or a drain, the clear
 follows all the same, and an open pass is abandoned as above.
-BIST_MASK holds the failures found by the last test, and is zero after a core reset. The test takes 5,120
-macro accesses, about 5,200 cycles.
+BIST_MASK holds the failures found by the last test, and is zero after a core reset. While a test runs,
+BIST_MASK gathers the failures as they are found. The test takes 5,120 macro accesses. At an idle block,
+``bist_done`` rises 5,131 to 5,132 ``clk`` cycles after ``bist_enable`` rises.
 
 When the BIST_INVERT control bit is set, the controller inverts bit 0 of the expected word of every read, so
 that every macro fails and BIST_MASK reads 0xFF.
@@ -418,19 +429,20 @@ STATUS fields:
      - A COMMAND write has not yet been acknowledged by the core
    * - 2
      - CLEAR_REFUSED
-     - The last CLEAR_BANKS command was refused
+     - The last CLEAR_BANKS command was refused. It keeps the previous outcome while COMMAND_BUSY is set
    * - 3
      - PASS_OPEN
      - A pass is open
    * - 4
      - DRAINING
-     - A drain is running
+     - A drain is running, until its last egress beat is taken
    * - 5
      - CLEARING
      - A clear is running
    * - 6
      - BIST_ACTIVE
-     - The memory test owns the banks
+     - Set from when the memory test takes the banks until the clear that follows it starts, also while
+       ``bist_done`` is high. It reads 0 while the request waits for the pipeline, a drain or a clear
    * - 7
      - BIST_DONE
      - As the ``bist_done`` port
@@ -448,17 +460,20 @@ STATUS fields:
      - Sticky: a pass was abandoned for the memory test
 
 Bits 3 to 18, BIST_MASK, PASS_COUNT and STALL_CYCLES are a copy of the core's state, refreshed continuously. A
-change in the core appears there within 8 ``pclk`` cycles. While CORE_RESET is set they read 0.
+change in the core appears there within 8 ``pclk`` cycles. Each read shows the core's state at one cycle,
+never older than an earlier read shows. While CORE_RESET is set they read 0.
 
 Commands
 ~~~~~~~~
 
 A write to COMMAND with bit 0 or 1 set sends that command to the core and sets COMMAND_BUSY. The core carries it
-out, or refuses CLEAR_BANKS, and acknowledges. COMMAND_BUSY then falls, and CLEAR_REFUSED gives the outcome
-(for a CLEAR_BANKS that was accepted, the clear has started when COMMAND_BUSY falls). A write to COMMAND while
-COMMAND_BUSY is set completes with ``pslverr`` high and is ignored. Both bits may be set in one write. A write
-to COMMAND while CORE_RESET is set completes without error and is dropped, because the core reset already
-clears the accumulators, the flags and STALL_CYCLES.
+out, or refuses CLEAR_BANKS, and acknowledges. COMMAND_BUSY then falls, at most 6 ``pclk`` cycles after the
+end of the COMMAND write, and CLEAR_REFUSED gives the outcome (for a CLEAR_BANKS that was accepted, the clear
+has started when COMMAND_BUSY falls). A write to COMMAND while COMMAND_BUSY is set completes with ``pslverr``
+high and is ignored. Both bits may be set in one write. A write to COMMAND while CORE_RESET is set completes
+without error and is dropped, because the core reset already clears the accumulators, the flags and
+STALL_CYCLES. A core reset ends a command in flight. COMMAND_BUSY reads 0 while CORE_RESET is set, the command
+may or may not have been carried out, and CLEAR_REFUSED keeps its value.
 
 CLEAR_FLAGS clears OVERFLOW, INVALID and ABANDONED at one ``clk`` edge, which comes after the end of the COMMAND
 write and before COMMAND_BUSY falls. From release 1.1 it clears STALL_CYCLES at the same edge (see Stall count).
@@ -638,7 +653,8 @@ Core reset alone:
   write to CONTROL while the core is in reset updates the register. A COMMAND write is dropped (see Commands).
 - After ``rst_n`` rises, the core takes two ``clk`` cycles to leave reset, then the APB side sends the whole
   CONTROL register to the core once, and the core sends its status once. CORE_RESET falls when that status
-  arrives. The clear then ends and ``ingress_ready`` rises about 260 cycles after ``rst_n`` rises.
+  arrives, at most 7 ``pclk`` cycles after ``rst_n`` rises. The clear then ends and ``ingress_ready`` rises 259
+  to 260 ``clk`` cycles after ``rst_n`` rises.
 
 APB reset alone:
 
