@@ -174,9 +174,10 @@ at any distance, including in consecutive beats. Idle cycles may appear anywhere
 timing of the traffic, only on its order.
 
 The block is planned for rows in order 0 to 3 within each edge, destinations sorted within each batch of 64
-edges. Such traffic is taken at one beat per cycle. Other orders can stall the ingress for a few cycles: a
-beat whose (node, row) was taken one or two cycles earlier waits, and so does a beat whose bank is written in
-the cycle it would read.
+edges. Such traffic is taken at one beat per cycle, whatever idle cycles come before or between its beats.
+Other orders can stall the ingress for up to seven cycles at a time: a beat waits while its (node, row) was
+issued in one of the two cycles before, and while its bank is written in the cycle it would read and is also in
+use in the cycle before.
 
 Arithmetic
 ----------

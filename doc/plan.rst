@@ -35,7 +35,7 @@ Edges count from the edge that takes the beat at the port. Nothing after issue e
      - Port registers and the input buffer at the west edge
    * - 1
      - issue
-     - Hazard compare, bank slot check, stall decision, forward select
+     - Hazard compare, bank slot check and early read, stall decision, forward select
    * - 2
      - dispatch
      - Message and weight at the lane inputs; read address in the bank's port register
@@ -75,18 +75,28 @@ older sum reaches the bank only at the older beat's issue plus 9, while the new 
 2, so the bank copy is stale for d up to 7. The lane therefore takes the older sum straight from its sum
 register for d = 3, and from a three-deep history of its own sums for d = 4, 5 and 6. The history shifts every
 cycle and is never clock-gated, so an entry's age counts cycles and not beats (a bubble between two edges to
-one node would otherwise shift the rows by one). For d of 1 or 2 the older sum does not exist yet, and issue
-stalls. At d = 7 the read would meet the older beat's write in the same cycle on the single port, so issue
-stalls one more cycle and then reads the bank.
+one node would otherwise shift the rows by one). For d = 7 the sum has just left the history, so the lane loads
+the third entry into its operand register in place of the bank word, one cycle before the sum would be lost.
+For d of 1 or 2 the older sum does not exist yet, and issue stalls.
 
-Separately, any beat issued exactly seven cycles earlier to the same bank writes in the cycle the new beat
-would read it. Issue stalls then too, and checks again in every cycle of a stall. In ordered traffic the beat
-seven cycles back always holds another row, so neither stall occurs and a beat issues every cycle.
+Separately, a beat issued exactly seven cycles earlier to the same bank writes in the cycle the new beat would
+read it. The new beat then reads one cycle early instead, straight from the head of the input buffer in its
+own issue cycle. Its data reaches the macro's read register a cycle ahead and stays there until the lane takes
+it. The register loads only in the cycle after a read, so the older beat's write in the next cycle leaves it
+alone, and no other read of that macro may come between. The early read is refused, and issue stalls, while
+the same macro is read by the beat issued one cycle earlier or written by the beat issued eight cycles
+earlier. The second refusal also keeps a beat from reading early a word that a beat eight cycles ahead has not
+yet written. An early read made for a beat that then stalls on a hazard is simply not used. Ordered traffic
+never meets either refusal, since the beats to one bank are at least four cycles apart, so it issues in every
+cycle in which a beat waits, whatever idle cycles came before. Stalling at the slot instead, and reading one
+cycle later, would hold a source that had run at one beat in two to that rate: each one-cycle wait rebuilds
+the eight-cycle spacing at the next bank.
 
-Issue keeps a seven-entry history of (valid, node, row) and compares the 10-bit key of the waiting beat with
-all seven in one cycle. The forward select (bank, sum register, history 1 to 3) travels down the pipeline in
-three bits. The lane's recurrence, from the align multiplexer through add and normalize back to the sum
-register, is three stages, so the four-cycle reuse that ordered traffic needs has one cycle to spare.
+Issue keeps an eight-entry history of (valid, node, row), compares the bank of the waiting beat with all eight
+and its 10-bit key with the youngest seven in one cycle. The forward select (bank, sum register, history 1 to
+3, history 3 into the operand register) travels down the pipeline in three bits. The lane's recurrence, from
+the align multiplexer through add and normalize back to the sum register, is three stages, so the four-cycle
+reuse that ordered traffic needs has one cycle to spare.
 
 Issue is held, not only the ready output, while the clear, the drain or the memory test owns the banks. A beat
 taken in the cycle an owner takes the banks waits in the input buffer.
@@ -94,23 +104,29 @@ taken in the cycle an owner takes the banks waits in the input buffer.
 Ordering model
 --------------
 
-We checked this ordering in a Murphi model before the hazard logic was written (``make model``). It holds the
-two-entry input buffer, the issue history, the real read and write offsets of four single-port banks, the sum
-register and the three history entries, the drain with its egress buffer, the clear and an abstract memory
-test, for two nodes, any row order, repeats and idle cycles, with a core reset possible in any cycle. Each bank
-word and each sum in flight carries how many updates of its pass it lacks, so the model checks that every
-update is applied exactly once and in arrival order, that no port sees two accesses in a cycle, that a clear
-or memory test never overwrites undrained updates, and that a waiting beat issues within four cycles.
+We checked this ordering in a Murphi model before the hazard logic was written (``make model``), and again when
+the early read at the bank slot replaced the slot stall. It holds the two-entry input buffer, the issue history,
+the early read, the real read and write offsets of four single-port banks with each bank's read register and
+its load rule, the sum register, the three history entries and the operand register's load at d = 7, the drain
+with its egress buffer, the clear and an abstract memory test, for two nodes, any row order, repeats and idle
+cycles, with a core reset possible in any cycle. Each bank word and each sum in flight carries how many updates
+of its pass it lacks, so the model checks that every update is applied exactly once and in arrival order, that
+no port sees two accesses in a cycle, that a beat's operand comes from its own read, that a clear or memory test
+never overwrites undrained updates, and that a waiting beat issues within four cycles, or three when no owner
+holds issue.
 
-The model passes with 3.5 million states. To stay within five minutes it lets the source keep at most four
+The model passes with 5.5 million states. To stay within five minutes it lets the source keep at most four
 beats in the input buffer and the pipeline, so long bursts at one beat per cycle are not covered by it, and
-with two nodes it sees at most two consecutive beats to one bank. It models one lane and no arithmetic, and
-not ``LANES`` = 4.
+with two nodes it sees at most two consecutive beats to one bank (eight consecutive beats to one bank can hold
+a beat for seven cycles). A second run lets the source offer rows in order only, with eight beats in flight, and
+checks that such a beat never waits at issue while no owner holds it (3.6 million states). The model covers one
+lane and no arithmetic, and not ``LANES`` = 4.
 
 Writing the model settled these points, which the RTL follows:
 
-- The bank slot check is made in every cycle at issue, whatever caused a stall, and it also covers an older beat
-  to the same node and row.
+- The bank slot check is made in every cycle at issue, whatever caused a stall. An older beat to the same node
+  and row at d = 7 is forwarded through the operand register.
+- The early read is requested whenever the waiting beat meets the write, even if a hazard then stalls it.
 - The hazard compare takes the youngest matching beat.
 - A memory-test request drops ``ingress_ready`` only; issue goes on until the beats already taken have issued,
   since holding issue at the request deadlocks against the test's wait for an empty pipeline. Whether a pass is
@@ -120,7 +136,9 @@ Writing the model settled these points, which the RTL follows:
 
 Each wrong variant that the model rejected (a history that shifts only on valid sums, a slot check made only in
 the first stall cycle, no stall at distance 2, matching the oldest beat, issue not held during the clear) is a
-case in the testbench's hazard and clear runs.
+case in the testbench's hazard and clear runs. So are the variants of the early read that it rejected: a normal
+read at d = 7, an early read beside a read of the same bank one cycle ahead or a write eight cycles ahead, no
+forward at d = 7 and a read register that also loads on writes.
 
 Drain, clear and memory test
 ----------------------------

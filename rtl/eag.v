@@ -147,6 +147,10 @@ module eag #(
   wire [2:0]          issue_forward;
   wire [16*LANES-1:0] issue_message;
   wire [16*LANES-1:0] issue_weight;
+  wire                early_valid;
+  wire [7:0]          early_node;
+  wire [1:0]          early_row;
+  wire                early_half;
   wire                read_valid;
   wire [7:0]          read_node;
   wire [1:0]          read_row;
@@ -174,6 +178,10 @@ module eag #(
     .issue_forward  (issue_forward),
     .issue_message  (issue_message),
     .issue_weight   (issue_weight),
+    .early_valid    (early_valid),
+    .early_node     (early_node),
+    .early_row      (early_row),
+    .early_half     (early_half),
     .read_valid     (read_valid),
     .read_node      (read_node),
     .read_row       (read_row),
@@ -337,6 +345,10 @@ module eag #(
       eag_bank #(.LANES(LANES), .BANK(bank)) u_bank (
         .clk               (clk),
         .scan_en           (scan_en),
+        .early_valid       (early_valid),
+        .early_node        (early_node),
+        .early_row         (early_row),
+        .early_half        (early_half),
         .read_valid        (read_valid),
         .read_node         (read_node),
         .read_row          (read_row),

@@ -17,6 +17,10 @@ module eag_issue #(
   output [2:0]            issue_forward,
   output [16*LANES-1:0]   issue_message,
   output [16*LANES-1:0]   issue_weight,
+  output                  early_valid,       // read of the waiting beat one cycle ahead of issue
+  output [7:0]            early_node,
+  output [1:0]            early_row,
+  output                  early_half,
   output                  read_valid,
   output [7:0]            read_node,
   output [1:0]            read_row,
@@ -42,28 +46,39 @@ module eag_issue #(
   reg [7:0] history_node [1:8];
   reg [1:0] history_row [1:8];
   reg       history_half [1:8];
+  reg       issue_early;
 
   // HAZARD COMPARE
-  wire [6:1] match;
-  wire       slot_busy;
+  wire [7:1] match;
+  wire [8:1] slot;
+  wire       early_blocked;
   wire       stall;
   wire       issue_now;
 
   genvar distance;
   generate
-    for (distance = 1; distance <= 6; distance = distance + 1) begin : g_compare
-      assign match[distance] = history_valid[distance]
-                             & (history_node[distance] == head_node)
-                             & (history_row[distance] == head_row)
-                             & (history_half[distance] == head_half);
+    for (distance = 1; distance <= 8; distance = distance + 1) begin : g_slot
+      assign slot[distance] = history_valid[distance]
+                            & (history_row[distance] == head_row)
+                            & (history_half[distance] == head_half);
+    end
+
+    for (distance = 1; distance <= 7; distance = distance + 1) begin : g_compare
+      assign match[distance] = slot[distance] & (history_node[distance] == head_node);
     end
   endgenerate
 
-  // The beat issued seven cycles ago writes its bank in the cycle this one would read it. The same check
-  // covers a beat to the same node and row at distance 7.
-  assign slot_busy = history_valid[7] & (history_row[7] == head_row) & (history_half[7] == head_half);
+  // BANK SLOT
+  // The beat issued seven cycles ago writes its bank in the cycle this one would read it, so the waiting beat
+  // reads in this cycle instead. That read needs the port now and the read register until the lane takes it,
+  // so it is refused while the beat one cycle ahead uses the same macro or the beat eight cycles ahead writes it.
+  assign early_blocked = slot[1] | slot[8];
+  assign early_valid = issue_enable & head_valid & slot[7] & ~early_blocked;
+  assign early_node = head_node;
+  assign early_row = head_row;
+  assign early_half = head_half;
 
-  assign stall = match[1] | match[2] | slot_busy;
+  assign stall = match[1] | match[2] | (slot[7] & early_blocked);
   assign issue_now = issue_enable & head_valid & ~stall;
   assign pop = issue_now & ((LANES == 8) | half);
 
@@ -79,6 +94,8 @@ module eag_issue #(
       forward_next = 3'd3;
     else if (match[6])
       forward_next = 3'd4;
+    else if (match[7])
+      forward_next = 3'd5;
     else
       forward_next = 3'd0;
   end
@@ -89,12 +106,14 @@ module eag_issue #(
   always @(posedge clk) begin
     if (!reset_n) begin
       half <= 1'b0;
+      issue_early <= 1'b0;
       for (entry = 1; entry <= 8; entry = entry + 1)
         history_valid[entry] <= 1'b0;
     end else begin
       if (issue_now && LANES == 4)
         half <= ~half;
       history_valid[1] <= issue_now;
+      issue_early <= issue_now & slot[7];
       for (entry = 2; entry <= 8; entry = entry + 1)
         history_valid[entry] <= history_valid[entry - 1];
     end
@@ -152,7 +171,7 @@ module eag_issue #(
   assign issue_weight = data_weight;
 
   // BANK REQUESTS
-  assign read_valid = history_valid[1];
+  assign read_valid = history_valid[1] & ~issue_early;
   assign read_node = history_node[1];
   assign read_row = history_row[1];
   assign read_half = history_half[1];

@@ -21,6 +21,7 @@ module eag_lane (
   localparam [2:0] FORWARD_HISTORY_1 = 3'd2;
   localparam [2:0] FORWARD_HISTORY_2 = 3'd3;
   localparam [2:0] FORWARD_HISTORY_3 = 3'd4;
+  localparam [2:0] FORWARD_HISTORY_4 = 3'd5;
 
   // VALID PIPELINE
   reg dispatch_valid;
@@ -195,11 +196,14 @@ module eag_lane (
   reg        operand_select_history_2;
   reg        operand_select_history_3;
 
+  reg  [31:0] history_3;
+
+  // A sum seven cycles older is one step past the history, so it enters here in place of the stale bank word.
   always @(posedge operand_clk) begin
-    operand_bank <= bank_word;
+    operand_bank <= (product_forward == FORWARD_HISTORY_4) ? history_3 : bank_word;
     operand_product <= product_value;
     operand_product_overflow <= product_overflow;
-    operand_select_bank <= product_forward == FORWARD_BANK;
+    operand_select_bank <= (product_forward == FORWARD_BANK) | (product_forward == FORWARD_HISTORY_4);
     operand_select_sum <= product_forward == FORWARD_SUM;
     operand_select_history_1 <= product_forward == FORWARD_HISTORY_1;
     operand_select_history_2 <= product_forward == FORWARD_HISTORY_2;
@@ -210,7 +214,6 @@ module eag_lane (
   reg  [31:0] result_value;
   reg  [31:0] history_1;
   reg  [31:0] history_2;
-  reg  [31:0] history_3;
   wire [31:0] accumulator;
 
   // The select is one-hot from the operand register, so an AND-OR keeps the loop from the sum register short.
