@@ -330,17 +330,23 @@ clean-layout:
 	rm -rf $(RESULTS) $(REPORTS) $(LOGS) $(STAMPS)
 
 # ORDERING MODELS
-# Run outside CI. Each model must finish within five minutes, and a time-out fails. The crossing model runs once
-# for each grade, at nine clk edges per pclk period (900 MHz) and at ten (1.0 GHz).
+# Run outside CI. Each model must finish within five minutes, and a time-out fails. The ordering model runs
+# twice: with any rows and four beats in flight, and with rows in order only and eight in flight, so that a beat
+# meets the same bank seven cycles ahead. The crossing model runs once for each grade, at nine clk edges per pclk
+# period (900 MHz) and at ten (1.0 GHz).
 MODEL_DIR = $(BUILD)/murphi
 MODEL_THREADS ?= 8
 CROSSING_RATIOS = 9 10
-MODELS = ordering $(CROSSING_RATIOS:%=handshake-%)
+MODELS = ordering ordering-rows $(CROSSING_RATIOS:%=handshake-%)
 
 model:
 	@command -v rumur >/dev/null || (apt-get update && apt-get install -y rumur)
 	@mkdir -p $(MODEL_DIR)
 	cp model/murphi/ordering.m $(MODEL_DIR)/ordering.m
+	sed -e 's/^  IN_FLIGHT_LIMIT : 4;/  IN_FLIGHT_LIMIT : 8;/' -e 's/^  ORDERED_SOURCE : false;/  ORDERED_SOURCE : true;/' \
+	  model/murphi/ordering.m > $(MODEL_DIR)/ordering-rows.m
+	grep -q "^  IN_FLIGHT_LIMIT : 8;" $(MODEL_DIR)/ordering-rows.m
+	grep -q "^  ORDERED_SOURCE : true;" $(MODEL_DIR)/ordering-rows.m
 	set -e; for ratio in $(CROSSING_RATIOS); do \
 	  sed 's/^  APB_PERIOD : [0-9]*;/  APB_PERIOD : '$$ratio';/' model/murphi/handshake.m > $(MODEL_DIR)/handshake-$$ratio.m; \
 	  grep -q "^  APB_PERIOD : $$ratio;" $(MODEL_DIR)/handshake-$$ratio.m; \
