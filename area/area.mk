@@ -163,41 +163,77 @@ area-trial-steps:
 .PHONY: area-trial area-trial-steps
 
 # IR ESTIMATE
-# The router's static IR analysis of a placed layout on the power virus, fed at sign-off's feed points for each
-# bump offset in turn. Sign-off's own power check cannot run on a placed layout, since its extraction needs
-# routed nets, so the estimate takes the activity that its run writes before it stops, and estimated wires.
-# The figures are estimates: no tree, no repair, no routed wires, and the macros at their Liberty power.
+# The router's static IR analysis of a layout on the power virus, fed at sign-off's feed points with the bump grid
+# at each phase of IR_PHASES_X by IR_PHASES_Y, its offset in um from the die's centre.
+#   make ir-estimate IR_DEF=build/backend/results/7_final.def IR_DIR=build/ir ROUTER_CPUS=0-3 ROUTER_THREADS=4
+# The rails alternate along both axes, so the grid repeats every two pitches in x and in y, and a shift by one
+# pitch in both at once gives the same grid. By default the phases span one repeat. In x each pad feeds the one or
+# two M9 straps of its rail that lie under it, and the feed points change only where a pad's edge or a bump's
+# centre crosses a strap or the die's edge. Some of these places lie 0.2 um apart, so x takes steps of 0.1 um
+# (0.05 um gave no other feed points on release 1.0's layout). Phases with the same feed points share their runs,
+# so most of these steps cost nothing. In y the feed points slide along the straps, and every step is a run of
+# each rail; 2.5 um resolves the rows of bumps that leave the die at its north and south edges.
+#
+# The activity is the one that sign-off's power check writes for the layout (IR_SIGNOFF_CONFIG, naming IR_DEF);
+# IR_ACTIVITY names one written before, to skip that run. Sign-off's own power check cannot run on a placed layout,
+# since its extraction needs routed nets, so there the estimate takes the activity that the run writes before it
+# stops. The macros take sign-off's adjustment (IR_MACRO_MW) on top of their Liberty power. Every figure is the
+# router's estimate and not sign-off's: with estimated wires it has read up to a few tenths of a point below
+# sign-off on the routed layouts of releases 1.6 and 1.7 (runs eco3-1, area-trial-1 and area-1).
+IR_DEF ?= $(BUILD)/backend/results/7_final.def
+IR_DB ?= $(basename $(IR_DEF)).odb
+IR_DIR ?= $(BUILD)/ir
+IR_SIGNOFF_CONFIG ?= $(SIGNOFF_CONFIG)
+IR_ACTIVITY ?=
+IR_MACRO_MW ?= 0.79
+IR_CORES ?= 4
+IR_STEP_X ?= 0.1
+IR_STEP_Y ?= 2.5
+IR_PHASES_X ?= $(shell awk 'BEGIN { for (i = 0; i * $(IR_STEP_X) < 2 * $(BUMP_PITCH); i++) printf "%g ", i * $(IR_STEP_X) }')
+IR_PHASES_Y ?= $(shell awk 'BEGIN { for (i = 0; i * $(IR_STEP_Y) < 2 * $(BUMP_PITCH); i++) printf "%g ", i * $(IR_STEP_Y) }')
+IR_ACTIVITY_TCL = $(or $(IR_ACTIVITY),$(IR_DIR)/activity/activity/activity.tcl)
+
+# A layout without a clock tree and repair can also give each drop scaled to the total power that the same
+# analysis feeds on a routed layout (IR_PROJECT_MW).
+IR_PROJECT_MW ?=
+
+ir-activity:
+	@mkdir -p $(IR_DIR)
+	sed -e 's#"signoff/faults[-a-z0-9]*\.toml"##' -e 's#^def = .*#def = "$(IR_DEF)"#' \
+	  -e '1i name = "$(basename $(notdir $(IR_SIGNOFF_CONFIG)))-ir-estimate"' $(IR_SIGNOFF_CONFIG) > $(IR_DIR)/activity.toml
+	-signoff run $(IR_DIR)/activity.toml -j $(IR_CORES) --only power --out $(IR_DIR)/activity \
+	  > $(IR_DIR)/activity.log 2>&1
+	@test -s $(IR_DIR)/activity/activity/activity.tcl \
+	  || { tail -5 $(IR_DIR)/activity.log; echo "ir-activity: FAIL sign-off wrote no activity"; exit 1; }
+
+ir-estimate: $(if $(IR_ACTIVITY),,ir-activity)
+	@mkdir -p $(IR_DIR)
+	rm -f $(IR_DIR)/*.vsrc $(IR_DIR)/phases.txt $(IR_DIR)/drops.tsv
+	$(PYTHON) scripts/power_sources.py --def $(IR_DEF) --phase-dir $(IR_DIR) --phases-x $(IR_PHASES_X) \
+	  --phases-y $(IR_PHASES_Y) --rail-volts 0.7 0
+	START_DB=$(IR_DB) VIEW_CORNER=TT REPORTS_DIR=$(IR_DIR) ACTIVITY_TCL=$(IR_ACTIVITY_TCL) \
+	  MACRO_EXTRA_MW=$(IR_MACRO_MW) $(ROUTER) -log $(IR_DIR)/estimate.log $(FLOW)/area_ir_estimate.tcl > /dev/null
+	$(PYTHON) scripts/ir_estimate.py $(IR_DIR) --log $(IR_DIR)/estimate.log \
+	  $(if $(IR_PROJECT_MW),--project-mw $(IR_PROJECT_MW)) > $(IR_DIR)/estimate.txt
+	@sed -n '1,/^ *x from/p' $(IR_DIR)/estimate.txt
+	@echo "ir-estimate: the drop at each phase is in $(IR_DIR)/estimate.txt"
+
+.PHONY: ir-activity ir-estimate
+
+# Release 1.7's outline trial takes the estimate of its placed layout at offsets in y alone, with sign-off's
+# adjustment for each macro as in signoff/eag-area.toml, and each drop also scaled to the total power that the
+# same analysis feeds on release 1.6's routed layout with its own sign-off activity (34.8 mW; its drop there read
+# 1.47 / 1.45% against sign-off's 1.54 / 1.41%), since a placed layout has no clock tree and no repair.
 AREA_IR_DEF ?= $(AREA_PLACED).def
 AREA_IR_DIR ?= $(AREA_DIR)/ir
 AREA_IR_CORES ?= 4
-
-# Sign-off's adjustment for each macro, as in signoff/eag-area.toml, and the total power that the same analysis
-# feeds on release 1.6's routed layout with its own sign-off activity (34.8 mW; its drop there read 1.47 / 1.45%
-# against sign-off's 1.54 / 1.41%). A placed layout has no clock tree and no repair, so each drop is also given
-# scaled to that power.
 AREA_IR_MACRO_MW = 0.79
 AREA_IR_PROJECT_MW = 34.8
 
 area-ir-estimate:
-	@mkdir -p $(AREA_IR_DIR)
-	sed -e 's#"signoff/faults-area.toml"##' -e 's#^def = .*#def = "$(AREA_IR_DEF)"#' \
-	  -e '1i name = "eag-area-ir-estimate"' $(AREA_SIGNOFF_CONFIG) > $(AREA_IR_DIR)/activity.toml
-	-signoff run $(AREA_IR_DIR)/activity.toml -j $(AREA_IR_CORES) --only power --out $(AREA_IR_DIR)/activity \
-	  > $(AREA_IR_DIR)/activity.log 2>&1
-	@test -s $(AREA_IR_DIR)/activity/activity/activity.tcl \
-	  || { tail -5 $(AREA_IR_DIR)/activity.log; echo "area-ir-estimate: FAIL sign-off wrote no activity"; exit 1; }
-	set -e; for offset in $(AREA_TRIAL_OFFSETS); do \
-	  $(PYTHON) scripts/power_sources.py --def $(AREA_IR_DEF) --offset-y $$offset --vsrc VDD 0.7 \
-	    > $(AREA_IR_DIR)/VDD_$$offset.vsrc 2> /dev/null; \
-	  $(PYTHON) scripts/power_sources.py --def $(AREA_IR_DEF) --offset-y $$offset --vsrc VSS 0 \
-	    > $(AREA_IR_DIR)/VSS_$$offset.vsrc 2> /dev/null; \
-	done
-	START_DB=$(basename $(AREA_IR_DEF)).odb VIEW_CORNER=TT REPORTS_DIR=$(AREA_IR_DIR) \
-	  ACTIVITY_TCL=$(AREA_IR_DIR)/activity/activity/activity.tcl BUMP_OFFSETS="$(AREA_TRIAL_OFFSETS)" \
-	  MACRO_EXTRA_MW=$(AREA_IR_MACRO_MW) $(ROUTER) -log $(AREA_IR_DIR)/estimate.log $(FLOW)/area_ir_estimate.tcl > /dev/null
-	$(PYTHON) scripts/ir_estimate.py $(AREA_IR_DIR) --offsets $(AREA_TRIAL_OFFSETS) --log $(AREA_IR_DIR)/estimate.log \
-	  --project-mw $(AREA_IR_PROJECT_MW) > $(AREA_IR_DIR)/estimate.txt
-	@cat $(AREA_IR_DIR)/estimate.txt
+	$(MAKE) --no-print-directory ir-estimate IR_DEF=$(AREA_IR_DEF) IR_DIR=$(AREA_IR_DIR) \
+	  IR_SIGNOFF_CONFIG=$(AREA_SIGNOFF_CONFIG) IR_CORES=$(AREA_IR_CORES) IR_MACRO_MW=$(AREA_IR_MACRO_MW) \
+	  IR_PHASES_X=0 IR_PHASES_Y="$(AREA_TRIAL_OFFSETS)" IR_PROJECT_MW=$(AREA_IR_PROJECT_MW)
 
 .PHONY: area-ir-estimate
 

@@ -4,7 +4,7 @@ set block [ord::get_db_block]
 set reports $::env(REPORTS_DIR)
 
 # ACTIVITY
-# The power virus's toggle rates on the placed netlist, as sign-off's power
+# The power virus's toggle rates on the layout's netlist, as sign-off's power
 # check wrote them, and wires estimated from the placement.
 # The file sets each pin through two setters that this session lacks, so
 # they are given here. Its rates are per second and the session's time unit
@@ -37,14 +37,61 @@ foreach inst [$block getInsts] {
   }
 }
 
+# WORST PIN
+# The pin of the voltage file farthest from the source voltage, as drop,
+# x, y and instance. A line that does not parse stops the estimate.
+proc worst_pin {path volts} {
+  set handle [open $path]
+  if {![string match "Instance,*" [gets $handle]]} {
+    error "estimate: $path has no header"
+  }
+  set worst {}
+  while {[gets $handle line] >= 0} {
+    set fields [split $line ,]
+    lassign $fields instance terminal layer x y voltage
+    if {[llength $fields] != 6 || ![string is double -strict $voltage] || ![string is double -strict $y]} {
+      error "estimate: unreadable line in $path: $line"
+    }
+    set drop [expr {abs($volts - $voltage)}]
+    if {$worst eq "" || $drop > [lindex $worst 0]} {
+      set worst [list $drop $x $y $instance]
+    }
+  }
+  close $handle
+  if {$worst eq ""} {
+    error "estimate: $path holds no pins"
+  }
+  return $worst
+}
+
 # STATIC DROP
-# One run a rail and bump offset, fed at the feed points of that offset.
+# One run for each set of a rail's feed points in the phase list, which
+# phases with the same feed points share. Only each run's worst pin is kept,
+# since a voltage file holds every supply pin of the layout.
 set_pdnsim_net_voltage -net VDD -voltage 0.7
 set_pdnsim_net_voltage -net VSS -voltage 0.0
-foreach offset $::env(BUMP_OFFSETS) {
-  foreach net {VDD VSS} {
-    analyze_power_grid -net $net -corner TT -vsrc $reports/${net}_${offset}.vsrc \
-      -voltage_file $reports/${net}_${offset}.voltage.csv
-    puts "estimate: offset $offset $net done"
+
+set phases [open $reports/phases.txt]
+set nets [lrange [gets $phases] 3 end]
+set sets {}
+while {[gets $phases line] >= 0} {
+  foreach net $nets name [lrange $line 2 end] {
+    dict set sets $name $net
   }
 }
+close $phases
+
+set drops [open $reports/drops.tsv w]
+dict for {name net} $sets {
+  set start [clock milliseconds]
+  analyze_power_grid -net $net -corner TT -vsrc $reports/$name.vsrc -voltage_file $reports/voltage.csv
+  set source [open $reports/$name.vsrc]
+  set volts [string trim [lindex [split [gets $source] ,] 3]]
+  close $source
+  puts $drops [join [list $name {*}[worst_pin $reports/voltage.csv $volts]] \t]
+  flush $drops
+  puts "estimate: $name on $net in [expr {[clock milliseconds] - $start}] ms"
+}
+close $drops
+file delete $reports/voltage.csv
+puts "estimate: [dict size $sets] runs done"

@@ -29,25 +29,10 @@ def read_def(path):
     return die, straps
 
 
-def main():
-    parser = argparse.ArgumentParser(description="Print the bump feed points of the supplies as sign-off's power sources.")
-    parser.add_argument("--def", dest="def_file", required=True, help="DEF with the die and the supply straps")
-    parser.add_argument("--pitch", type=float, default=50.0, help="bump pitch, um")
-    parser.add_argument("--pad", type=float, default=16.0, help="side of a bump's square pad, um")
-    parser.add_argument("--step", type=float, default=2.0, help="spacing of the feed points along a strap, um")
-    parser.add_argument("--layer", default="M9", help="layer of the straps that the bumps feed")
-    parser.add_argument("--nets", nargs=2, default=["VDD", "VSS"], help="the rail at the die's centre, then the other")
-    parser.add_argument("--offset-y", type=float, default=0.0,
-                        help="the grid's offset in y from the die's centre, um; the rails keep their alternation")
-    parser.add_argument("--toml", action="store_true", help="write a whole configuration file with its [power] table")
-    parser.add_argument("--title", default="", help="a first comment line for --toml")
-    parser.add_argument("--vsrc", nargs=2, metavar=("NET", "VOLTS"),
-                        help="write one rail's feed points as a source file of the router's IR analysis instead")
-    args = parser.parse_args()
-
-    (x_min, y_min, x_max, y_max), straps = read_def(args.def_file)
-    centre_x = (x_min + x_max) / 2
-    centre_y = (y_min + y_max) / 2 + args.offset_y
+def feed_points(die, straps, args, offset_x, offset_y):
+    (x_min, y_min, x_max, y_max) = die
+    centre_x = (x_min + x_max) / 2 + offset_x
+    centre_y = (y_min + y_max) / 2 + offset_y
 
     # BUMP GRID
     # Sites on the pitch about the die's centre, with the rails alternating
@@ -86,6 +71,64 @@ def main():
                 raise SystemExit(f"power_sources: the {net} bump at ({bump_x:.3f}, {bump_y:.3f}) has no {args.layer} "
                                  f"strap of {net} under its pad")
             bumps[net] += 1
+    return sources, bumps
+
+
+def write_phases(die, straps, args):
+    # PHASES
+    # Phases that feed a rail at the same points share one file, so that its
+    # analysis runs once: a shift by one pitch in x and y at once gives the same
+    # grid, since the rails alternate along both axes.
+    folder = Path(args.phase_dir)
+    folder.mkdir(parents=True, exist_ok=True)
+    files = {net: {} for net in args.nets}
+    rows = []
+    for offset_x in args.phases_x:
+        for offset_y in args.phases_y:
+            sources, _ = feed_points(die, straps, args, offset_x, offset_y)
+            row = [f"{offset_x:g}", f"{offset_y:g}"]
+            for net, volts in zip(args.nets, args.rail_volts):
+                lines = [f"{x:.3f}, {y:.3f}, 1, {volts:g}\n" for x, y in sources[net]]
+                key = "".join(sorted(lines))
+                if key not in files[net]:
+                    files[net][key] = f"{net}_{len(files[net])}"
+                    (folder / f"{files[net][key]}.vsrc").write_text("".join(lines))
+                row.append(files[net][key])
+            rows.append(" ".join(row))
+    (folder / "phases.txt").write_text("# x y " + " ".join(args.nets) + "\n" + "\n".join(rows) + "\n")
+    for net in args.nets:
+        print(f"# {len(rows)} phases, {len(files[net])} sets of {net} feed points", file=sys.stderr)
+    return 0
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Print the bump feed points of the supplies as sign-off's power sources.")
+    parser.add_argument("--def", dest="def_file", required=True, help="DEF with the die and the supply straps")
+    parser.add_argument("--pitch", type=float, default=50.0, help="bump pitch, um")
+    parser.add_argument("--pad", type=float, default=16.0, help="side of a bump's square pad, um")
+    parser.add_argument("--step", type=float, default=2.0, help="spacing of the feed points along a strap, um")
+    parser.add_argument("--layer", default="M9", help="layer of the straps that the bumps feed")
+    parser.add_argument("--nets", nargs=2, default=["VDD", "VSS"], help="the rail at the die's centre, then the other")
+    parser.add_argument("--offset-x", type=float, default=0.0,
+                        help="the grid's offset in x from the die's centre, um; the rails keep their alternation")
+    parser.add_argument("--offset-y", type=float, default=0.0,
+                        help="the grid's offset in y from the die's centre, um; the rails keep their alternation")
+    parser.add_argument("--toml", action="store_true", help="write a whole configuration file with its [power] table")
+    parser.add_argument("--title", default="", help="a first comment line for --toml")
+    parser.add_argument("--vsrc", nargs=2, metavar=("NET", "VOLTS"),
+                        help="write one rail's feed points as a source file of the router's IR analysis instead")
+    parser.add_argument("--phase-dir", help="write the source files of every phase of --phases-x by --phases-y into "
+                        "this folder instead, one a set of feed points, and a list of the phases and their files")
+    parser.add_argument("--phases-x", type=float, nargs="+", default=[0.0], help="offsets in x for --phase-dir, um")
+    parser.add_argument("--phases-y", type=float, nargs="+", default=[0.0], help="offsets in y for --phase-dir, um")
+    parser.add_argument("--rail-volts", type=float, nargs=2, default=[0.7, 0.0],
+                        help="the voltage of each of --nets, in order, for --phase-dir")
+    args = parser.parse_args()
+
+    die, straps = read_def(args.def_file)
+    if args.phase_dir:
+        return write_phases(die, straps, args)
+    sources, bumps = feed_points(die, straps, args, args.offset_x, args.offset_y)
 
     for net in args.nets:
         print(f"# {bumps[net]} {net} bumps, {len(sources[net])} feed points on {args.layer}", file=sys.stderr)
