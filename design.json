@@ -69,7 +69,8 @@
    "+test=bist_drain",
    "+test=bist_pass",
    "+test=bist_fail",
-   "+test=reset_min"
+   "+test=reset_min",
+   "+test=ordered_rate"
   ]
  },
  "spec": "doc/interface.rst",

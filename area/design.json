@@ -62,7 +62,7 @@
    "+test=sustained",
    "+test=virus",
    "+test=cases +failing_macro=0",
-   "+test=hazards +failing_macro=1",
+   "+test=hazards +failing_macro=1 +ordered_rate",
    "+test=core_reset +failing_macro=2",
    "+test=apb_reset +failing_macro=3",
    "+test=clear +failing_macro=4",

@@ -1191,8 +1191,161 @@ module eag_tb;
   endtask
 
   // TEST: HAZARDS
+  // Longest refusal of one beat offered without a break. Only the hazards run sets the watch, and it has no
+  // clear, so a reset and a drain are the only other reasons for a refusal.
+  bit refusal_watch = 1'b0;
+  int refusal_run = 0;
+  int longest_refusal = 0;
+  longint longest_refusal_cycle = -1;
+
+  always begin
+    @(clk_sample);
+    if (refusal_watch && rst_n === 1'b1 && drains_pending == 0 && ingress_valid === 1'b1 && ingress_ready !== 1'b1) begin
+      refusal_run = refusal_run + 1;
+      if (refusal_run > longest_refusal) begin
+        longest_refusal = refusal_run;
+        longest_refusal_cycle = cycle;
+      end
+    end else begin
+      refusal_run = 0;
+    end
+  end
+
+  // Offer sequences
+  typedef struct packed {
+    logic idle;
+    beat_t beat;
+  } offer_t;
+
+  // Every channel non-zero, so that each update shows in the sums
+  function automatic beat_t live_beat(input int node, input int row);
+    beat_t beat;
+    beat.node = 8'(node);
+    beat.row = 2'(row);
+    beat.last = 1'b0;
+    for (int c = 0; c < CHANNELS; c++) begin
+      beat.message[16*c +: 16] = random_bf16(-4, 3, 0);
+      beat.weight[16*c +: 16] = random_bf16(-4, 1, 0);
+    end
+    return beat;
+  endfunction
+
+  function automatic offer_t offer(input int node, input int row);
+    offer_t entry;
+    entry.idle = 1'b0;
+    entry.beat = live_beat(node, row);
+    return entry;
+  endfunction
+
+  function automatic offer_t idle_offer();
+    offer_t entry;
+    entry = '0;
+    entry.idle = 1'b1;
+    return entry;
+  endfunction
+
+  // Offers one entry an edge and returns the edge that took each beat, -1 for an idle entry
+  task automatic offer_sequence(input offer_t offers [$], output longint taken [$]);
+    taken.delete();
+    foreach (offers[k]) begin
+      if (offers[k].idle) begin
+        idle(1);
+        taken.push_back(-1);
+      end else begin
+        send(offers[k].beat);
+        taken.push_back(last_accept_cycle);
+      end
+    end
+  endtask
+
+  // One case in a pass of its own. Nodes 1 and 4 get row-0 sums first and the pipeline empties, so that a
+  // beat taken with no wait issues in the next cycle and the port cycles of the case are its issue cycles.
+  // Entries before in_time must be taken at the edge at which they are first offered.
+  task automatic early_read_case(input string what, input offer_t offers [$], input int in_time,
+                                 output longint taken [$]);
+    int errors_before;
+    errors_before = errors;
+    send(live_beat(1, 0));
+    send(live_beat(4, 0));
+    idle(12);
+    offer_sequence(offers, taken);
+    if (lanes == 8) begin
+      for (int k = 1; k < in_time && k < taken.size(); k++)
+        if (taken[k] >= 0 && taken[k] != taken[0] + k)
+          fail($sformatf("%s: entry %0d taken %0d cycles after the first, not %0d, so the case missed its issue cycles",
+                         what, k, taken[k] - taken[0], k));
+    end
+    idle(12);
+    send(make_beat(255, 3, 1'b1));
+    wait_drained(DRAIN_BEATS * 2, what);
+    $display("hazards: %s, %0d errors", what, errors - errors_before);
+  endtask
+
+  // A = (1, 0) issues at i and B at i+7, so B reads bank 0 early at i+8 and A writes node 1 at i+9 while B's
+  // word waits in the read register. Two beats to other banks follow B, and neither may wait.
+  task automatic early_read_after_write();
+    string fills [2] = '{"six beats", "six idle cycles"};
+    string shapes [3] = '{"B = (4, 0)", "C = (5, 0) one cycle after A, B = (4, 0)", "B = (1, 0)"};
+    for (int fill = 0; fill < 2; fill++) begin
+      for (int shape = 0; shape < 3; shape++) begin
+        offer_t offers [$];
+        longint taken [$];
+        offers.delete();
+        offers.push_back(offer(1, 0));
+        for (int k = 1; k < 7; k++) begin
+          if (shape == 1 && k == 1) offers.push_back(offer(5, 0));
+          else if (fill == 0) offers.push_back(offer(2 + (k - 1) / 3, 1 + (k - 1) % 3));
+          else offers.push_back(idle_offer());
+        end
+        offers.push_back(offer((shape == 2) ? 1 : 4, 0));
+        offers.push_back(offer(6, 1));
+        offers.push_back(offer(6, 2));
+        early_read_case($sformatf("early read, A = (1, 0), %s, %s", fills[fill], shapes[shape]), offers, offers.size(),
+                        taken);
+      end
+    end
+  endtask
+
+  // Eight row-0 beats back to back. The eighth finds bank 0 read by the beat one cycle ahead in its early read
+  // cycle, and then written by the beat eight cycles ahead, so it waits seven cycles.
+  task automatic early_read_refused();
+    offer_t offers [$];
+    longint taken [$];
+
+    // Node 7 again after three idle cycles, at distance 3 from the eighth in issue cycles
+    for (int node = 0; node < 8; node++) offers.push_back(offer(node, 0));
+    for (int k = 0; k < 3; k++) offers.push_back(idle_offer());
+    offers.push_back(offer(7, 0));
+    early_read_case("eight row-0 beats, node 7 again after three idle cycles", offers, offers.size(), taken);
+
+    // Rows 1 to 3 of node 7 behind the eighth: row 1 fills the input buffer and row 2 is refused while the
+    // eighth waits
+    offers.delete();
+    for (int node = 0; node < 8; node++) offers.push_back(offer(node, 0));
+    for (int row = 1; row < ROWS; row++) offers.push_back(offer(7, row));
+    early_read_case("eight row-0 beats, then rows 1 to 3 of node 7", offers, 9, taken);
+    $display("hazards: row 2 of node 7 taken %0d cycles after it was first offered", taken[9] - taken[0] - 9);
+
+    // The same node and row eight issue cycles apart, with a row-0 beat seven cycles ahead of the second. The
+    // early read would meet the first beat's write, so the second waits one cycle and then reads the bank.
+    offers.delete();
+    offers.push_back(offer(1, 0));
+    offers.push_back(offer(4, 0));
+    for (int k = 0; k < 6; k++) offers.push_back(offer(2 + k / 3, 1 + k % 3));
+    offers.push_back(offer(1, 0));
+    offers.push_back(offer(6, 1));
+    offers.push_back(offer(6, 2));
+    early_read_case("(1, 0) again eight issue cycles later, (4, 0) seven ahead of it", offers, 10, taken);
+  endtask
+
   task automatic test_hazards();
     egress_mode = READY_HIGH;
+    longest_refusal = 0;
+    refusal_watch = 1'b1;
+
+    // Bank slot and early read
+    early_read_after_write();
+    early_read_refused();
 
     // Idle cycles between edges to the same node
     for (int gap = 0; gap < 7; gap++) begin
@@ -1252,7 +1405,171 @@ module eag_tb;
     send_random_pass(256, 3, 1'b1);
     wait_drained(DRAIN_BEATS * 4, "bursty egress pass");
     egress_mode = READY_HIGH;
+
+    // Longest wait of an offered beat
+    refusal_watch = 1'b0;
+    $display("hazards: longest run of refusals of one offered beat %0d cycles, ending at cycle %0d, LANES %0d",
+             longest_refusal, longest_refusal_cycle, lanes);
+    if (lanes == 8 && longest_refusal > 7)
+      fail($sformatf("a beat offered without a break was refused for %0d cycles in a row, over the seven allowed",
+                     longest_refusal));
+    if (lanes != 8)
+      $display("NOTE: no bound on the refusal run and no issue-cycle checks at LANES %0d, where a beat takes two cycles",
+               lanes);
     check_idle("hazards end");
+  endtask
+
+  // TEST: ORDERED RATE
+  localparam int SPREAD_RANDOM = 0;
+  localparam int SPREAD_ONE = 1;               // every edge of a batch to one node
+  localparam int SPREAD_TWO = 2;               // two nodes in runs of 32 edges, the same pair in every batch
+  localparam int ORDERED_CYCLE_LIMIT = 40000;  // the passes take about 35,500 cycles
+
+  beat_t ordered_beats [$];
+  bit refusal_window = 1'b0;
+  longint buffer_refusals = 0;
+  longint ordered_refusals = 0;
+  longint ordered_start = 0;
+  int ordered_passes = 0;
+
+  // Outside a reset, a clear and a drain, a refused offer can only come from a full input buffer. A pass
+  // opens the window only once ingress_ready is high, so that no clear is still running.
+  always begin
+    @(clk_sample);
+    if (refusal_window && rst_n === 1'b1 && drains_pending == 0 && ingress_valid === 1'b1 && ingress_ready !== 1'b1)
+      buffer_refusals = buffer_refusals + 1;
+  end
+
+  function automatic string spread_name(input int spread);
+    case (spread)
+      SPREAD_ONE: return "one node a batch";
+      SPREAD_TWO: return "two nodes a batch";
+      default: return "random nodes";
+    endcase
+  endfunction
+
+  // Sorted batches of 64 edges, rows 0 to 3 in order
+  function automatic void build_ordered_pass(input int edges, input int spread);
+    int pair [2];
+    pair[0] = random_below(NODES / 2);
+    pair[1] = NODES / 2 + random_below(NODES / 2);
+    ordered_beats.delete();
+    for (int first = 0; first < edges; first = first + 64) begin
+      int nodes [$];
+      int single;
+      single = random_below(NODES);
+      for (int k = first; k < edges && k < first + 64; k++) begin
+        if (spread == SPREAD_ONE) nodes.push_back(single);
+        else if (spread == SPREAD_TWO) nodes.push_back(pair[(k - first) / 32]);
+        else nodes.push_back(random_below(NODES));
+      end
+      nodes.sort();
+      foreach (nodes[k])
+        for (int row = 0; row < ROWS; row++)
+          ordered_beats.push_back(make_beat(nodes[k], row, first + k == edges - 1 && row == 3));
+    end
+  endfunction
+
+  // Offers the beats at the edges that the pattern marks with 1, repeating it from the first edge. A refused
+  // beat stays offered until it is taken, whatever the pattern says.
+  task automatic send_pattern(input int first, input int count, input string pattern);
+    int position;
+    position = 0;
+    for (int k = first; k < first + count; k++) begin
+      longint start;
+      while (pattern[position % pattern.len()] == "0") begin
+        idle(1);
+        position = position + 1;
+      end
+      start = cycle;
+      send(ordered_beats[k]);
+      position = position + int'(cycle - start);
+    end
+  endtask
+
+  task automatic send_sparse(input int first, input int count, input int percent);
+    for (int k = first; k < first + count; k++) begin
+      while (random_below(100) >= percent) idle(1);
+      send(ordered_beats[k]);
+    end
+  endtask
+
+  task automatic start_ordered_pass();
+    wait_ready(DRAIN_BEATS, "before an ordered pass");
+    buffer_refusals = 0;
+    ordered_start = cycle;
+    refusal_window = 1'b1;
+  endtask
+
+  task automatic end_ordered_pass(input string what);
+    refusal_window = 1'b0;
+    wait_drained(DRAIN_BEATS * 2, what);
+    ordered_passes = ordered_passes + 1;
+    ordered_refusals = ordered_refusals + buffer_refusals;
+    $display("ordered_rate: %s, %0d beats in %0d cycles, %0d refused for a full input buffer", what,
+             ordered_beats.size(), last_accept_cycle - ordered_start, buffer_refusals);
+    if (lanes == 8 && buffer_refusals != 0)
+      fail($sformatf("%s: ordered traffic refused %0d times for a full input buffer", what, buffer_refusals));
+  endtask
+
+  // The first 16 edges at one beat in two cycles, the rest in every cycle
+  task automatic ordered_half_then_full(input int edges, input int spread);
+    build_ordered_pass(edges, spread);
+    start_ordered_pass();
+    send_pattern(0, 64, "10");
+    send_pattern(64, ordered_beats.size() - 64, "1");
+    end_ordered_pass($sformatf("%0d edges, %s, 16 at half rate then full rate", edges, spread_name(spread)));
+  endtask
+
+  task automatic ordered_sparse_then_full(input int edges, input int spread);
+    int lead;
+    int prefix;
+    int percent;
+    build_ordered_pass(edges, spread);
+    lead = random_below(40);
+    prefix = 8 + random_below(200);
+    percent = 20 + random_below(70);
+    start_ordered_pass();
+    idle(lead);
+    send_sparse(0, prefix, percent);
+    send_pattern(prefix, ordered_beats.size() - prefix, "1");
+    end_ordered_pass($sformatf("%0d edges, %s, %0d idle cycles, %0d beats offered at %0d%% then full rate", edges,
+                               spread_name(spread), lead, prefix, percent));
+  endtask
+
+  task automatic ordered_periodic(input int edges, input int spread, input string pattern);
+    build_ordered_pass(edges, spread);
+    start_ordered_pass();
+    send_pattern(0, ordered_beats.size(), pattern);
+    end_ordered_pass($sformatf("%0d edges, %s, offered in the pattern %s", edges, spread_name(spread), pattern));
+  endtask
+
+  task automatic test_ordered_rate();
+    string patterns [4] = '{"1110111000", "11101100111", "10", "110"};
+    egress_mode = READY_HIGH;
+
+    // From the idle block after reset
+    ordered_half_then_full(128, SPREAD_RANDOM);
+    ordered_half_then_full(300, SPREAD_RANDOM);
+
+    // Random lead and prefix
+    for (int pass = 0; pass < 3; pass++) ordered_sparse_then_full(128, SPREAD_RANDOM);
+
+    // Idle cycles between beats for the whole pass
+    foreach (patterns[p]) ordered_periodic(128, SPREAD_RANDOM, patterns[p]);
+
+    // Long runs of one destination
+    for (int spread = SPREAD_ONE; spread <= SPREAD_TWO; spread++) begin
+      ordered_half_then_full(128, spread);
+      ordered_sparse_then_full(128, spread);
+      foreach (patterns[p]) ordered_periodic(64, spread, patterns[p]);
+    end
+
+    $display("ordered_rate: %0d passes, %0d refused for a full input buffer, LANES %0d", ordered_passes,
+             ordered_refusals, lanes);
+    if (lanes != 8)
+      $display("NOTE: no bound on refusals at LANES %0d, where the lanes refuse an offer in every other cycle", lanes);
+    check_idle("ordered rate end");
   endtask
 
   // TEST: CORE RESET
@@ -1982,6 +2299,7 @@ module eag_tb;
         "virus": test_virus();
         "cases": test_cases();
         "hazards": test_hazards();
+        "ordered_rate": test_ordered_rate();
         "core_reset": test_core_reset();
         "apb_reset": test_apb_reset();
         "clear": test_clear();
@@ -1994,6 +2312,15 @@ module eag_tb;
     clk_wait(20);
     if (expected_egress.size() != 0 || drains_pending != 0) fail("a drain was still due at the end");
     $display("%s: %0d cycles", test_name, cycle);
+
+    // Ordered passes after the named test
+    if ($test$plusargs("ordered_rate")) begin
+      cycle_limit = cycle_limit + ORDERED_CYCLE_LIMIT;
+      test_ordered_rate();
+      clk_wait(20);
+      if (expected_egress.size() != 0 || drains_pending != 0) fail("a drain was still due after the ordered passes");
+      $display("ordered_rate: %0d cycles", cycle);
+    end
     finish_run();
   end
 

@@ -61,7 +61,7 @@
    "+test=sustained",
    "+test=virus",
    "+test=cases",
-   "+test=hazards",
+   "+test=hazards +ordered_rate",
    "+test=core_reset",
    "+test=apb_reset",
    "+test=clear",
