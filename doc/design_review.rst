@@ -6,8 +6,8 @@ operation; limits, errors and mode changes; and the budgets. A later review of t
 the findings from the signed-off layout of run signoff-4 are R-3 to R-5. Each row gives the failing case, its
 severity, the fix now in the design, and the test or run that covers it. Bench runs are named by their plusargs.
 The reviews of the release 1.1 ECO, the release 1.2 speed grade, the release 1.3 power recovery, the release 1.4
-revision in metal, the release 1.5 derivative, the release 1.6 metal-only change and the release 1.7 smaller
-outline are in their own tables below.
+revision in metal, the release 1.5 derivative, the release 1.6 metal-only change, the release 1.7 smaller
+outline and the early read at the bank slot are in their own tables below.
 
 .. list-table::
    :header-rows: 1
@@ -683,3 +683,53 @@ states that the rule still binds releases 1.0 to 1.6.
      - 6 is kept for release 1.6's next metal fix and 7 for release 1.7's, each a flip of bit 1, and the
        integration notes say that each part has one metal revision left.
      - The integration notes, and the tie check at REVISION 5 (``make area-check-ties``)
+
+Early read at the bank slot
+---------------------------
+
+The change of the bank slot rule (see Hazards and forwarding in the plan) was read against the requirements and
+the plan alone, with a cycle model of the issue stage, the early read, each macro's read register, the
+forwarding and the input buffer. The model ran 4,000 random sequences at each of ``LANES`` = 8 and 4 and 3,000
+ordered runs with random idle cycles, and found every update applied once and in order, no port conflict, and no
+wait in ordered traffic at ``LANES`` = 8. BR-1 to BR-3 are its findings. The drain, the clear, the memory test,
+a core reset and held issue were worked through and held, since each takes the banks only with the pipeline
+empty and an early read needs a beat issued seven cycles before.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - BR-1
+     - A = (node 1, row 0) issues at i and B = (node 4, row 0) at i+7 with B's early read. The macro reads node 4
+       at i+8 and writes A's sum to node 1 at i+9, the edge at which the read register takes B's word. A read
+       register that loads on any access, or on the pipeline's valid, gives B node 1's word. The plan's reason
+       for holding the data left out that write.
+     - Serious
+     - The plan states the load rule: the read register loads only in the cycle after a read, whatever else
+       the macro does, as the SRAM wrapper already builds it.
+     - The hazard run's BR-1 cases (B to node 4 and to node 1, with six beats or six idle cycles between,
+       and with a third row-0 beat), which fail with a read register that loads on every access; the ordering
+       model's read-register assertion
+   * - BR-2
+     - The ordering model has no read register, no early read and no operand load at distance 7, so a variant
+       that clobbers the early data cannot be expressed in it.
+     - Major
+     - The model holds each macro's read register with its load rule, the early read in the issue cycle, the
+       operand capture and the distance-7 load, and checks that a beat's operand comes from its own read.
+     - ``make model``: ordering (5.5 million states) and ordering-rows (rows in order, eight beats in
+       flight, 3.6 million states), with each wrong variant failing on a scratch copy
+   * - BR-3
+     - Eight row-0 beats to nodes 0 to 7, back to back. The eighth is refused the early read at i+7 (the beat
+       one cycle before reads the bank) and from i+8 to i+13 (the beat eight cycles before writes in its early
+       read cycle), so it waits seven cycles. The plan said a refused beat stalls one cycle, and the interface
+       tied the key hazard to beats taken rather than issued.
+     - Minor
+     - The plan no longer bounds the refusal stall at one cycle, and the interface gives up to seven cycles and
+       counts the key hazard in issue cycles. The same sequence waited seven cycles before the change.
+     - The hazard run's BR-3 cases and its bound on refusals of one offered beat (at most seven cycles;
+       seven measured); ``+test=ordered_rate`` for ordered traffic (no refusal)

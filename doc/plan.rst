@@ -136,9 +136,9 @@ Writing the model settled these points, which the RTL follows:
 
 Each wrong variant that the model rejected (a history that shifts only on valid sums, a slot check made only in
 the first stall cycle, no stall at distance 2, matching the oldest beat, issue not held during the clear) is a
-case in the testbench's hazard and clear runs. So are the variants of the early read that it rejected: a normal
-read at d = 7, an early read beside a read of the same bank one cycle ahead or a write eight cycles ahead, no
-forward at d = 7 and a read register that also loads on writes.
+case in the testbench's hazard and clear runs. The hazard run also fails on four wrong variants of the early
+read: a read register that loads on every access, no refusal for the write eight cycles ahead, no forward at
+d = 7, and a stall in place of the early read.
 
 Drain, clear and memory test
 ----------------------------
