@@ -667,7 +667,10 @@ sign-off run, the grade's placement with its early sign-off run, release 1.3's p
 early sign-off run, and then release 1.3's layout to its end with release 1.4's ECO and the rehearsal on it: the
 netlist patch against its sources, the tie pairs of both and release 1.4's floorplan check. Last come release
 1.5's lanes check and bench, and its placement with the floorplan, chain and tie-pair checks and the early
-sign-off run. A clean clone's ``make ci`` took 18 minutes on 7 cores beside another run.
+sign-off run. A clean clone's ``make ci`` took 18 minutes on 7 cores beside another run. Since the early read at
+the bank slot entered the RTL, after release 1.7, CI no longer runs release 1.4's netlist patch, tie pairs and
+floorplan check or the rehearsal, because they are written in the names of netlists synthesized before it, and
+``make signoff`` stops at release 1.1's netlist patch; each release is rebuilt from its own commit.
 
 ``make signoff`` builds everything from a clean checkout to the GDS, runs the whole sign-off with its planted
 faults and the project's own checks, and writes the hand-off views (GDS, LEF, Liberty per corner, netlist, SPEF

@@ -861,6 +861,13 @@ The limit is 3% static drop on each rail at 1.25 times the power-virus power, wh
 power. The block's figure is measured with ideal supplies at those points, so the chip's own drop up to the
 bumps adds to it, and the limit is shared between the levels.
 
+The signed-off figure holds only at this phase of the bump grid. Over one repeat of the grid (100 um in each
+axis), the router's estimate on release 1.0's layout reads 1.61 / 1.54% at the centred phase and up to 3.42 /
+3.51% where a row or column of bumps sits just off the die's edge (run ir-phases-1). To keep every block at the
+signed-off phase, the chip must place each block's centre on a VDD bump, or one pitch off in both axes at once,
+so blocks side by side in x stand 300 um apart instead of 208.575 um, and in y 200 um apart instead of 139.05 um.
+No part's grid has yet been made to meet the limit at every phase.
+
 Test
 ----
 
@@ -949,6 +956,10 @@ The table is refreshed from the report of each run that changes a layout.
 Known limits
 ------------
 
+- Every part built so far holds ordered traffic at one beat in two once its source has run at half rate, until
+  the source pauses or the pass ends. The sums are right. A pass offered at one beat per cycle from
+  its start keeps the specified rate. The RTL now carries the repair, an early bank read at the bank slot, but
+  no part has been laid out with it yet.
 - The SRAM macros have a typical timing view only, so their timing at the slow and fast corners rests on a 10%
   derate, and their power on the model in the plan. Figures that depend on either are estimates.
 - Sign-off has one set of RC rules for ASAP7, so the fast corner's hold is timed with the same parasitics as

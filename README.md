@@ -14,6 +14,13 @@ outline once its clean rebuild passes, while release 1.6 stays the part for slot
 are a 1.0 GHz grade and a derivative built from four 256x256 SRAMs, and the table of parts and releases below
 lists them all.
 
+Every part built so far holds ordered traffic at one beat in two after its source has run at half rate, until
+the source pauses or the pass ends. The sums stay right and only the rate is lost. The RTL and bench at this
+commit carry the repair: a beat whose bank is written in the cycle it would read now reads one cycle early
+instead of waiting (see Hazards and forwarding in the plan), and the bench run `ordered_rate` fails without it.
+The parts' new layouts with the repair, and their sign-off at the worst phase of the chip's bump grid, are still
+to come, so every figure below is of a layout built before the repair, at its release commit.
+
 ![Final layout, cells only: the eight SRAMs along the north edge, lanes below them, ingress at the west edge, egress at the east](doc/layout.png)
 
 The picture is the final layout of release 1.0 (run signoff-5), with wiring and fill hidden. The later layouts
@@ -98,10 +105,9 @@ the rehearsal, with the project's own checks passing and all eight layouts byte 
 ## Building and signing off
 
 `make ci` is the test command that CI runs. It runs the model and lane-count checks, the bench of every
-configuration, release 1.0's coverage and mutants under the sign-off command, and each layout through placement
-with its checks and early sign-off run, release 1.3's to its end with release 1.4's ECO and the rehearsal on it.
-Release 1.5's placement and its checks are left to `make signoff`, so that CI keeps to about 20 minutes. The
-release history lists each step. A clean clone's `make ci` took 21 minutes on 12 cores beside another run.
+configuration, release 1.0's coverage and mutants under the sign-off command, each layout through placement with
+its checks and early sign-off run, and release 1.4's synthesis. Release 1.5's placement and its checks are left
+to `make signoff`, so that CI keeps to about 20 minutes. The release history lists each step.
 
 `make signoff` builds every database from a clean checkout to the GDS, runs the whole sign-off with its planted
 faults and the project's own checks, and writes the hand-off views (GDS, LEF, Liberty per corner, netlist, SPEF
@@ -129,7 +135,8 @@ free for the build folders and the planted faults' copies (`make disk-check`). P
 | `make area-trial AREA_HEIGHT=H` | Release 1.7's outline trial at a legal die height of H um, in `build/area-trial-H` | |
 | `make area-variant AREA_VARIANT=NAME AREA_VARIANT_SETTINGS=...` | A comparison layout of release 1.7 with some means left out | |
 | `make eco-status-copy`, `make w256-status-copy` | The status-copy checks of releases 1.1 and 1.5, outside CI | |
-| `make model` | The Murphi models, outside CI | |
+| `make model` | The Murphi models, outside CI |
+| `make ir-estimate IR_DEF=DEF IR_DIR=DIR` | The router's IR estimate of a layout at each phase of the bump grid over one repeat | |
 
 Needed on the machine: the sign-off command `signoff` (the project's sign-off, described by `signoff help`), the
 synthesis, layout, simulation and equivalence tools named in [tools/README.rst](tools/README.rst), OpenROAD,
@@ -138,6 +145,19 @@ Everything that names those four tools stands in `tools/`. `build/` may be a lin
 
 ## Open
 
+- The repair of the rate (the early read at the bank slot) is in the RTL, the bench and the ordering model, but
+  no part has been laid out with it yet: releases 1.2, 1.5, 1.6 and 1.7 each need a new layout, or release
+  1.6 a new flow in place of its ECOs, and sign-off. The release 1.0 flow on the repaired RTL passed CI's
+  placement checks and its early sign-off run, with +48.1 ps of setup at placement in the lanes, and its global
+  route at four threads overflowed one gcell edge at the north edge by x = 184 um (run repair-probe-1).
+- `make signoff` at this commit stops at release 1.1's netlist patch: the netlist patches of releases 1.1 and 1.4
+  and release 1.6's metal mapping are written in the names of netlists synthesized before the repair. Each
+  release is rebuilt from its own commit, and CI no longer runs release 1.4's patch, tie pairs, floorplan check
+  or the rehearsal.
+- Static IR drop is signed off at one phase of the chip's bump grid, centred on the die. Over one repeat of the
+  grid, release 1.0's layout estimates up to 3.42% on VDD and 3.51% on VSS at its worst phase, against 1.61 /
+  1.54% centred and the specification's 2.4% (run ir-phases-1). The old outline's parts share that grid, release
+  1.7's outline was not run, and no part's grid or integration note answers the worst phase yet.
 - Release 1.7 has no release commit or tag yet: the clean rebuild of all eight databases and the rehearsal
   (`make signoff` on a clean clone) has not been run for it, so it is not yet the part of record for its slots.
 - Release 1.7's tree keeps release 1.3's settings and the DR-16 macro leaves but for two: leaf clusters of up to
