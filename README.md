@@ -184,7 +184,9 @@ Everything that names those four tools stands in `tools/`. `build/` may be a lin
 - The grade's own equivalence proof runs with the ready register's copy folded back, because on the unfolded
   netlist it found no relation for the copy from power-up (run grade-1). Sign-off's `equiv` and `rtl` take the
   unfolded netlist.
-- Surviving mutants: release 1.0's three (run mutants-1), release 1.1's mutant 90, caught by
+- Surviving mutants: release 1.0's three (run mutants-1), and on the RTL with the early read the same 23 and 26
+  with mutant 11, a bank request forced high through the early read's term, which changes power only (run
+  mutants-3); release 1.1's mutant 90, caught by
   `make eco-status-copy` outside CI, and release 1.5's mutants 22 and 90, with mutant 25 in some draws.
 - The benches of releases 1.4 and 1.5 do not check BIST_MASK's bit order, since BIST_INVERT fails every macro at
   once. Release 1.6's bench does, with the project's macro model failing one macro a run.
