@@ -107,7 +107,8 @@ the rehearsal, with the project's own checks passing and all eight layouts byte 
 `make ci` is the test command that CI runs. It runs the model and lane-count checks, the bench of every
 configuration, release 1.0's coverage and mutants under the sign-off command, each layout through placement with
 its checks and early sign-off run, and release 1.4's synthesis. Release 1.5's placement and its checks are left
-to `make signoff`, so that CI keeps to about 20 minutes. The release history lists each step.
+to `make signoff`, so that CI keeps to about 20 minutes. The release history lists each step. A clean clone's `make ci`
+of commit a1e3de4 passed in 31 minutes on seven cores beside the release 1.7 rebuild.
 
 `make signoff` builds every database from a clean checkout to the GDS, runs the whole sign-off with its planted
 faults and the project's own checks, and writes the hand-off views (GDS, LEF, Liberty per corner, netlist, SPEF
