@@ -40,3 +40,4 @@ area-1,cd90ca7 + eco d9c6b63 + eco2 685ceba + eco3 c0fe8a8 + area 7d22daf,"sign-
 ir-phases-1,cd90ca7,"IR estimate over 40,000 phases of the bump grid on release 1.0's layout (clean rebuild of 6d8318f)",,,,,,,,,,,,,,,,,,ir-phases-1.rst
 repair-probe-1,4785bd8,"release 1.0's flow on the repaired RTL at four threads: placement with CI's checks, global route stopped at 1 overflowing edge",48.1,0,,1,,26411,,,,,,,,,,,,repair-probe-1.rst
 mutants-3,523f3bd,"sign-off's coverage and mutants on the RTL with the early read (27 of 30, control 20 of 20)",,,,,,,,,,,,,,,,,,mutants-3.rst
+area-repair-1,46999c6,"release 1.7's layout on the repaired RTL: stopped in the tree step at the scan-chain check",,,,,,,,,,,,,,,,,,area-repair-1.rst
