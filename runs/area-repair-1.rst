@@ -19,5 +19,11 @@ a rebuilt cone took over part of the chain's way to the next scan input, so that
 plain buffer path, but this was not confirmed: the stage writes no database when it stops. The same check
 stopped one of release 1.7's trial layouts before (run area-1), and its cause was not traced then either.
 
+To see past the stop, a scratch copy of the flow, outside the project, turned the error into a message and let
+the stage finish. In the database it wrote, the memory test's mode register feeds ``u_mbist.state[0]``'s scan
+input and the repair buffer, ``port_buffer3993`` buffers the lane flop's output to the lane's multiply clock
+gate, and ``scan_out[3]`` has its own port buffer. So the crossing that the check saw no longer shows at the
+end of the stage, and what the later steps of the stage did to it was not traced.
+
 That placement had passed CI's floorplan, chain and tie-pair checks and the early sign-off run. The layout, its
 sign-off and the IR work at the bump grid's worst phase are still to do.

@@ -150,7 +150,9 @@ Everything that names those four tools stands in `tools/`. `build/` may be a lin
   no part has been laid out with it yet: releases 1.2, 1.5, 1.6 and 1.7 each need a new layout, or release
   1.6 a new flow in place of its ECOs, and sign-off. The release 1.0 flow on the repaired RTL passed CI's
   placement checks and its early sign-off run, with +48.1 ps of setup at placement in the lanes, and its global
-  route at four threads overflowed one gcell edge at the north edge by x = 184 um (run repair-probe-1).
+  route at four threads overflowed one gcell edge at the north edge by x = 184 um (run repair-probe-1). Release
+  1.7's flow on it stopped in the tree step at the scan-chain check, as one of its trial layouts did before
+  (run area-repair-1).
 - `make signoff` at this commit stops at release 1.1's netlist patch: the netlist patches of releases 1.1 and 1.4
   and release 1.6's metal mapping are written in the names of netlists synthesized before the repair. Each
   release is rebuilt from its own commit, and CI no longer runs release 1.4's patch, tie pairs, floorplan check
