@@ -210,7 +210,8 @@ Everything that names those four tools stands in `tools/`. `build/` may be a lin
 - Release 1.5's IR, macro power and logic power rest on the plan's model of the 256x256 macro, an estimate, and
   its worst IR spots lie in the middles of the channels (run w256-ir-1).
 
-The release history gives each item in full. `signoff/pending` is empty.
+The release history gives each item in full. `signoff/pending` holds one row of the project's own, the IR drop at
+the bump grid's worst phase; no limit was found to misstate the requirements.
 
 ## Layout of the repository
 
