@@ -863,9 +863,11 @@ bumps adds to it, and the limit is shared between the levels.
 
 The signed-off figure holds only at this phase of the bump grid. Over one repeat of the grid (100 um in each
 axis), the router's estimate on release 1.0's layout reads 1.61 / 1.54% at the centred phase and up to 3.42 /
-3.51% where a row or column of bumps sits just off the die's edge (run ir-phases-1). To keep every block at the
+3.51% where a row or column of bumps sits just off the die's edge, and on release 1.7's 1.87 / 1.83% and up
+to 4.16 / 4.01% (run ir-phases-1). To keep every block at the
 signed-off phase, the chip must place each block's centre on a VDD bump, or one pitch off in both axes at once,
-so blocks side by side in x stand 300 um apart instead of 208.575 um, and in y 200 um apart instead of 139.05 um.
+so blocks side by side in x stand 300 um apart instead of 208.575 um, and in y 200 um apart instead of 139.05 um
+(release 1.7: 200 um instead of 110.97 um).
 No part's grid has yet been made to meet the limit at every phase.
 
 Test

@@ -1,5 +1,5 @@
-ir-phases-1: static IR drop over the phases of the bump grid, release 1.0's layout
-=================================================================================
+ir-phases-1: static IR drop over the phases of the bump grid, releases 1.0 and 1.7
+===================================================================================
 
 The sign-off configurations feed the grid from one bump grid, centred on the die. On the chip the grid falls
 on each block at some phase, because the die is no multiple of the 50 um pitch. We ran ``make ir-estimate`` on
@@ -68,9 +68,24 @@ two M9 straps of its rail: at y = 0, VSS reads 1.54% at x = 0 and 1.71% at x = 2
 The bump script counts a bump only when its centre lies on the die. Counting the pads that still cover the die
 by up to 8 um, in a scratch copy at 5 um steps in y, brought the worst to 2.92 / 3.19%, still over 2.4%.
 
+Release 1.7
+-----------
+
+The same run on release 1.7's routed layout from the same rebuild (its final DEF is that of run area-1), with
+the activity of that rebuild's own power check and the same macro adjustment, fed 34.60 mW::
+
+    40000 phases in 1800 rows, 1008 runs; a phase is the bump grid's offset in um from the die's centre
+    VDD: worst 4.16% at phase x 45.5 to 45.7, y 42.5, at 12.8 24.6 um (port_buffer3849); best 1.66% at phase x 69.5 to 70.4, y 5; spread 2.50 points; 1.87% at phase (0, 0)
+    VSS: worst 4.01% at phase x 90.5 to 94.4, y 42.5, at 12.8 24.3 um (port_buffer3849); best 1.75% at phase x 24.5 to 25.4, y 5; spread 2.26 points; 1.83% at phase (0, 0)
+
+At the signed-off phase it read 1.87 / 1.83% against sign-off's 1.84 / 1.76% (run area-1). 64% of the phases put
+a rail over 2.4%, and the median VDD drop is 2.36%. The worst over x at each y, against x = 0, rises from 3.12 /
+3.01% (1.87 / 1.83%) at y = 0 to 4.06 / 3.92% (2.59 / 2.44%) at y = 40, and repeats from y = 50. The die is
+10.97 um over two pitches high, so only near the centred phase in y do three rows of bumps fall on it.
+
 What follows
 ------------
 
-At the worst phase the estimate exceeds the specification's 2.4% on both rails, on the grid that every part of
-the old outline shares. Release 1.7's outline was not run here. The parts' grids, or the placement that the
+At the worst phase the estimate exceeds the specification's 2.4% on both rails, for the old outline's grid and
+for release 1.7's. The parts' grids, or the placement that the
 integration notes require of the chip, have to answer the worst phase before sign-off at that phase.

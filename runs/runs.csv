@@ -37,7 +37,7 @@ release-1.6,cd90ca7 + eco d9c6b63 + eco2 685ceba + w256 a9c4647 + eco3 c0fe8a8,"
 area-trial-1,cd90ca7 + eco d9c6b63 + eco2 685ceba + eco3 c0fe8a8 + area 7d22daf,"placement and global route of the outline trial (113.13, 110.97, 106.65 and 102.33 um; figures at 110.97 um, placed)",15.6,0,,0,,,5020,,,,,,,,,,,area-trial-1.rst
 area-ir-1,cd90ca7 + eco d9c6b63 + eco2 685ceba + eco3 c0fe8a8 + area 7d22daf,"sign-off's timing, power and IR checks without the hot-spot means (release 1.7)",43.4,0,11.2,,,31359,,43.4,0,11.2,,,,43.4,0,11.2,1178,area-ir-1.rst
 area-1,cd90ca7 + eco d9c6b63 + eco2 685ceba + eco3 c0fe8a8 + area 7d22daf,"sign-off (release 1.7, the smaller outline)",37.8,0,10.2,,0,31399,5149,37.8,0,10.2,5057.7,0,10.2,37.8,0,10.2,1169,area-1.rst
-ir-phases-1,cd90ca7,"IR estimate over 40,000 phases of the bump grid on release 1.0's layout (clean rebuild of 6d8318f)",,,,,,,,,,,,,,,,,,ir-phases-1.rst
+ir-phases-1,cd90ca7,"IR estimate over 40,000 phases of the bump grid on the layouts of releases 1.0 and 1.7 (clean rebuild of 6d8318f)",,,,,,,,,,,,,,,,,,ir-phases-1.rst
 repair-probe-1,4785bd8,"release 1.0's flow on the repaired RTL at four threads: placement with CI's checks, global route stopped at 1 overflowing edge",48.1,0,,1,,26411,,,,,,,,,,,,repair-probe-1.rst
 mutants-3,523f3bd,"sign-off's coverage and mutants on the RTL with the early read (27 of 30, control 20 of 20)",,,,,,,,,,,,,,,,,,mutants-3.rst
 area-repair-1,46999c6,"release 1.7's layout on the repaired RTL: stopped in the tree step at the scan-chain check",,,,,,,,,,,,,,,,,,area-repair-1.rst

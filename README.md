@@ -159,8 +159,8 @@ Everything that names those four tools stands in `tools/`. `build/` may be a lin
   or the rehearsal.
 - Static IR drop is signed off at one phase of the chip's bump grid, centred on the die. Over one repeat of the
   grid, release 1.0's layout estimates up to 3.42% on VDD and 3.51% on VSS at its worst phase, against 1.61 /
-  1.54% centred and the specification's 2.4% (run ir-phases-1). The old outline's parts share that grid, release
-  1.7's outline was not run, and no part's grid or integration note answers the worst phase yet.
+  1.54% centred and the specification's 2.4%, and release 1.7's up to 4.16 / 4.01% against 1.87 / 1.83% centred
+  (run ir-phases-1). No part's grid answers the worst phase yet.
 - Release 1.7 has no release commit or tag yet: the clean rebuild of all eight databases and the rehearsal
   (`make signoff` on a clean clone) has not been run for it, so it is not yet the part of record for its slots.
 - Release 1.7's tree keeps release 1.3's settings and the DR-16 macro leaves but for two: leaf clusters of up to
