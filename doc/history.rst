@@ -75,14 +75,15 @@ beside it.
   for ``eag`` (30 passed) and the six other databases and the rehearsal (31 each), with the project's own checks
   passing, the views of the seven databases written and all eight layouts byte for byte those of their runs (run
   release-1.6).
-- **Release 1.7** (``eag-area``, not yet given a release commit or tag) lays release 1.6's function out anew at
+- **Release 1.7** (commit 6d8318f, tag ``v1.7``, ``eag-area``) lays release 1.6's function out anew at
   900 MHz in a die of 208.575 x 110.970 um (23,146 um2, 80% of release 1.6's), with REVISION 5 from four tie pairs
   and release 1.6's ports in their order (``frozen`` passes against release 1.6). The outline trial (run
   area-trial-1) chose the height, and the layout (run area-1, commit 4972390) passed sign-off with the project's
   own checks: setup +37.8 ps, hold +10.2 ps, logic power 17.930 mW on the power virus, static drop 1.84 / 1.76%.
   ``signoff/eag-area.toml`` includes the locked limits of release 1.7 and lists the departure from the
-  requirements' 3:2 outline for this part alone. The clean rebuild of all eight databases and the rehearsal,
-  which makes it a release and the part of record for tile slots of its outline, has not been run yet.
+  requirements' 3:2 outline for this part alone. ``make signoff`` on a clean clone of that commit, with an empty
+  home folder, gave SIGNOFF PASS for all eight databases and the rehearsal with the project's own checks passing
+  (run release-1.7), so it is the part of record for tile slots of its outline.
 
 Pictures
 --------

@@ -463,8 +463,8 @@ pair, as release 1.6 did for bits 1 and 2. Note that the mask registers' old cle
 Release 1.7, the smaller outline
 --------------------------------
 
-Release 1.7 is release 1.6's function laid out anew at 900 MHz in a die of the same width and a lower height. It
-reads REVISION 5, and its constraints, port budgets, clocks, resets and modes are release 1.6's. Its ports keep
+Release 1.7 (commit 6d8318f, tag ``v1.7``) is release 1.6's function laid out anew at 900 MHz in a die of the
+same width and a lower height. It reads REVISION 5, and its constraints, port budgets, clocks, resets and modes are release 1.6's. Its ports keep
 release 1.6's edges and their order along each edge (sign-off's ``frozen`` checks ``ports`` and ``pin_order``
 against the release 1.6 final layout), but the west and east pins stand at new heights, so release 1.7 fits only
 tile slots of its own outline and release 1.6 stays the part for slots of the old one. Its views are in

@@ -9,8 +9,9 @@ node-update unit and clears the banks. It is one flat block, `eag`, in ASAP7 at 
 The 900 MHz eight-macro part of record is release 1.6: the power-recovered layout of release 1.3 with release
 1.4's spare cells and metal-set REVISION, in which CLEAR_FLAGS also clears BIST_MASK, a change made in metal
 alone. Release 1.7 lays the same function out again in a die of 208.575 x 110.970 um (23,146 um2, 80% of release
-1.6's) and reads REVISION 5; it signed off in run area-1, and it becomes the part of record for tile slots of its
-outline once its clean rebuild passes, while release 1.6 stays the part for slots of the old one. The other parts
+1.6's) and reads REVISION 5; it signed off in run area-1 and in the clean rebuild of its release commit (run
+release-1.7), and it is the part of record for tile slots of its outline, while release 1.6 stays the part for
+slots of the old one. The other parts
 are a 1.0 GHz grade and a derivative built from four 256x256 SRAMs, and the table of parts and releases below
 lists them all.
 
@@ -95,11 +96,11 @@ targets and results, what each changed, and what was closed and open at each ste
 | Rehearsal | `eag-metal` | 21eb9d9 | `v1.4` | REVISION bit 0 moved to its TIEHI in metal on release 1.4, reading 3; not a release | SIGNOFF PASS (runs metal-1, release-1.4) |
 | 1.5 | `eag-w256` | a097abf | `v1.5` | A derivative of release 1.4 for the next tile, with four 256x256 SRAMs and REVISION 8 | SIGNOFF PASS (runs w256-1, release-1.5) |
 | 1.6 | `eag-eco3` | 5483e9e | `v1.6` | CLEAR_FLAGS also clears BIST_MASK, and REVISION reads 4, made in metal alone on release 1.4 | SIGNOFF PASS (runs eco3-1, release-1.6); the 900 MHz eight-macro part of record |
-| 1.7 | `eag-area` | not yet | not yet | Release 1.6's function at REVISION 5 in a die of 23,146 um2, laid out anew | SIGNOFF PASS (run area-1); the clean rebuild is still to run |
+| 1.7 | `eag-area` | 6d8318f | `v1.7` | Release 1.6's function at REVISION 5 in a die of 23,146 um2, laid out anew | SIGNOFF PASS (runs area-1, release-1.7); the part of record for tile slots of its outline |
 
-One uninterrupted `make signoff` on a clean clone of commit 5483e9e gave SIGNOFF PASS for the seven databases and
-the rehearsal, with the project's own checks passing and all eight layouts byte for byte those of their runs
-(run release-1.6). A clone carries no tags, so a release is built from its commit (`git checkout COMMIT`, then
+One uninterrupted `make signoff` on a clean clone of commit 6d8318f gave SIGNOFF PASS for the eight databases and
+the rehearsal, with the project's own checks passing and every layout's sign-off figures those of its run
+(run release-1.7). A clone carries no tags, so a release is built from its commit (`git checkout COMMIT`, then
 `make signoff`); the tag stands beside it.
 
 ## Building and signing off
@@ -161,8 +162,6 @@ Everything that names those four tools stands in `tools/`. `build/` may be a lin
   grid, release 1.0's layout estimates up to 3.42% on VDD and 3.51% on VSS at its worst phase, against 1.61 /
   1.54% centred and the specification's 2.4%, and release 1.7's up to 4.16 / 4.01% against 1.87 / 1.83% centred
   (run ir-phases-1). No part's grid answers the worst phase yet.
-- Release 1.7 has no release commit or tag yet: the clean rebuild of all eight databases and the rehearsal
-  (`make signoff` on a clean clone) has not been run for it, so it is not yet the part of record for its slots.
 - Release 1.7's tree keeps release 1.3's settings and the DR-16 macro leaves but for two: leaf clusters of up to
   25 um and leaves from the SLVT BUFx2. With release 1.3's own settings its logic power read 18.358 mW at best,
   over the 18.10 mW goal (run area-1).
