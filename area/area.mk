@@ -46,7 +46,7 @@ AREA_PIN_STRIP = 4
 
 # POWER GRID
 # The bump grid's offset in y from the die's centre, um, chosen by the outline trial's IR estimate. A multiple
-# of the M8 strap pitch (10 um) leaves the grid as it is and moves only the feed points.
+# of the M8 strap pitch (5 um) leaves the grid as it is and moves only the feed points.
 AREA_BUMP_OFFSET ?= 0
 
 # The netlist is named, since the outer make exports release 1.0's. The pin placer is never called: every pin

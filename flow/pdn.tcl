@@ -111,13 +111,15 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.192 -pitch 10.8 -off
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.256 -pitch $m7_pitch \
   -offset [pair_offset [lindex $channels 0] $core_x $m7_pitch 0.4]
 
-# M8 and M9 straps centred on the bump grid
-# Five pairs a bump pitch, with the bump rows and columns midway between a VDD
-# and a VSS strap, put two straps of each rail under every 16 um pad, wherever
-# on the 50 um grid the pad of either rail stands.
+# M8 and M9 straps centred on the die
+# The chip's bump grid can fall on the block at any phase, so the top straps
+# must carry a rail for up to a bump pitch to where its bumps are missing.
+# Ten pairs a bump pitch at 1.5 um, near the densest pattern that the deck's
+# wide-metal spacing allows, put at least three straps of each rail under
+# every 16 um pad wherever it stands.
 set bump_pitch $::env(BUMP_PITCH)
-set top_pitch [expr {$bump_pitch / 5.0}]
-set top_width 1.6
+set top_pitch [expr {$bump_pitch / 10.0}]
+set top_width 1.5
 set top_spacing [expr {$top_pitch / 2.0 - $top_width}]
 set column [expr {([$die xMin] + [$die xMax]) / 2.0 / $dbu}]
 set bump_row [expr {([$die yMin] + [$die yMax]) / 2.0 / $dbu}]
