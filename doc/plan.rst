@@ -581,7 +581,7 @@ Release 1.6 metal-only change of function
 
 Software uses CLEAR_FLAGS to reset the block's error records, the sticky flags and, from release 1.1,
 STALL_CYCLES. Up to release 1.5 the command leaves BIST_MASK alone, so a failed test's mask stays until a core
-reset, which also wipes the accumulators, or until another memory test, which costs about 5,200 cycles and
+reset, which also wipes the accumulators, or until another memory test, which takes 5,131 to 5,132 cycles and
 abandons any open pass. In release 1.6 a CLEAR_FLAGS also clears BIST_MASK whenever the memory test controller is
 idle, and REVISION reads 4. The specification gives the rule in Commands and in Memory test.
 
