@@ -42,3 +42,4 @@ repair-probe-1,4785bd8,"release 1.0's flow on the repaired RTL at four threads: 
 mutants-3,523f3bd,"sign-off's coverage and mutants on the RTL with the early read (27 of 30, control 20 of 20)",,,,,,,,,,,,,,,,,,mutants-3.rst
 area-repair-1,46999c6,"release 1.7's layout on the repaired RTL: stopped in the tree step at the scan-chain check",,,,,,,,,,,,,,,,,,area-repair-1.rst
 release-1.7,cd90ca7 + eco d9c6b63 + eco2 685ceba + w256 a9c4647 + eco3 c0fe8a8 + area 7d22daf,"sign-off of the eight databases and the rehearsal (clean rebuild of 6d8318f, release 1.7)",37.8,0,10.2,,0,31399,5149,37.8,0,10.2,,,,37.8,0,10.2,1169,release-1.7.rst
+ir-grid-1,6d8318f,"the router's IR estimate of the routed layouts of releases 1.7 and 1.0 regridded with four M8/M9 strap patterns, over one repeat of the bump grid",,,,,,,,,,,,,,,,,,ir-grid-1.rst
