@@ -294,8 +294,9 @@ Power grid
 ----------
 
 Cells take power on M1 and M2 rails. Straps run on M3 to M7 in alternate directions, and M8 and M9 carry power
-only, M9 topmost. Bumps lie on a 50 um grid centred on the die, VDD and VSS alternating in both directions, and
-each feeds its rail's M9 straps under a 16 um pad. These are the only sources given to sign-off. The limit is 3%
+only, M9 topmost. Bumps lie on a 50 um grid, VDD and VSS alternating in both directions, and each feeds its
+rail's M9 straps under a 16 um pad. These are the only sources given to sign-off. Up to release 1.7 sign-off took
+the grid centred on the die; from release 1.8 it takes each part's worst phase (see Release 1.8). The limit is 3%
 static drop at 1.25 times the power-virus power; drop scales with current, so the limit at the workload's own
 power is 2.4%.
 
@@ -983,3 +984,71 @@ SLVT, skew, slew, hold-buffer and port-slack checks, each taught the new outline
 input. The floorplan check reports the core utilization and the cells' share of the core outside the macros.
 ``make signoff`` builds and signs off all eight databases and the rehearsal, and release 1.7 then becomes the
 900 MHz eight-macro part of record for tile slots of its outline.
+
+Release 1.8 rate repair in every part
+-------------------------------------
+
+Every part up to release 1.7 stalls at the bank slot when the beat issued seven cycles earlier writes the bank
+that the waiting beat would read, and a source that has run at one beat in two then stays at that rate (see
+Hazards and forwarding for the early read that replaces the stall). The change is in the RTL that every part
+shares, so each part offered for use is laid out anew with it. The same layouts answer the chip's bump grid at
+any phase (see Power grid and bumps below). Release 1.8 is that set of layouts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Configuration
+     - Function and outline
+     - REVISION
+   * - 900 MHz eight-macro part, tile slots of the old outline
+     - ``eag-full``
+     - release 1.6's function, outline, ports and pin order (208.575 x 139.050 um)
+     - 6
+   * - 900 MHz eight-macro part, tile slots of the small outline
+     - ``eag-area``
+     - release 1.7's function, outline, ports and pin order (208.575 x 110.970 um)
+     - 7
+   * - Four-macro derivative
+     - ``eag-w256``
+     - release 1.5's function, outline and pins
+     - 9
+   * - 1.0 GHz grade
+     - ``eag-1g``
+     - release 1.2's function, outline and pins
+     - 1
+
+Release 1.6 was made by three ECOs, whose netlist patches and metal mapping name cells of netlists synthesized
+before the repair, so the old outline takes a full layout like release 1.7's: release 1.6's sources with four
+REVISION tie pairs and spare clusters placed by release 1.4's and release 1.1's rules, in release 1.6's outline,
+macro places and pins. Its flow is release 1.7's make rules run with the old outline's floorplan in
+``build/full``. The derivative and the grade rerun their own flows. Each part keeps its earlier targets, and the
+stall share must stay within 10% on the sustained workload and on the half-rate start of the bench's
+``ordered_rate`` run.
+
+The new layouts place and stitch the chains anew, so the tester must tell their dies from the earlier ones.
+REVISION 6 and 7 were kept for the next fix of releases 1.6 and 1.7, and the repair is that fix, made in the base
+layers. The eight-macro code space 0 to 7 is then used up, and the next fix to either eight-macro part needs a
+wider code space, which only a base-layer release can add. The derivative counts up from 8. The grade keeps
+release 1.1's REVISION 1, as it has no tie pairs, so its two layouts are told apart by the chip's netlist alone.
+
+The ECO stages of releases 1.1, 1.4 and 1.6 and the rehearsal stay in the tree, outside the build and CI, and run
+at release 1.7's commit. So do the checks that compared committed floorplan cuts with those releases' layouts.
+The ``frozen`` tables of the new layouts take the committed floorplan of each outline as their reference, which
+holds the ports and pins that those checks proved equal to the earlier release's.
+
+Power grid and bumps
+~~~~~~~~~~~~~~~~~~~~
+
+The die is no multiple of the bump pitch, so blocks side by side see the chip's bump grid at different phases,
+and the rails alternate, so the pattern repeats every 100 um in x and in y. At most phases a strip up to 50 um
+wide along one edge has no bump of one rail, and its current travels along M8 and M9 from the next bumps (run
+ir-phases-1). M8 and M9 therefore carry ten pairs of 1.5 um straps a bump pitch, in place of five pairs of 1.6 um,
+near the densest alternating pattern that the deck's wide-metal spacing allows. On release 1.7's routed layout
+that took the estimate at the worst phase from 4.16 / 4.01% to 2.54 / 2.52%, and on release 1.0's from 3.42 /
+3.51% to 2.12 / 2.06% (run ir-grid-1).
+
+Each part's routed layout is estimated over one repeat of the bump grid (``make ir-estimate``, 0.1 um steps in x
+and 2.5 um in y). Its hot spots at the worst phase are cleared as in release 1.0, and sign-off feeds the grid
+from the bumps at that phase, in a bump file of the part's own. The integration notes then need no rule on where
+the chip places the block on its bumps.
