@@ -1,4 +1,4 @@
-include = ["signoff/eag-w256.limits.toml", "signoff/common.toml", "signoff/bumps.toml", "signoff/faults-w256.toml"]
+include = ["signoff/eag-w256.limits.toml", "signoff/common.toml", "signoff/bumps-w256.toml", "signoff/faults-w256.toml"]
 design = "w256/design.json"
 
 # Release 1.5 is the four-macro derivative, laid out anew from its own synthesis in release 1.4's outline and
@@ -52,15 +52,15 @@ output_ns = [0.0, 0.5]
 macro_mw.fakeram7_256x256 = 2.89
 
 # FROZEN
-# The start layout holds release 1.4's 256x128 macros, whose views the check reads from this entry. None is
-# placed in the derivative.
-[[macro]]
-name = "fakeram_256x128"
-
 # The derivative drops into release 1.4's tile slot, so its ports, pins, pin order and outline are those of the
 # release 1.4 final layout. Rows, placement, the clock tree and the scan order are its own.
+# Release 1.4's database is built from a netlist patch in the names of the netlist before the early read and
+# no longer builds from this checkout. Its committed cut (w256/floorplan.def: die, tracks and signal pins, proved
+# equal to the cut of that database at release 1.5) cannot be the start itself, because the check refuses a
+# start without cells and reads the core from the rows, which the cut leaves out. So the start is the
+# floorplan stage's DEF, which takes the die, the tracks and every signal pin from the cut and adds the rows.
 [frozen]
-start = "build/eco2/results/eco2_final.def"
+start = "build/w256/layout/results/1_floorplan.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 reason = "the four-macro derivative drops into the tile slot of release 1.4 and must match its footprint and pins"
 

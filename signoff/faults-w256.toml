@@ -12,7 +12,8 @@ name = "stall_count_no_clear"
 patch = "tests/faults/stall_count_no_clear_w256.patch"
 fails = "bench"
 
-# The tie pairs give REVISION, so the stale value is planted at the pairs and not in the register unit.
+# The tie pairs give REVISION, so the stale value is planted at the pairs and not in the register unit: bit 0
+# back on its TIELO, so that it reads release 1.5's REVISION 8.
 [[fault]]
 name = "revision_stale"
 patch = "tests/faults/revision_stale_w256.patch"
@@ -183,12 +184,12 @@ command = "python3 scripts/ir_worst.py tests/faults/ir_sample"
 says = "FAIL VSS"
 
 # REVISION TIE PAIRS
-# REVISION 8 has bits 0 to 2 on their TIELO, so bit 0's TIEHI is the unused cell that goes missing.
+# REVISION 9 has bit 0 on its TIEHI, so bit 0's TIELO is the unused cell that goes missing.
 [[fault]]
 name = "tie_unused_removed"
 build = "python3 tests/faults/damage_def.py build/w256/backend/results/7_final.def drop-tie --prefix w256_ --bit 0"
 command = "make -o build/w256/backend/results/7_final.def w256-check-ties"
-says = "FAIL 0: w256_revision_0_high is missing from the DEF"
+says = "FAIL 0: w256_revision_0_low is missing from the DEF"
 needs = ["build/w256/backend/results/7_final.def"]
 
 # A neighbouring net of bit 2's gate gets an M2 wire over the unused TIEHI on every track of its row.

@@ -40,7 +40,7 @@ w256-check-placed: $(W256_PLACED).def
 .PHONY: w256-check-floorplan w256-check-placed
 
 # REVISION TIE PAIRS
-# Release 1.4's rule on the derivative's pairs, at REVISION 8: each gate abuts its pair with the used cell
+# Release 1.4's rule on the derivative's pairs, at REVISION 9: each gate abuts its pair with the used cell
 # outermost, so that the bit net's M2 crosses the open output. A later metal revision moves a bit to the inner
 # cell, so its check leaves out --abut-gate. The placed layout is checked for places and connections only,
 # since it has no wiring yet.
@@ -91,7 +91,7 @@ handoff-w256:
 w256-checks: w256-layout w256-synth
 	$(MAKE) $(W256_SIM_DIR)/eag_rvt.v
 	$(MAKE) $(W256_AS_BUILT) -o $(W256_SIM_DIR)/eag_rvt.v w256-scan-shift w256-xcheck w256-check-floorplan \
-	  w256-check-ties
+	  w256-check-ties w256-bumps-check
 	$(PYTHON) scripts/slvt_share.py $(W256_FINAL).def
 	$(PYTHON) scripts/hold_classes.py --def $(W256_FINAL).def --max $(W256_HOLD_BUFFERS_MAX) \
 	  --scan-max $(W256_SCAN_HOLD_BUFFERS_MAX)
@@ -100,12 +100,14 @@ w256-checks: w256-layout w256-synth
 .PHONY: w256-checks
 
 # SIGN-OFF
-# Release 1.5: the floorplan cut against release 1.4 and the empty grid, the derivative's scan netlist, its power
-# by class, its sign-off, the checks on its netlist with release 1.3's bounds (ingress_ready at least 30 ps, at
-# most 1,900 hold buffers with the scan class at most 593), its equivalence with its own RTL, the status-copy
-# run and its hand-off views. Clock skew and slew are sign-off's goals.
+# Release 1.5: the empty grid, the committed bump feed points against the layout that they come from, the
+# derivative's scan netlist, its power by class, its sign-off, the checks on its netlist with release 1.3's
+# bounds (ingress_ready at least 30 ps, at most 1,900 hold buffers with the scan class at most 593), its
+# equivalence with its own RTL, the status-copy run and its hand-off views. Clock skew and slew are sign-off's
+# goals.
 signoff-w256: w256-layout w256-synth
-	$(MAKE) w256-floorplan-cut w256-grid-check
+	$(MAKE) w256-grid-check
+	$(MAKE) $(W256_AS_BUILT) w256-bumps-check
 	$(MAKE) $(W256_SIM_DIR)/eag_rvt.v
 	$(MAKE) $(W256_AS_BUILT) w256-power
 	signoff run $(W256_SIGNOFF_CONFIG) -j $(SIGNOFF_CORES)

@@ -1,10 +1,10 @@
 # RELEASE 1.5: THE FOUR-MACRO DERIVATIVE
 # Release 1.4's sources with the derivative's patches: one 256x256 macro a bank, the memory test on four
-# macros, REVISION 8 from four tie pairs and eight lanes only. As for releases 1.1 and 1.4, the copy is
+# macros, REVISION 9 from four tie pairs and eight lanes only. As for releases 1.1 and 1.4, the copy is
 # patched in a scratch folder and moved into place only when every hunk applied exactly.
 W256_SOURCE_DIR := build/w256/src
 W256_SOURCE_STAMP := build/w256/stamps/sources
-W256_REVISION := 8
+W256_REVISION := 9
 W256_SOURCE_INPUTS := $(ECO2_SOURCE_INPUTS) w256/rtl.patch w256/bench.patch
 
 $(W256_SOURCE_STAMP): $(W256_SOURCE_INPUTS) FORCE

@@ -26,6 +26,12 @@ W256_PLACE_STEPS ?= flow/w256_spares.tcl
 # fell to +36.8 ps at sign-off.
 W256_CTS_SETTINGS = $(LP_CTS_SETTINGS) READY_TAP_EARLIER=1
 
+# HOLD REPAIR
+# Hold repair is given the ECO's setup margin of 40 ps, so that it pads no path down into that margin. Without
+# it, the ECO's hold buffer on the ingress_valid port took the path into u_control.pass_open from over +40 to
+# +15.3 ps.
+W256_HOLD_REPAIR_ARGS = -hold_missed_only -setup_margin 40
+
 W256_MAKE = $(MAKE) --no-print-directory W256_INNER=1 MACRO_MASTER=fakeram7_256x256 \
   SYNTH_DIR=$(W256_SYNTH_DIR) DESIGN_JSON=$(W256_DESIGN_JSON) SYNTH_NETLIST_FILES=$(W256_SYNTH) \
   SYNTH_SRAM=fakeram7_256x256 SYNTH_DONT_TOUCH="$(W256_DONT_TOUCH)" \
@@ -36,7 +42,7 @@ W256_MAKE = $(MAKE) --no-print-directory W256_INNER=1 MACRO_MASTER=fakeram7_256x
   PIN_ACCESS_STRIP=$(W256_PIN_STRIP) STRAP_PERIOD_SHARES=2 BAND_FULL_CROSSINGS=1 \
   PLACE_STEPS="$(W256_PLACE_STEPS)" MACRO_PIN_STRIP=$(W256_PIN_STRIP) \
   CTS_STEPS="$(FLOW)/scan.tcl $(FLOW)/grade_cts.tcl $(FLOW)/lp_cts.tcl" CTS_SETTINGS='$(W256_CTS_SETTINGS)' $(W256_CTS_SETTINGS) \
-  ECO_STEPS=$(FLOW)/lp_eco.tcl ECO_KEEP_VT_WIRES=1 GLOBAL_ROUTE_ARGS="$(GRADE_GLOBAL_ROUTE_ARGS)" ROUTE_UPPER_ADJUSTMENT=0 \
+  ECO_STEPS=$(FLOW)/lp_eco.tcl ECO_KEEP_VT_WIRES=1 HOLD_REPAIR_ARGS="$(W256_HOLD_REPAIR_ARGS)" GLOBAL_ROUTE_ARGS="$(GRADE_GLOBAL_ROUTE_ARGS)" ROUTE_UPPER_ADJUSTMENT=0 \
   GDS_ALLOW_EMPTY=fakeram7_256x256 DETAILED_ROUTE_ARGS="$(W256_ROUTE_ARGS)"
 
 w256-floorplan: w256-synth
@@ -71,7 +77,8 @@ endif
 # OUTLINE AND PINS
 # The die, tracks and signal pins of the release 1.4 final layout, without its rows and macros. The cut is
 # committed, so that the derivative places without release 1.4's layout; cut again from it, it must come out
-# the same.
+# the same. Release 1.4's database no longer builds from this checkout (its netlist patch names the netlist
+# from before the early read), so sign-off leaves this check out.
 $(W256_DIR)/floorplan.def: $(W256_START_DEF) scripts/def_floorplan.py
 	@mkdir -p $(@D)
 	$(PYTHON) scripts/def_floorplan.py --def $< --no-rows --output $@
@@ -82,6 +89,30 @@ w256-floorplan-cut: $(W256_DIR)/floorplan.def
 	@echo "w256-floorplan-cut: PASS $(W256_FLOORPLAN_DEF) is the cut of $(W256_START_DEF)"
 
 .PHONY: w256-floorplan-cut
+
+# BUMP FEED POINTS
+# Sign-off's power sources with the bump grid at its worst phase for this layout, x and y in um from the die's
+# centre. The router's estimate over one repeat of the grid (make ir-estimate) put the worst VSS drop, 2.20%, at
+# x 44.3 to 45.7 um and y 20 um, where VDD reads 1.85%; VDD is worst at x 91.8 to 95.7 um and y 20 um with 2.18%.
+# The committed file is written from the final DEF and must come out the same.
+W256_BUMP_OFFSET = 45 20
+W256_BUMPS_CONFIG = signoff/bumps-w256.toml
+W256_BUMPS_TITLE = Release 1.4's outline, the grid $(word 1,$(W256_BUMP_OFFSET)) um east and $(word 2,$(W256_BUMP_OFFSET)) um \
+  north of the die's centre, the worst phase for the four-macro layout.
+
+$(W256_DIR)/feed-points.toml: $(W256_FINAL).def scripts/power_sources.py
+	$(PYTHON) scripts/power_sources.py --def $< --offset-x $(word 1,$(W256_BUMP_OFFSET)) \
+	  --offset-y $(word 2,$(W256_BUMP_OFFSET)) --toml --title "$(W256_BUMPS_TITLE)" > $@
+
+w256-bumps: $(W256_DIR)/feed-points.toml
+	cp $< $(W256_BUMPS_CONFIG)
+
+w256-bumps-check: $(W256_DIR)/feed-points.toml
+	@cmp -s $< $(W256_BUMPS_CONFIG) || { echo "w256-bumps-check: FAIL $(W256_BUMPS_CONFIG) differs from the feed" \
+	  "points of $(W256_FINAL).def"; exit 1; }
+	@echo "w256-bumps-check: PASS $(W256_BUMPS_CONFIG) holds the feed points of $(W256_FINAL).def"
+
+.PHONY: w256-bumps w256-bumps-check
 
 # EARLY SIGN-OFF
 w256-early: w256-place
