@@ -27,6 +27,14 @@ proc lp_setting {name default} {
   return $default
 }
 
+# Repair sizes the buffers and inverters of a shared net into the kit's
+# clock and hold cells too (a CKINVDCx20 on the memory test's mode fan-out
+# once stopped the trace below), so these count as buffers and inverters, as
+# in the project's scan shift check.
+proc buffer_or_inverter {inst} {
+  return [regexp {^(BUF|HB[0-9]|CKBUF|INV|CKINV)} [[$inst getMaster] getName]]
+}
+
 proc scan_next_inputs {net depth} {
   # Scan inputs on a net, through buffers and the inverter pairs of repair
   set found {}
@@ -37,7 +45,7 @@ proc scan_next_inputs {net depth} {
     set inst [$iterm getInst]
     if {[[$iterm getMTerm] getName] eq "SI"} {
       lappend found $iterm
-    } elseif {$depth > 0 && [regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+    } elseif {$depth > 0 && [buffer_or_inverter $inst]} {
       set out [[$inst findITerm Y] getNet]
       if {$out ne "NULL"} {
         lappend found {*}[scan_next_inputs $out [expr {$depth - 1}]]
@@ -82,7 +90,7 @@ proc trace_chain {block index} {
   set tail [$block findBTerm "scan_out\[$index\]"]
   set driver [[$tail getNet] getFirstOutput]
   while {$driver ne "NULL" && [[$driver getInst] findITerm QN] eq "NULL" &&
-         [regexp {^(BUF|INV)} [[[$driver getInst] getMaster] getName]] &&
+         [buffer_or_inverter [$driver getInst]] &&
          [llength [[$tail getNet] getITerms]] + [llength [[$tail getNet] getBTerms]] == 2} {
     set tail [[$driver getInst] findITerm A]
     set driver [[$tail getNet] getFirstOutput]
@@ -99,7 +107,7 @@ proc trace_chain {block index} {
       set reached 1
       break
     }
-    if {![regexp {^(BUF|INV)} [[[$source getInst] getMaster] getName]]} {
+    if {![buffer_or_inverter [$source getInst]]} {
       break
     }
     set net [[[$source getInst] findITerm A] getNet]
@@ -407,7 +415,7 @@ proc reorder_scan_chains {clock_chains first_stage_patterns chain_max leaf_windo
   while {$again} {
     set again 0
     foreach inst [$block getInsts] {
-      if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]] || [$inst isFixed]} {
+      if {![buffer_or_inverter $inst] || [$inst isFixed]} {
         continue
       }
       set out [[$inst findITerm Y] getNet]
