@@ -27,13 +27,20 @@ AREA_SOUTH_MOUTH = 2 8
 AREA_EDGE_REGION_DENSITY = 0.45
 
 # TREE
-# Release 1.3's tree settings with two changes for the denser band (run area-1). The leaf clusters span up to
-# 25 um, the flow's own bound, in place of 20 um, and the leaves may also take the SLVT BUFx2 and BUFx3, which
-# drive the smaller clusters within the tree's 40 ps slew aim. Together they took 0.43 mW off the logic power on
-# the power virus, with the clock slew at sign-off at 43.7 ps.
+# Release 1.3's tree settings with two changes for the denser band (run area-1) and a third for the early read.
+# The leaf clusters span up to 25 um, the flow's own bound, in place of 20 um, and the leaves may also take the
+# SLVT BUFx2 and BUFx3, which drive the smaller clusters within the tree's 40 ps slew aim. Together they took
+# 0.43 mW off the logic power on the power virus, with the clock slew at sign-off at 43.7 ps.
 AREA_LEAF_BUFFERS = BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL $(LP_LEAF_BUFFERS)
+
+# The tree's inner levels may also take the SLVT BUFx6f. With the early read at the bank slot the logic power
+# read 18.149 mW on release 1.3's tree cells, over the 18.10 mW goal; with BUFx6f the clock buffers drew
+# 0.13 mW less and the logic power read 18.030 mW, with the mean insertion at 187.5 ps and the port-register skew
+# at 47.8 ps (run area-repair-2).
+AREA_TREE_BUFFERS = BUFx6f_ASAP7_75t_SL $(LP_TREE_BUFFERS)
+AREA_TREE_SETTINGS = $(subst CTS_BUFFERS="$(LP_TREE_BUFFERS)",CTS_BUFFERS="$(AREA_TREE_BUFFERS)",$(LP_CTS_SETTINGS))
 AREA_CTS_SETTINGS = $(subst CTS_LEAF_BUFFERS="$(LP_LEAF_BUFFERS)",CTS_LEAF_BUFFERS="$(AREA_LEAF_BUFFERS)",\
-  $(subst CTS_CLUSTER_DIAMETER=20,CTS_CLUSTER_DIAMETER=25,$(LP_CTS_SETTINGS)))
+  $(subst CTS_CLUSTER_DIAMETER=20,CTS_CLUSTER_DIAMETER=25,$(AREA_TREE_SETTINGS)))
 
 # SPARES AND TIE PAIRS
 # Release 1.1's rule through release 1.5's step: a cluster of release 1.4's cells in each 40 um square of the
@@ -45,9 +52,18 @@ AREA_PIN_STRIP = 4
 # M1 and M2 over its pair and a metal revision needs only V1 and M2.
 
 # POWER GRID
-# The bump grid's offset in y from the die's centre, um, chosen by the outline trial's IR estimate. A multiple
-# of the M8 strap pitch (5 um) leaves the grid as it is and moves only the feed points.
-AREA_BUMP_OFFSET ?= 0
+# The bump grid's offset from the die's centre, um, in y (AREA_BUMP_OFFSET) and in x, at which sign-off feeds the
+# grid: the worst phase of the router's estimate over one repeat of the bump grid, where the VSS drop peaks
+# (run area-repair-2). The VDD drop peaks at another phase, 47.5 um further east, which only the estimate
+# covers. The offsets move only the feed points, since the M8 and M9 straps follow the die.
+AREA_BUMP_OFFSET ?= 42.5
+AREA_BUMP_OFFSET_X ?= -5
+
+# At the bump grid's worst phase the west end of the band lies about 80 um from the nearest bump of either rail,
+# and the drop there came to 2.62% on VDD and 2.61% on VSS, over the ingress port and hold buffers below the
+# westmost macro (run area-repair-2). The tree stage first adds local M5 and M7 pairs there (flow/area_straps.tcl).
+# They answer this die's worst phase, so a layout at another height goes without them.
+AREA_STRAP_STEPS = $(if $(filter 110.97,$(AREA_HEIGHT)),$(FLOW)/area_straps.tcl)
 
 # The netlist is named, since the outer make exports release 1.0's. The pin placer is never called: every pin
 # comes from the floorplan DEF and stays locked.
@@ -60,7 +76,7 @@ AREA_MAKE = $(MAKE) --no-print-directory AREA_INNER=1 \
   FLOORPLAN_MACROS_TCL=flow/area_rows.tcl PLACE_PINS=0 CHANNEL_SOUTH_MOUTH="$(AREA_SOUTH_MOUTH)" \
   EDGE_REGION_DENSITY=$(AREA_EDGE_REGION_DENSITY) \
   PLACE_STEPS=flow/w256_spares.tcl MACRO_PIN_STRIP=$(AREA_PIN_STRIP) REVISION_PREFIX=area \
-  CTS_STEPS="$(FLOW)/scan.tcl $(FLOW)/grade_cts.tcl $(FLOW)/lp_cts.tcl" CTS_SETTINGS='$(AREA_CTS_SETTINGS)' $(AREA_CTS_SETTINGS) \
+  CTS_STEPS="$(strip $(AREA_STRAP_STEPS) $(FLOW)/scan.tcl $(FLOW)/grade_cts.tcl $(FLOW)/lp_cts.tcl)" CTS_SETTINGS='$(AREA_CTS_SETTINGS)' $(AREA_CTS_SETTINGS) \
   ECO_STEPS=$(FLOW)/lp_eco.tcl ECO_KEEP_VT_WIRES=1 GLOBAL_ROUTE_ARGS="$(GRADE_GLOBAL_ROUTE_ARGS)" ROUTE_UPPER_ADJUSTMENT=0 \
   DETAILED_ROUTE_ARGS="$(AREA_ROUTE_ARGS)"
 
@@ -96,7 +112,9 @@ endif
 # FLOORPLAN DEF
 # Written from release 1.6's final DEF at AREA_HEIGHT. The committed one lets release 1.7 place without
 # release 1.6's layout; written again from that layout, it must come out the same. Callers that have release
-# 1.6's layout already take it as built (make -o), so that its stages are not judged here.
+# 1.6's layout already take it as built (make -o), so that its stages are not judged here. Release 1.6's final
+# database no longer builds from these sources, so sign-off leaves this check out and takes the committed
+# floorplan as its frozen reference; the check passed at commit 6d8318f.
 $(AREA_DIR)/floorplan-cut.def: $(AREA_START_DEF) scripts/area_floorplan.py scripts/def_floorplan.py
 	@mkdir -p $(@D)
 	$(PYTHON) scripts/area_floorplan.py --def $< --height $(AREA_HEIGHT) --output $@
@@ -115,13 +133,14 @@ area-early: area-place
 .PHONY: area-early
 
 # BUMP FEED POINTS
-# Sign-off's power sources for the die of a layout, with the bump grid AREA_BUMP_OFFSET um above the die's
-# centre: the committed file is written from the final DEF and must come out the same.
+# Sign-off's power sources for the die of a layout, with the bump grid AREA_BUMP_OFFSET_X um east and
+# AREA_BUMP_OFFSET um north of the die's centre: the committed file is written from the final DEF and must come
+# out the same.
 AREA_BUMPS_CONFIG = signoff/bumps-area.toml
 
 $(AREA_DIR)/bumps.toml: $(AREA_FINAL).def scripts/power_sources.py
-	$(PYTHON) scripts/power_sources.py --def $< --offset-y $(AREA_BUMP_OFFSET) --toml \
-	  --title "The outline of release 1.7, the grid $(AREA_BUMP_OFFSET) um above the die's centre." > $@
+	$(PYTHON) scripts/power_sources.py --def $< --offset-x $(AREA_BUMP_OFFSET_X) --offset-y $(AREA_BUMP_OFFSET) --toml \
+	  --title "The outline of release 1.7, the grid $(AREA_BUMP_OFFSET_X) um east and $(AREA_BUMP_OFFSET) um north of the die's centre, the worst phase for the drop." > $@
 
 area-bumps-check: $(AREA_DIR)/bumps.toml
 	@cmp -s $< $(AREA_BUMPS_CONFIG) || { echo "area-bumps-check: FAIL $(AREA_BUMPS_CONFIG) differs from the feed points of $(AREA_FINAL).def"; exit 1; }

@@ -37,7 +37,7 @@ area-check-placed: $(AREA_PLACED).def
 .PHONY: area-check-floorplan area-check-placed
 
 # REVISION TIE PAIRS
-# Release 1.4's rule at REVISION 5: each gate abuts its pair with the used cell outermost. The placed layout is
+# Release 1.4's rule at REVISION 7: each gate abuts its pair with the used cell outermost. The placed layout is
 # checked for places and connections only, since it has no wiring yet.
 AREA_TIE_CHECK = $(PYTHON) scripts/check_tie_pairs.py --lef-dir $(PLATFORM_DIR)/lef --prefix area_ \
   --revision $(AREA_REVISION) --abut-gate
@@ -108,13 +108,12 @@ area-checks: area-layout area-synth
 .PHONY: area-checks
 
 # SIGN-OFF
-# Release 1.7: the committed floorplan and bump feed points against the layouts that they come from, the scan
-# netlist, the power by class, the sign-off run, the checks on the netlist with release 1.3's bounds
-# (ingress_ready at least 30 ps, at most 1,900 hold buffers with the scan class at most 593), the equivalence with
-# release 1.7's RTL, the status-copy run and the hand-off views. Clock insertion, skew and slew are sign-off's
+# Release 1.7: the committed bump feed points against the layout that they come from, the scan netlist, the power
+# by class, the sign-off run, the checks on the netlist with release 1.3's bounds (ingress_ready at least 30 ps, at
+# most 1,900 hold buffers with the scan class at most 593), the equivalence with release 1.7's RTL, the
+# status-copy run and the hand-off views. Clock insertion, skew and slew are sign-off's
 # goals. The BIST runs on the final netlist are sign-off's gatesim runs of the bench.
 signoff-area: area-layout area-synth
-	$(MAKE) -o $(ECO3_FINAL).def -o $(ECO3_FINAL).odb area-floorplan-cut
 	$(MAKE) $(AREA_AS_BUILT) area-bumps-check
 	$(MAKE) $(AREA_SIM_DIR)/eag_rvt.v
 	$(MAKE) $(AREA_AS_BUILT) area-power

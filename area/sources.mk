@@ -1,10 +1,10 @@
 # RELEASE 1.7: AREA RECOVERY OF THE 900 MHZ PART
-# Release 1.6's patched sources with one more patch: REVISION 5 from four tie pairs of the top level, as in
-# release 1.5, and the bench's REVISION at 5. As for the earlier releases, the copy is patched in a scratch
+# Release 1.6's patched sources with one more patch: REVISION 7 from four tie pairs of the top level, as in
+# release 1.5, and the bench's REVISION at 7. As for the earlier releases, the copy is patched in a scratch
 # folder and moved into place only when every hunk applied exactly.
 AREA_SOURCE_DIR := build/area/src
 AREA_SOURCE_STAMP := build/area/stamps/sources
-AREA_REVISION := 5
+AREA_REVISION := 7
 AREA_SOURCE_INPUTS := $(ECO3_SOURCE_INPUTS) area/rtl.patch area/bench.patch
 
 $(AREA_SOURCE_STAMP): $(AREA_SOURCE_INPUTS) FORCE

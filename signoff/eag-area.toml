@@ -2,7 +2,7 @@ include = ["signoff/eag-area.limits.toml", "signoff/common.toml", "signoff/bumps
 design = "area/design.json"
 
 # Release 1.7 lays release 1.6's function out anew at 900 MHz in a smaller outline, from the synthesis of its own
-# RTL (release 1.6's with REVISION 5 from four tie pairs), the reference of its equivalence.
+# RTL (release 1.6's with REVISION 7 from four tie pairs), the reference of its equivalence.
 #
 # DEPARTURE FROM THE REQUIREMENTS
 # The requirements' outline rule (3:2 at 54% starting utilization) binds releases 1.0 to 1.6, whose outline stays
@@ -54,9 +54,12 @@ macro_mw.fakeram_256x128 = 0.79
 
 # FROZEN
 # The smaller outline keeps release 1.6's ports and their order along each edge. The outline, pin places, rows,
-# placement, clock tree and scan order are its own.
+# placement, clock tree and scan order are its own. The reference is the committed floorplan, which holds release
+# 1.6's ports in their order along each edge (area-floorplan-cut found it equal to the floorplan written from
+# release 1.6's final layout at commit 6d8318f), because release 1.6's final database no longer builds from the
+# sources at hand.
 [frozen]
-start = "build/eco3/results/eco3_final.def"
+start = "area/floorplan.def"
 keep = ["ports", "pin_order"]
 reason = "release 1.7 takes release 1.6's ports and pin order into a smaller outline of its own"
 

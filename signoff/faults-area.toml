@@ -186,16 +186,16 @@ command = "python3 scripts/ir_worst.py tests/faults/ir_sample"
 says = "FAIL VSS"
 
 # REVISION TIE PAIRS
-# Bit 1 moved onto its TIEHI, as a metal revision would move it: the pairs then read 7, the code kept for
-# release 1.7's next metal fix.
+# Bit 1 moved back onto its TIELO, as a metal revision would move it: the pairs then read 5, the first code of
+# release 1.7.
 [[fault]]
 name = "tie_wrong_revision"
 build = "python3 tests/faults/damage_def.py build/area/backend/results/7_final.def flip-tie --prefix area_ --bit 1"
 command = "make -o build/area/backend/results/7_final.def area-check-ties"
-says = "FAIL 1: area_revision_1_high is used, so the bit reads 1, where REVISION 5 gives 0"
+says = "FAIL 1: area_revision_1_low is used, so the bit reads 0, where REVISION 7 gives 1"
 needs = ["build/area/backend/results/7_final.def"]
 
-# REVISION 5 has bit 0 on its TIEHI, so bit 0's TIELO is the unused cell that goes missing.
+# REVISION 7 has bit 0 on its TIEHI, so bit 0's TIELO is the unused cell that goes missing.
 [[fault]]
 name = "tie_unused_removed"
 build = "python3 tests/faults/damage_def.py build/area/backend/results/7_final.def drop-tie --prefix area_ --bit 0"
