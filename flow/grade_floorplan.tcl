@@ -115,7 +115,40 @@ set east_edge [expr {$east_edge + $halo_x}]
 set band_top [expr {$macro_y - $halo_y}]
 edge_region west $::env(WEST_EDGE_CELLS) ingress_* \
   [list [$core xMin] [$core yMin] $west_edge [$core yMax]] [list $west_edge [$core yMin] $band_top 1]
-edge_region east $::env(EAST_EDGE_CELLS) egress_* \
+
+# EGRESS READ LOGIC
+# The egress registers alone fill the east zone at the placement density, so
+# the head and slot multiplexers beside them went into the channel west of the
+# east macro, and their slot wires back across the macro overflowed the gcells
+# at its pin edge. EGRESS_LOGIC_REGION=1 puts every cell that drives or reads
+# an egress register's data into the east region, which then runs further
+# along the band.
+set east_cells $::env(EAST_EDGE_CELLS)
+if {[info exists ::env(EGRESS_LOGIC_REGION)] && $::env(EGRESS_LOGIC_REGION)} {
+  set egress_logic [dict create]
+  foreach pattern $::env(EAST_EDGE_CELLS) {
+    foreach inst [$block getInsts] {
+      if {![string match $pattern [$inst getName]] || [$inst findITerm CLK] eq "NULL"} {
+        continue
+      }
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [[$iterm getMTerm] getName] in {CLK SE SI}} {
+          continue
+        }
+        foreach other [$net getITerms] {
+          set cell [$other getInst]
+          if {[$cell findITerm CLK] eq "NULL" && ![[$cell getMaster] isBlock]} {
+            dict set egress_logic [string map {\\ \\\\ [ \\[ ] \\] * \\* ? \\?} [$cell getName]] 1
+          }
+        }
+      }
+    }
+  }
+  set east_cells [concat $east_cells [dict keys $egress_logic]]
+  puts "floorplan: [dict size $egress_logic] cells beside the egress registers join the east region"
+}
+edge_region east $east_cells egress_* \
   [list $east_edge [$core yMin] [$core xMax] [$core yMax]] [list $east_edge [$core yMin] $band_top -1]
 
 # TAPS AND KEEP-OUTS

@@ -22,6 +22,9 @@ report_tns -max -digits 1
 # matches; the lane loop is split by the stage that it ends in. The flow's
 # constraints leave scan_en free, and sign-off holds it in func and bist.
 proc path_class {start end start_clock end_clock} {
+  if {$start_clock eq "" || $end_clock eq ""} {
+    return "unclocked port (reset)"
+  }
   if {$start_clock ne $end_clock} {
     return "APB crossing"
   }
@@ -59,6 +62,15 @@ proc path_class {start end start_clock end_clock} {
   return "other"
 }
 
+# A reset port has no clock, and its paths to the reset stages come within
+# the window once they are long.
+proc clock_name {clock} {
+  if {$clock eq ""} {
+    return ""
+  }
+  return [get_full_name $clock]
+}
+
 set window 150
 set paths [find_timing_paths -path_delay max -scenes SS -group_path_count 100000 -endpoint_path_count 1 \
   -slack_max $window -sort_by_slack]
@@ -70,8 +82,8 @@ foreach path $paths {
   set start [get_full_name [get_property $path startpoint]]
   set end [get_full_name [get_property $path endpoint]]
   set slack [get_property $path slack]
-  set start_clock [get_full_name [get_property $path startpoint_clock]]
-  set end_clock [get_full_name [get_property $path endpoint_clock]]
+  set start_clock [clock_name [get_property $path startpoint_clock]]
+  set end_clock [clock_name [get_property $path endpoint_clock]]
   set class [path_class $start $end $start_clock $end_clock]
   if {![dict exists $worst $class] || $slack < [dict get $worst $class]} {
     dict set worst $class $slack

@@ -19,7 +19,15 @@ GRADE_MAKE = $(MAKE) --no-print-directory GRADE_INNER=1 \
   SDC_FILE=$(GRADE_SDC_DIR)/eag.sdc LAYOUT_EXTRA_INPUTS="$(wildcard constraints/*.sdc) $(GRADE_FLOORPLAN_DEF)" \
   LAYOUT_DIR=$(GRADE_DIR)/layout BACKEND_DIR=$(GRADE_DIR)/backend \
   FLOORPLAN_SCRIPT=$(FLOW)/grade_floorplan.tcl FLOORPLAN_DEF=$(GRADE_FLOORPLAN_DEF) \
-  CTS_STEPS=$(FLOW)/grade_cts.tcl GLOBAL_ROUTE_ARGS="$(GRADE_GLOBAL_ROUTE_ARGS)"
+  CTS_STEPS="$(GRADE_CTS_STEPS)" CTS_SETTINGS='$(GRADE_CTS_SETTINGS)' $(GRADE_CTS_SETTINGS) \
+  GLOBAL_ROUTE_ARGS="$(GRADE_GLOBAL_ROUTE_ARGS)" EGRESS_LOGIC_REGION=1
+
+# TREE STEPS
+# Release 1.3's chains dealt by clock leaf follow the grade's own steps: with the chains as stitched by location,
+# the shift paths took 1,259 hold buffers and the grade 2,880 in all, over release 1.1's 2,823. Release 1.3's trim
+# of the mean insertion is left out, since the grade has no insertion target: its target lies beyond any arrival.
+GRADE_CTS_STEPS = $(FLOW)/scan.tcl $(FLOW)/grade_cts.tcl $(FLOW)/lp_cts.tcl
+GRADE_CTS_SETTINGS = CTS_MEAN_TARGET=1000
 
 # The grade's global route left 2 gcell edges over capacity in the strip above the macro row, 58 wires on 56
 # tracks, once the router stopped its rounds early.
@@ -27,8 +35,10 @@ GRADE_GLOBAL_ROUTE_ARGS = -congestion_iterations 100
 
 # OUTLINE AND PINS
 # The outline, rows, tracks, macro row and signal pins of the release 1.1 final layout, cut from its DEF. The
-# cut is committed, so that the grade places without the release 1.1 layout; it is cut again from that layout
-# and must come out the same.
+# cut is committed, so that the grade places without the release 1.1 layout, and it is the reference of
+# sign-off's frozen check. The rule below cuts it again from that layout, which must come out the same; it runs
+# only where release 1.1's layout builds, since its netlist patch names the cells of a netlist synthesized
+# before the early read.
 $(GRADE_DIR)/floorplan.def: $(GRADE_START_DEF) scripts/def_floorplan.py
 	@mkdir -p $(@D)
 	$(PYTHON) scripts/def_floorplan.py --def $< --macros fakeram_256x128 --output $@
@@ -99,6 +109,24 @@ grade-equivalence: $(GRADE_FOLDED)
 
 
 .PHONY: grade-check-floorplan grade-equivalence
+
+# BUMP FEED POINTS
+# Sign-off's power sources for the outline, with the bump grid at the phase where the IR estimate of the routed
+# grade read its worst drop (make ir-estimate over one repeat of the grid), GRADE_BUMP_OFFSET_X and _Y um from
+# the die's centre. The committed file is written from the final DEF and must come out the same.
+GRADE_BUMPS_CONFIG = signoff/bumps-1g.toml
+GRADE_BUMP_OFFSET_X = 45
+GRADE_BUMP_OFFSET_Y = 30
+
+$(GRADE_DIR)/bumps.toml: $(GRADE_FINAL).def scripts/power_sources.py FORCE
+	$(PYTHON) scripts/power_sources.py --def $< --offset-x $(GRADE_BUMP_OFFSET_X) --offset-y $(GRADE_BUMP_OFFSET_Y) --toml \
+	  --title "The outline of release 1.1, the grid at the grade's worst phase, $(GRADE_BUMP_OFFSET_X) um east and $(GRADE_BUMP_OFFSET_Y) um north of the die's centre." > $@
+
+grade-bumps-check: $(GRADE_DIR)/bumps.toml
+	@cmp -s $< $(GRADE_BUMPS_CONFIG) || { echo "grade-bumps-check: FAIL $(GRADE_BUMPS_CONFIG) differs from the feed points of $(GRADE_FINAL).def"; exit 1; }
+	@echo "grade-bumps-check: PASS $(GRADE_BUMPS_CONFIG) holds the feed points of $(GRADE_FINAL).def"
+
+.PHONY: grade-bumps-check
 
 # EARLY SIGN-OFF
 # The grade placed from its own synthesis in the release 1.1 outline, and sign-off's early run on it, in CI.

@@ -1,4 +1,4 @@
-include = ["signoff/eag-1g.limits.toml", "signoff/common.toml", "signoff/bumps.toml", "signoff/faults-1g.toml"]
+include = ["signoff/eag-1g.limits.toml", "signoff/common.toml", "signoff/bumps-1g.toml", "signoff/faults-1g.toml"]
 design = "grade/design.json"
 
 [files]
@@ -35,9 +35,12 @@ output_ns = [0.0, 0.45]
 
 # FROZEN
 # The grade takes the place of release 1.1 in the same tile slot, so its ports, pins, pin order and outline
-# are those of the release 1.1 final layout. Placement is free.
+# are those of the release 1.1 final layout. Placement is free. The reference is the committed cut of that
+# layout (outline, rows, macros and signal pins), which equalled a fresh cut of it at the release 1.2 commit:
+# release 1.1's netlist patch names the cells of a netlist synthesized before the early read, so its layout
+# no longer builds from this tree.
 [frozen]
-start = "build/eco1/results/eco1_final.def"
+start = "grade/floorplan.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 reason = "the 1.0 GHz grade drops into the tile slot of release 1.1 and must match its footprint and pins"
 
