@@ -1,6 +1,6 @@
 .DEFAULT_GOAL := all
 .DELETE_ON_ERROR:
-.PHONY: all layout floorplan pdn place check-floorplan picture clean-layout gates model-check lanes-check bench eco-bench mutants early test ci handoff signoff equivalence-placed FORCE
+.PHONY: all layout floorplan pdn place check-floorplan picture clean-layout gates model-check lanes-check bench eco-bench mutants early test ci handoff signoff signoff-eag equivalence-placed FORCE
 
 BUILD ?= build
 LAYOUT_DIR ?= $(BUILD)/layout
@@ -40,7 +40,8 @@ export EDGE_REGION_DENSITY = 0.35
 FLOORPLAN_SETTINGS = $(CORE_UTILIZATION) $(DIE_ASPECT_RATIO) $(CORE_MARGIN) $(MACRO_CHANNEL) \
   $(MACRO_ROWS_HALO_X) $(MACRO_ROWS_HALO_Y) $(PLACE_SITE) $(TAP_CELL_NAME) $(TAP_DISTANCE) $(MACRO_GROUPS) \
   $(SCAN_EXCLUDE) $(WEST_EDGE_CELLS) $(EAST_EDGE_CELLS) $(EDGE_REGION_DENSITY)$(if $(READY_COPY), READY_COPY=$(READY_COPY))$(if $(MACRO_CHANNEL_WIDTH), \
-  MACRO_CHANNEL_WIDTH=$(MACRO_CHANNEL_WIDTH))$(if $(CHANNEL_SOUTH_MOUTH), CHANNEL_SOUTH_MOUTH=$(CHANNEL_SOUTH_MOUTH))
+  MACRO_CHANNEL_WIDTH=$(MACRO_CHANNEL_WIDTH))$(if $(CHANNEL_SOUTH_MOUTH), CHANNEL_SOUTH_MOUTH=$(CHANNEL_SOUTH_MOUTH))$(if $(EGRESS_LOGIC_REGION), \
+  EGRESS_LOGIC_REGION=$(EGRESS_LOGIC_REGION))
 
 # ROUTING LAYERS
 export MIN_ROUTING_LAYER = M2
@@ -153,7 +154,7 @@ lanes-check:
 	@echo "PASS LANES 4 and 8 elaborate, 5 to 7 stop"
 
 test: model-check lanes-check bench eco-bench grade-bench eco-stall-saturation eco2-bench w256-lanes-check w256-bench \
-  eco3-bench area-bench
+  eco3-bench area-bench full-bench
 
 # The release 1.1 bench, on the patched RTL, and the same bench at the grade's 1.000 ns clock
 eco-bench: eco-sources
@@ -162,15 +163,13 @@ eco-bench: eco-sources
 grade-bench: eco-sources
 	signoff run $(GRADE_SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench --out $(SIGNOFF_DIR)/bench-1g
 
-# The landing checks: the bench, its coverage and its mutants, the flow through placement with its gates, the
-# equivalence of the placed netlist and the early sign-off run on it, the early run on the grade's placement, the
-# chain check and the early run on release 1.3's placement, release 1.4's synthesis, and release 1.7's placement
-# with its floorplan, chain and tie-pair checks and the early run on it. Release 1.5's placement and its checks
-# are left to make signoff, so that CI keeps to about 20 minutes. The netlist patches of releases 1.1 and 1.4 and
-# the metal stages of release 1.6 are written in the names of netlists synthesized before the early read at the
-# bank slot, so CI no longer runs them.
-ci: test mutants place gates check-floorplan equivalence-placed early grade-early lp-check-placed lp-early \
-  eco2-synth area-check-placed area-check-ties-placed area-early
+# The landing checks: the benches, release 1.0's coverage and mutants, the shared flow through placement with its
+# gates, the equivalence of the placed netlist and the early sign-off run on it, the early run on the grade's
+# placement, and the placements of both eight-macro parts with their floorplan, chain and tie-pair checks and the
+# early runs on them. The derivative's placement and its checks are left to make signoff, so that CI keeps to
+# about half an hour.
+ci: test mutants place gates check-floorplan equivalence-placed early grade-early full-early full-check-placed \
+  full-check-ties-placed area-check-placed area-check-ties-placed area-early
 
 # HAND-OFF VIEWS
 include flow/handoff.mk
@@ -215,6 +214,10 @@ include area/sources.mk
 -include area/area.mk
 -include area/checks.mk
 
+# 900 MHZ EIGHT-MACRO PART IN THE OLD OUTLINE
+# Release 1.6's function at REVISION 6, laid out anew by release 1.7's flow in release 1.6's outline and pins.
+-include full/full.mk
+
 # Bench checks on the patched RTL that the sign-off bench cannot hold
 include tests/bench/bench.mk
 
@@ -237,21 +240,26 @@ disk-check:
 .PHONY: disk-check
 
 # SIGN-OFF
-# From a clean checkout this builds every stage to the GDS, ECO included, runs the sign-off command and then
-# the project's own checks on the final layout: scan shift, the four-state reset run, the SLVT share and the
-# ten worst IR instances of each rail, and writes the hand-off views. The scan netlist is written first, because
-# the planted faults of the scan shift and reset runs read it.
-signoff: disk-check $(BACKEND_RESULTS)/7_final.gds $(SIM_NETLIST_RVT)
+# From a clean checkout this builds the four parts of release 1.8 to the GDS, runs the sign-off command on each
+# with its planted faults, then the project's own checks, and writes the hand-off views. The ECO stages of
+# releases 1.1, 1.4 and 1.6 and the rehearsal name cells of netlists synthesized before the rate repair, so they
+# and the layouts of releases 1.0 to 1.7 are built at release 1.7's commit, 6d8318f.
+signoff: disk-check
+	$(MAKE) signoff-full
+	$(MAKE) signoff-area
+	$(MAKE) signoff-w256
+	$(MAKE) signoff-1g
+
+# The shared flow on the RTL at this commit in release 1.0's outline, which is no part: the same checks on its
+# final layout (scan shift, the four-state reset run, the SLVT share and the ten worst IR instances of each rail)
+# and its hand-off views. The scan netlist is written first, because the planted faults of the scan shift and
+# reset runs read it.
+signoff-eag: disk-check $(BACKEND_RESULTS)/7_final.gds $(SIM_NETLIST_RVT)
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES)
 	$(MAKE) scan-shift xcheck
 	$(PYTHON) scripts/slvt_share.py $(BACKEND_RESULTS)/7_final.def
 	$(PYTHON) scripts/ir_worst.py $(SIGNOFF_DIR)/eag/ir
 	$(MAKE) handoff
-	$(MAKE) signoff-eco1
-	$(MAKE) signoff-1g
-	$(MAKE) signoff-w256
-	$(MAKE) signoff-eco3
-	$(MAKE) signoff-area
 
 # Release 1.1: the ECO on the release 1.0 database, its sign-off, the same checks on its netlist, its
 # equivalence with the changed RTL and its hand-off views.
@@ -283,7 +291,7 @@ GRADE_SIGNOFF_CONFIG = signoff/eag-1g.toml
 GRADE_HOLD_BUFFERS_MAX = 2823
 
 signoff-1g: grade-layout
-	$(MAKE) grade-floorplan-cut
+	$(MAKE) grade-bumps-check
 	$(MAKE) $(GRADE_SIM_DIR)/eag_rvt.v
 	signoff run $(GRADE_SIGNOFF_CONFIG) -j $(SIGNOFF_CORES)
 	$(MAKE) -o $(GRADE_FINAL).def -o $(GRADE_SIM_DIR)/eag_rvt.v grade-scan-shift grade-xcheck grade-check-floorplan
@@ -294,7 +302,6 @@ signoff-1g: grade-layout
 	$(MAKE) -o $(GRADE_FINAL).odb grade-equivalence
 	$(MAKE) eco-bench-checks
 	$(MAKE) handoff-1g
-	$(MAKE) signoff-lp
 
 .PHONY: signoff-1g
 
