@@ -66,9 +66,9 @@ handoff-eco1:
 	@test -n "$(ECO_FINAL)" || { echo "handoff-eco1: the ECO layout stage is not part of this build"; exit 1; }
 	$(MAKE) --no-print-directory handoff $(HANDOFF_ECO1)
 
-# RELEASE 1.2
+# RELEASE 1.8: THE 1.0 GHZ GRADE
 # The 1.0 GHz grade's views, timed at 1.000 ns from its own constraints and sign-off run.
-HANDOFF_GRADE = HANDOFF_RELEASE=1.2 HANDOFF_GOAL=handoff-1g HANDOFF_DIR=$(BUILD)/handoff-1g \
+HANDOFF_GRADE = HANDOFF_RELEASE=1.8 HANDOFF_GOAL=handoff-1g HANDOFF_DIR=$(BUILD)/handoff-1g \
   HANDOFF_LAYOUT=$(GRADE_FINAL) SIGNOFF_RUN=$(SIGNOFF_DIR)/eag-1g HANDOFF_SDC_DIR=$(GRADE_SDC_DIR) \
   HOTSPOT_RECORD=$(GRADE_HOTSPOT_RECORD)
 
@@ -103,15 +103,20 @@ handoff-eco3:
 	@test -n "$(ECO3_FINAL)" || { echo "handoff-eco3: the release 1.6 layout stage is not part of this build"; exit 1; }
 	$(MAKE) --no-print-directory -o $(ECO3_FINAL).gds handoff $(HANDOFF_ECO3)
 
-# RELEASE 1.7
-# The smaller outline's views, from its own sign-off run, in release 1.6's constraints. Its placement and grid
-# are its own, and so is its hot-spot record.
-HANDOFF_AREA = HANDOFF_RELEASE=1.7 HANDOFF_GOAL=handoff-area HANDOFF_DIR=$(BUILD)/handoff-area \
-  HANDOFF_LAYOUT=$(AREA_FINAL) SIGNOFF_RUN=$(SIGNOFF_DIR)/eag-area HOTSPOT_RECORD=runs/area-ir-1.rst
+# RELEASE 1.8: THE EIGHT-MACRO PARTS
+# The views of both outlines, each from its own sign-off run, in release 1.6's constraints. Placement and grid
+# are each layout's own, and so is its hot-spot record.
+HANDOFF_AREA = HANDOFF_RELEASE=1.8 HANDOFF_GOAL=handoff-area HANDOFF_DIR=$(BUILD)/handoff-area \
+  HANDOFF_LAYOUT=$(AREA_FINAL) SIGNOFF_RUN=$(SIGNOFF_DIR)/eag-area HOTSPOT_RECORD=runs/area-repair-2.rst
+HANDOFF_FULL = HANDOFF_RELEASE=1.8 HANDOFF_GOAL=handoff-full HANDOFF_DIR=$(BUILD)/handoff-full \
+  HANDOFF_LAYOUT=$(FULL_FINAL) SIGNOFF_RUN=$(SIGNOFF_DIR)/eag-full HOTSPOT_RECORD=runs/full-repair-1.rst
 
 handoff-area:
 	@test -n "$(AREA_FINAL)" || { echo "handoff-area: the release 1.7 layout stage is not part of this build"; exit 1; }
 	$(MAKE) --no-print-directory -o $(AREA_FINAL).gds handoff $(HANDOFF_AREA)
+
+handoff-full:
+	$(MAKE) --no-print-directory -o $(FULL_FINAL).gds handoff $(HANDOFF_FULL)
 
 # STANDALONE SDC CHECK
 # Each hand-off SDC is read alone in the static timer with the hand-off netlist and parasitics, at each corner.
@@ -204,5 +209,5 @@ handoff-manifest:
 	} > $(HANDOFF_DIR)/MANIFEST.txt
 	@cat $(HANDOFF_DIR)/MANIFEST.txt
 
-.PHONY: handoff handoff-eco1 handoff-1g handoff-lp handoff-eco2 handoff-eco3 handoff-area check-handoff-sdc \
+.PHONY: handoff handoff-eco1 handoff-1g handoff-lp handoff-eco2 handoff-eco3 handoff-area handoff-full check-handoff-sdc \
   handoff-manifest

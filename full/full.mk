@@ -90,7 +90,7 @@ full-early: full-place
 	signoff run $(FULL_SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --early $(FULL_PLACED).def --out $(SIGNOFF_DIR)/early-full
 
 full-bench: full-sources
-	signoff run $(FULL_SIGNOFF_CONFIG) -j 4 --only lock,design,bench --out $(SIGNOFF_DIR)/bench-full
+	signoff run $(FULL_SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench --out $(SIGNOFF_DIR)/bench-full
 
 .PHONY: full-synth full-place full-cts full-layout full-picture full-early full-bench
 
@@ -179,5 +179,6 @@ signoff-full: full-scan-netlist full-synth
 	  --scan-max $(AREA_SCAN_HOLD_BUFFERS_MAX)
 	$(MAKE) $(FULL_AS_BUILT) full-equivalence
 	$(MAKE) full-status-copy
+	$(MAKE) $(FULL_AS_BUILT) handoff-full
 
 .PHONY: full-checks signoff-full

@@ -10,7 +10,7 @@ GRADE_RESULTS = $(GRADE_DIR)/backend/results
 GRADE_FINAL = $(GRADE_RESULTS)/7_final
 GRADE_START_DEF = $(ECO_FINAL).def
 GRADE_FLOORPLAN_DEF = grade/floorplan.def
-GRADE_HOTSPOT_RECORD = runs/grade-ir-1.rst
+GRADE_HOTSPOT_RECORD = runs/grade-repair-1.rst
 
 # The netlist is named, since the outer make exports the 900 MHz one.
 GRADE_MAKE = $(MAKE) --no-print-directory GRADE_INNER=1 \

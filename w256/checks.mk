@@ -5,7 +5,7 @@ W256_HOLD_BUFFERS_MAX = 1900
 W256_SCAN_HOLD_BUFFERS_MAX = 593
 W256_READY_MIN = 0.030
 W256_LEAKAGE_MAX = 0.30
-W256_HOTSPOT_RECORD ?= runs/w256-ir-1.rst
+W256_HOTSPOT_RECORD ?= runs/w256-repair-1.rst
 
 # Sign-off's adjustment for each 256x256 macro, worked out from the derivative's own power run, as in
 # signoff/eag-w256.toml. The power split stops if it is unset.
@@ -76,7 +76,7 @@ w256-power: $(W256_FINAL).def
 # HAND-OFF VIEWS
 # The derivative's views, from its own sign-off run, in release 1.4's slot and constraints. The sessions that
 # write them read the 256x256 macro's views.
-HANDOFF_W256 = HANDOFF_RELEASE=1.5 HANDOFF_GOAL=handoff-w256 HANDOFF_DIR=$(BUILD)/handoff-w256 \
+HANDOFF_W256 = HANDOFF_RELEASE=1.8 HANDOFF_GOAL=handoff-w256 HANDOFF_DIR=$(BUILD)/handoff-w256 \
   HANDOFF_LAYOUT=$(W256_FINAL) SIGNOFF_RUN=$(SIGNOFF_DIR)/eag-w256 HOTSPOT_RECORD=$(W256_HOTSPOT_RECORD) \
   MACRO_MASTER=fakeram7_256x256
 
