@@ -43,3 +43,6 @@ mutants-3,523f3bd,"sign-off's coverage and mutants on the RTL with the early rea
 area-repair-1,46999c6,"release 1.7's layout on the repaired RTL: stopped in the tree step at the scan-chain check",,,,,,,,,,,,,,,,,,area-repair-1.rst
 release-1.7,cd90ca7 + eco d9c6b63 + eco2 685ceba + w256 a9c4647 + eco3 c0fe8a8 + area 7d22daf,"sign-off of the eight databases and the rehearsal (clean rebuild of 6d8318f, release 1.7)",37.8,0,10.2,,0,31399,5149,37.8,0,10.2,,,,37.8,0,10.2,1169,release-1.7.rst
 ir-grid-1,6d8318f,"the router's IR estimate of the routed layouts of releases 1.7 and 1.0 regridded with four M8/M9 strap patterns, over one repeat of the bump grid",,,,,,,,,,,,,,,,,,ir-grid-1.rst
+area-repair-2,4785bd8 + eco d9c6b63 + eco2 685ceba + eco3 c0fe8a8 + area 2cdf3c5,"sign-off (release 1.8, the small outline, with --record)",44.2,0,9.5,,0,31437,5164,44.2,0,9.5,5080.9,0,9.5,44.2,0,9.5,1117,area-repair-2.rst
+w256-repair-1,4785bd8 + eco d9c6b63 + eco2 685ceba + w256 af6b570,"sign-off (release 1.8, the four-macro derivative, with --record)",45.4,0,11.6,,0,31635,5183,45.4,0,11.6,5046.0,0,11.6,45.4,0,11.6,1033,w256-repair-1.rst
+grade-repair-1,4785bd8 + eco d9c6b63,"sign-off (release 1.8, the 1.0 GHz grade, with --record)",32.3,0,9.4,,0,31974,5255,32.3,0,9.4,5077.1,0,9.4,32.3,0,9.4,1680,grade-repair-1.rst

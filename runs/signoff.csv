@@ -14,36 +14,36 @@ eag,synth_cells,26254
 eag,timed_endpoints,52481
 eag,wire_length_um,310099
 eag-1g,bench_sustained_stall_pct,3.07
-eag-1g,cell_area_um2,5340.07
+eag-1g,cell_area_um2,5255.29
 eag-1g,core_area_um2,28252.5
 eag-1g,die_area_um2,29002.4
-eag-1g,excepted_endpoints,878
+eag-1g,excepted_endpoints,880
 eag-1g,exceptions,17
-eag-1g,hold_slack_ns,0.01102
+eag-1g,hold_slack_ns,0.009447
 eag-1g,max_delays_ns,11
 eag-1g,period_ns,1
-eag-1g,power_mw,40.561
-eag-1g,setup_slack_ns,0.036946
-eag-1g,synth_cells,27294
-eag-1g,timed_endpoints,52925
-eag-1g,wire_length_um,313838
+eag-1g,power_mw,40.1201
+eag-1g,setup_slack_ns,0.032287
+eag-1g,synth_cells,26914
+eag-1g,timed_endpoints,52937
+eag-1g,wire_length_um,298898
 eag-area,bench_sustained_stall_pct,3.07
-eag-area,cell_area_um2,5148.55
+eag-area,cell_area_um2,5163.52
 eag-area,core_area_um2,22457.1
 eag-area,die_area_target_um2,23145.6
 eag-area,die_area_um2,23145.6
-eag-area,excepted_endpoints,876
+eag-area,excepted_endpoints,878
 eag-area,exceptions,17
-eag-area,hold_slack_ns,0.010165
-eag-area,logic_power_area_mw,17.9297
-eag-area,logic_power_mw,17.9297
+eag-area,hold_slack_ns,0.009463
+eag-area,logic_power_area_mw,18.0302
+eag-area,logic_power_mw,18.0302
 eag-area,max_delays_ns,11.111
 eag-area,period_ns,1.111
-eag-area,power_mw,35.1539
-eag-area,setup_slack_ns,0.037842
-eag-area,synth_cells,26586
-eag-area,timed_endpoints,52919
-eag-area,wire_length_um,338929
+eag-area,power_mw,35.2379
+eag-area,setup_slack_ns,0.0442
+eag-area,synth_cells,26594
+eag-area,timed_endpoints,52931
+eag-area,wire_length_um,346271
 eag-eco1,bench_sustained_stall_pct,3.07
 eag-eco1,cell_area_um2,5318.84
 eag-eco1,core_area_um2,28252.5
@@ -121,17 +121,17 @@ eag-metal,synth_cells,26770
 eag-metal,timed_endpoints,52919
 eag-metal,wire_length_um,310162
 eag-w256,bench_sustained_stall_pct,3.07
-eag-w256,cell_area_um2,5156.36
+eag-w256,cell_area_um2,5182.94
 eag-w256,core_area_um2,28252.5
 eag-w256,die_area_um2,29002.4
-eag-w256,excepted_endpoints,868
+eag-w256,excepted_endpoints,870
 eag-w256,exceptions,17
-eag-w256,hold_slack_ns,0.011748
-eag-w256,logic_power_w256_mw,18.338
+eag-w256,hold_slack_ns,0.011591
+eag-w256,logic_power_w256_mw,18.331
 eag-w256,max_delays_ns,11.111
 eag-w256,period_ns,1.111
-eag-w256,power_mw,35.5586
-eag-w256,setup_slack_ns,0.042584
-eag-w256,synth_cells,26609
-eag-w256,timed_endpoints,52439
-eag-w256,wire_length_um,372431
+eag-w256,power_mw,35.5362
+eag-w256,setup_slack_ns,0.045369
+eag-w256,synth_cells,26416
+eag-w256,timed_endpoints,52451
+eag-w256,wire_length_um,370454
