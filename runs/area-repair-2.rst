@@ -11,6 +11,8 @@ grid's worst phase, and the tree's inner levels may take BUFx6f to bring the log
 record** alone, since the committed figures of run area-1 no longer hold for a new layout. The recording run on
 the same layout then gave **SIGNOFF PASS, 30 passed**.
 
+.. image:: area-repair-2_layout.png
+
 REVISION 7
 ----------
 

@@ -46,3 +46,4 @@ ir-grid-1,6d8318f,"the router's IR estimate of the routed layouts of releases 1.
 area-repair-2,4785bd8 + eco d9c6b63 + eco2 685ceba + eco3 c0fe8a8 + area 2cdf3c5,"sign-off (release 1.8, the small outline, with --record)",44.2,0,9.5,,0,31437,5164,44.2,0,9.5,5080.9,0,9.5,44.2,0,9.5,1117,area-repair-2.rst
 w256-repair-1,4785bd8 + eco d9c6b63 + eco2 685ceba + w256 af6b570,"sign-off (release 1.8, the four-macro derivative, with --record)",45.4,0,11.6,,0,31635,5183,45.4,0,11.6,5046.0,0,11.6,45.4,0,11.6,1033,w256-repair-1.rst
 grade-repair-1,4785bd8 + eco d9c6b63,"sign-off (release 1.8, the 1.0 GHz grade, with --record)",32.3,0,9.4,,0,31974,5255,32.3,0,9.4,5077.1,0,9.4,32.3,0,9.4,1680,grade-repair-1.rst
+full-repair-1,4785bd8 + eco d9c6b63 + eco2 685ceba + eco3 c0fe8a8 + area 2cdf3c5 + full 7784b74,"sign-off (release 1.8, the old outline, with --record)",44.8,0,11.2,,0,31772,5180,44.8,0,11.2,5113.5,0,11.2,44.8,0,11.2,1105,full-repair-1.rst

@@ -90,6 +90,22 @@ eag-eco3,setup_slack_ns,0.043981
 eag-eco3,synth_cells,27486
 eag-eco3,timed_endpoints,52919
 eag-eco3,wire_length_um,310392
+eag-full,bench_sustained_stall_pct,3.07
+eag-full,cell_area_um2,5180.49
+eag-full,core_area_um2,28252.5
+eag-full,die_area_um2,29002.4
+eag-full,excepted_endpoints,878
+eag-full,exceptions,17
+eag-full,hold_slack_ns,0.011177
+eag-full,logic_power_full_mw,17.824
+eag-full,logic_power_mw,17.824
+eag-full,max_delays_ns,11.111
+eag-full,period_ns,1.111
+eag-full,power_mw,35.0947
+eag-full,setup_slack_ns,0.044762
+eag-full,synth_cells,26796
+eag-full,timed_endpoints,52931
+eag-full,wire_length_um,312658
 eag-lp,bench_sustained_stall_pct,3.07
 eag-lp,cell_area_um2,5148.21
 eag-lp,core_area_um2,28252.5

@@ -11,6 +11,8 @@ record of release 1.5's figures in ``runs/signoff.csv``, which this layout moves
 layout itself passed, and so did the project's checks. The recording run on the same layout then gave
 **SIGNOFF PASS, 30 passed**.
 
+.. image:: w256-repair-1_layout.png
+
 Changes
 -------
 
