@@ -84,16 +84,27 @@ beside it.
   requirements' 3:2 outline for this part alone. ``make signoff`` on a clean clone of that commit, with an empty
   home folder, gave SIGNOFF PASS for all eight databases and the rehearsal with the project's own checks passing
   (run release-1.7), so it is the part of record for tile slots of its outline.
+- **Release 1.8** (no release commit yet) lays every part out anew on the RTL with the early read at the bank
+  slot, which keeps ordered traffic at one beat per cycle after a half-rate start, with M8 and M9 straps for the
+  chip's bump grid at any phase: ``eag-full`` in release 1.6's outline (REVISION 6, by release 1.7's flow),
+  ``eag-area`` in release 1.7's (REVISION 7), ``eag-w256`` (REVISION 9) and ``eag-1g`` (REVISION 1). Each was
+  signed off with the bump grid at its worst phase and with ``--record`` in the work tree (runs full-repair-1,
+  area-repair-2, w256-repair-1 and grade-repair-1), with the project's own checks passing. The README gives the
+  targets and figures. The ECO stages of releases 1.1, 1.4 and 1.6 and the rehearsal name cells of netlists
+  synthesized before the repair, so they stay outside the build and run at commit 6d8318f.
 
 Pictures
 --------
 
-The README's picture (``doc/layout.png``) is the final layout of release 1.0 (run signoff-5), with wiring and fill
-hidden. The release 1.1 layout is the same with 467 cells added (``runs/eco1-1_layout.png``); the 1.0 GHz grade
-(``runs/grade-1_layout.png``) and release 1.3 (``runs/lp-1_layout.png``) are laid out anew in the same outline,
-and release 1.4 is release 1.3 with 149 cells added (``runs/eco2-1_layout.png``). The four-macro derivative is
-``runs/w256-1_layout.png``, and ``runs/eco3-1_layout.png`` shows the wires that release 1.6 adds. Release 1.7's
-smaller outline is ``runs/area-1_layout.png``.
+The README's picture (``doc/layout.png``) is the final layout of release 1.8's ``eag-full`` (run full-repair-1),
+with wiring and fill hidden, and the other release 1.8 layouts are ``runs/area-repair-2_layout.png``,
+``runs/w256-repair-1_layout.png`` and ``runs/grade-repair-1_layout.png``. Release 1.0's final layout is
+``runs/signoff-5_layout.png``. The release 1.1 layout is the same with 467 cells added
+(``runs/eco1-1_layout.png``); the 1.0 GHz grade (``runs/grade-1_layout.png``) and release 1.3
+(``runs/lp-1_layout.png``) are laid out anew in the same outline, and release 1.4 is release 1.3 with 149 cells
+added (``runs/eco2-1_layout.png``). The four-macro derivative is ``runs/w256-1_layout.png``, and
+``runs/eco3-1_layout.png`` shows the wires that release 1.6 adds. Release 1.7's smaller outline is
+``runs/area-1_layout.png``.
 
 How the releases are built
 --------------------------
@@ -660,35 +671,22 @@ No limit was found that misstates the requirements, and ``signoff/pending`` is e
 Continuous integration and the full build
 -----------------------------------------
 
-The test command, which CI runs, is ``make ci``. It runs the model checks, the lane-count check, the testbench of
-all five configurations (release 1.1 and the grade on the patched copy, releases 1.4 and 1.5 on their own), the
-count's saturation at eight lanes, the coverage and mutants of release 1.0 under the sign-off command, the flow
-through placement with its gates, the floorplan check, the equivalence proof of the placed netlist and the early
-sign-off run, the grade's placement with its early sign-off run, release 1.3's placement with its chain check and
-early sign-off run, and then release 1.3's layout to its end with release 1.4's ECO and the rehearsal on it: the
-netlist patch against its sources, the tie pairs of both and release 1.4's floorplan check. Last come release
-1.5's lanes check and bench, and its placement with the floorplan, chain and tie-pair checks and the early
-sign-off run. A clean clone's ``make ci`` took 18 minutes on 7 cores beside another run. Since the early read at
-the bank slot entered the RTL, after release 1.7, CI no longer runs release 1.4's netlist patch, tie pairs and
-floorplan check or the rehearsal, because they are written in the names of netlists synthesized before it, and
-``make signoff`` stops at release 1.1's netlist patch; each release is rebuilt from its own commit.
+The test command, which CI runs, is ``make ci``. It runs the model checks, the lane-count checks, the testbench of
+every configuration on its patched copy, the count's saturation at eight lanes, the coverage and mutants of the
+shared RTL under the sign-off command (release 1.0's configuration), the shared flow through placement with its
+gates, the floorplan check, the equivalence proof of the placed netlist and the early sign-off run, the grade's
+placement with its early run, and the placements of release 1.8's two eight-macro parts with their floorplan,
+chain and tie-pair checks and early runs. The derivative's placement and its checks are left to ``make
+signoff``. Up to release 1.7, CI also ran release 1.3's placement and release 1.4's synthesis, netlist patch,
+tie pairs and rehearsal. A clean clone's ``make ci`` of commit 1dc624f passed in 26 minutes on four cores beside
+other runs, and its placements of ``eag-full``, ``eag-area`` and ``eag-1g`` came out byte for byte those of the
+signed-off layouts.
 
-``make signoff`` builds everything from a clean checkout to the GDS, runs the whole sign-off with its planted
-faults and the project's own checks, and writes the hand-off views (GDS, LEF, Liberty per corner, netlist, SPEF
-per corner, SDC per mode, IR reports and the hot-spot record, with a manifest) into ``build/handoff``. It then
-runs the release 1.1 ECO on that database and signs it off with ``signoff/eag-eco1.toml`` (views in
-``build/handoff-eco1``), lays out and signs off the grade with ``signoff/eag-1g.toml`` (views in
-``build/handoff-1g``), release 1.3 with ``signoff/eag-lp.toml`` (views in ``build/handoff-lp``, and its power by
-class in ``build/signoff/power-lp``) and release 1.4 with ``signoff/eag-eco2.toml`` (views in
-``build/handoff-eco2``, power by class in ``build/signoff/power-eco2``), each with the same checks, its
-equivalence proof and the bench checks outside sign-off, the rehearsal with ``signoff/eag-metal.toml``, and last
-release 1.5 with ``signoff/eag-w256.toml`` (views in ``build/handoff-w256``, power by class in
-``build/signoff/power-w256``). It first checks that 60 GB are free for the build folders and the planted faults'
-copies (``make disk-check``). Release 1.0 alone is ``make handoff``; release 1.1 alone from a built release 1.0 is
-``make signoff-eco1``, and the grade from a built release 1.1 ``make signoff-1g``, release 1.3 ``make
-signoff-lp``, release 1.4 from a built release 1.3 ``make signoff-eco2`` (which ends with the rehearsal, ``make
-signoff-metal``), and its project checks alone ``make eco2-checks`` and ``make metal-checks``; release 1.5 from a
-built release 1.4 ``make signoff-w256``, its checks alone ``make w256-checks``, its channel trial ``make
-w256-trial W256_CHANNEL=W W256_DIR=build/w256-channel-W``, its empty-grid check ``make w256-grid-check`` and its
-status-copy run ``make w256-status-copy``. To build an older release, check out its commit (above) and run ``make
-signoff``. ``make model`` runs the Murphi models outside CI.
+``make signoff`` builds release 1.8's four parts from a clean checkout to the GDS: ``make signoff-full``,
+``signoff-area``, ``signoff-w256`` and ``signoff-1g``, each with its sign-off run and planted faults, the
+project's own checks (scan shift, the four-state reset run, floorplan, tie pairs, SLVT, hold buffers by class,
+port slack, the ten worst IR instances, equivalence and the status copy), its power by class where the part has
+a power goal, and its hand-off views. It first checks that 60 GB are free for the build folders and the planted
+faults' copies (``make disk-check``). The releases before 1.8, with the ECO stages of releases 1.1, 1.4 and 1.6
+and the rehearsal, are built by ``make signoff`` at commit 6d8318f, where it builds and signs off all eight of
+their databases and the rehearsal (run release-1.7). ``make model`` runs the Murphi models outside CI.

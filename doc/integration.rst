@@ -22,14 +22,18 @@ functional ECO on the release 1.3 database, and is the 900 MHz database of recor
 and the revision in metal, below). Release 1.6 changes release 1.4's function in metal alone and takes its
 place as the 900 MHz database of record (see Release 1.6, a change of function in metal, below). Release 1.7
 lays release 1.6's function out anew in a lower die with the same ports in the same order, for tile slots of its
-own outline (see Release 1.7, the smaller outline, below). A clone carries no tags, so a release is built from
-its commit.
+own outline (see Release 1.7, the smaller outline, below). Release 1.8 lays every part out anew with the repair of
+the rate at the bank slot, and its four layouts take the place of releases 1.2, 1.5, 1.6 and 1.7 in their tile
+slots (see Release 1.8 below). A clone carries no tags, so a release is built from its commit.
 
 ``make handoff`` writes the views of release 1.0 into ``build/handoff``, ``make handoff-eco1`` those of release
 1.1 into ``build/handoff-eco1``, ``make handoff-1g`` those of the grade into ``build/handoff-1g`` and ``make
 handoff-lp`` those of release 1.3 into ``build/handoff-lp`` and ``make handoff-eco2`` those of release 1.4 into
 ``build/handoff-eco2``, ``make handoff-eco3`` those of release 1.6 into ``build/handoff-eco3`` and ``make
-handoff-area`` those of release 1.7 into ``build/handoff-area``, with the same files and names. ``make signoff`` writes them all. Nothing there is committed, since every view is
+handoff-area`` those of release 1.7 into ``build/handoff-area``, with the same files and names. At this commit
+``make signoff`` writes release 1.8's: ``build/handoff-full``, ``build/handoff-area``, ``build/handoff-w256`` and
+``build/handoff-1g``, each with its run record as the hot-spot record; the earlier releases' views are written at
+their own commits. Nothing there is committed, since every view is
 rebuilt from the sources. The layout views are written from the final database.
 The parasitics and the IR reports are copied from the sign-off run, so that a view holds what sign-off judged.
 The target stops before it writes anything when that run is missing, when it judged another DEF or GDS than the
@@ -605,6 +609,54 @@ patterns of the two dies differ.
      - 18.082; 0.2876 mW
      - 17.930; 0.2566 mW
 
+Release 1.8
+-----------
+
+Release 1.8 lays every part out anew on the RTL with the early read at the bank slot, so that ordered traffic is
+taken at one beat per cycle whatever idle cycles came before (see Accumulation in the interface document). Each
+part keeps the outline, ports, pins and pin order of the part it replaces, which sign-off's ``frozen`` checks
+against a committed floorplan of that part, so it drops into the same tile slots. Constraints, port budgets,
+clocks, resets and modes are unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Replaces
+     - REVISION
+     - Spare clusters
+     - Views
+   * - ``eag-full``, 900 MHz, eight macros
+     - release 1.6, in its outline
+     - 6 (bits 1 and 2 on their TIEHI)
+     - 11
+     - ``build/handoff-full``
+   * - ``eag-area``, 900 MHz, eight macros
+     - release 1.7, in its outline
+     - 7 (bits 0 to 2 on their TIEHI)
+     - 6
+     - ``build/handoff-area``
+   * - ``eag-w256``, four macros
+     - release 1.5
+     - 9 (bits 0 and 3 on their TIEHI)
+     - 12
+     - ``build/handoff-w256``
+   * - ``eag-1g``, 1.0 GHz
+     - release 1.2
+     - 1, set in the RTL
+     - none
+     - ``build/handoff-1g``
+
+Every layout stitches its chains anew, so its scan patterns differ from the part it replaces. The tie pairs and
+spare clusters follow the rules of releases 1.4 and 1.1, as in release 1.7 (see Release 1.7, the smaller outline,
+above), and each REVISION bit can move to its other tie cell in metal alone. REVISION 6 and 7 were kept for the
+next metal fix of releases 1.6 and 1.7, and these layouts are that fix, so the eight-macro parts have no code left
+in 0 to 7 and their next fix needs a wider code space. The grade reads release 1.1's REVISION, so the chip's
+netlist must name which grade layout a tile holds.
+
+The power grid feeds the block from the chip's bumps at any phase (see Supplies and bumps), so the placement
+rule that releases 1.0 to 1.7 need does not apply.
+
 Outline, pins and keep-outs
 ---------------------------
 
@@ -838,37 +890,56 @@ its registers that receive ``ingress_ready`` against the clock at the block's pi
 Supplies and bumps
 ------------------
 
-VDD and VSS are pins on M9 straps, 1.6 um wide, running the full height of the core. Each rail has a strap every
-10 um, VDD centred at x = 1.787 + 10k um and VSS at x = 6.787 + 10k um, so the rails alternate every 5 um.
+VDD and VSS are pins on M9 straps running the full height of the core. In release 1.8 they are 1.5 um wide, with
+a strap of each rail every 5 um and the rails alternating every 2.5 um, centred on the die's centre column; M8
+below them has the same pattern across the die. Releases 1.0 to 1.7 had 1.6 um straps, one of each rail every
+10 um.
 
-The IR analysis assumes bumps on a 50 um grid centred on the die at (104.288, 69.525) um, with VDD at the centre
-and VDD and VSS alternating in both directions. Each bump feeds the M9 straps of its rail under a 16 um square
-pad, two straps wherever the pad stands, and these points are the only supply sources that sign-off is given.
+The IR analysis takes bumps on a 50 um grid, VDD and VSS alternating in both directions. Each bump feeds the M9
+straps of its rail under a 16 um square pad, at least three straps wherever the pad stands, and these points are
+the only supply sources that sign-off is given. A bump whose centre lies off the die feeds nothing.
+
+The die is no multiple of the pitch, so blocks side by side see the chip's bump grid at different phases, and the
+pattern repeats every 100 um in x and in y. Each release 1.8 layout was estimated at every phase of one repeat
+(0.1 um steps in x, 2.5 um in y) and signed off with the grid at the phase of a rail's worst estimate. The other
+rail's worst phase was judged by sign-off's IR check alone, which read 1.45 / 1.63% for ``eag-full``, 2.02 /
+1.69% for ``eag-area``, 2.11 / 1.78% for ``eag-w256`` and 1.92 / 2.28% for ``eag-1g``. So the block may stand at
+any phase of the chip's bump grid. The offsets below are of the grid's VDD bump nearest the die's centre, from
+that centre.
 
 .. list-table::
    :header-rows: 1
 
-   * - Rail
-     - Bump sites (x, y) in um
-   * - VDD
-     - (4.29, 69.53), (54.29, 19.53), (54.29, 119.53), (104.29, 69.53), (154.29, 19.53), (154.29, 119.53),
-       (204.29, 69.53)
-   * - VSS
-     - (4.29, 19.53), (4.29, 119.53), (54.29, 69.53), (104.29, 19.53), (104.29, 119.53), (154.29, 69.53),
-       (204.29, 19.53), (204.29, 119.53)
+   * - Part
+     - Signed-off phase (x, y) in um
+     - Sign-off's drop there, VDD / VSS
+     - Worst estimate over every phase, VDD / VSS
+   * - ``eag-full``
+     - (45, 30)
+     - 1.73 / 1.47%
+     - 1.76 / 1.71%
+   * - ``eag-area``
+     - (-5, 42.5)
+     - 1.61 / 2.12%
+     - 2.21 / 2.28%
+   * - ``eag-w256``
+     - (45, 20)
+     - 1.80 / 2.11%
+     - 2.18 / 2.20%
+   * - ``eag-1g``
+     - (45, 30)
+     - 2.30 / 1.90%
+     - 2.35 / 2.34%
 
 The limit is 3% static drop on each rail at 1.25 times the power-virus power, which is 2.4% at the workload's own
 power. The block's figure is measured with ideal supplies at those points, so the chip's own drop up to the
 bumps adds to it, and the limit is shared between the levels.
 
-The signed-off figure holds only at this phase of the bump grid. Over one repeat of the grid (100 um in each
-axis), the router's estimate on release 1.0's layout reads 1.61 / 1.54% at the centred phase and up to 3.42 /
-3.51% where a row or column of bumps sits just off the die's edge, and on release 1.7's 1.87 / 1.83% and up
-to 4.16 / 4.01% (run ir-phases-1). To keep every block at the
-signed-off phase, the chip must place each block's centre on a VDD bump, or one pitch off in both axes at once,
-so blocks side by side in x stand 300 um apart instead of 208.575 um, and in y 200 um apart instead of 139.05 um
-(release 1.7: 200 um instead of 110.97 um).
-No part's grid has yet been made to meet the limit at every phase.
+Releases 1.0 to 1.7 were signed off with the grid centred on the die only, and their drop holds only there. Over
+one repeat, the router's estimate on release 1.0's layout reads up to 3.42 / 3.51% and on release 1.7's up to
+4.16 / 4.01% (run ir-phases-1). A chip that keeps one of those releases must place each block's centre on a VDD
+bump, or one pitch off in both axes at once, which puts blocks side by side 300 um apart in x and 200 um apart in
+y.
 
 Test
 ----
@@ -958,10 +1029,8 @@ The table is refreshed from the report of each run that changes a layout.
 Known limits
 ------------
 
-- Every part built so far holds ordered traffic at one beat in two once its source has run at half rate, until
-  the source pauses or the pass ends. The sums are right. A pass offered at one beat per cycle from
-  its start keeps the specified rate. The RTL now carries the repair, an early bank read at the bank slot, but
-  no part has been laid out with it yet.
+- Releases 1.0 to 1.7 hold ordered traffic at one beat in two once the source has run at half rate, until the
+  source pauses or the pass ends. The sums are right. Release 1.8's layouts carry the repair.
 - The SRAM macros have a typical timing view only, so their timing at the slow and fast corners rests on a 10%
   derate, and their power on the model in the plan. Figures that depend on either are estimates.
 - Sign-off has one set of RC rules for ASAP7, so the fast corner's hold is timed with the same parasitics as

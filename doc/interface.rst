@@ -363,9 +363,12 @@ Release 1.1 adds the STALL_CYCLES register and the REVISION field of CONFIG. Rel
 has no register at 0x018, so an access there completes with ``pslverr`` high. Releases 1.1 to 1.3 read REVISION
 as 1, and release 1.4 reads it as 2. Release 1.6 reads REVISION as 4, and its CLEAR_FLAGS also clears BIST_MASK
 while the memory test controller is idle (see Memory test). Release 1.7 has release 1.6's function in a smaller
-outline and reads REVISION as 5, and what this document says of release 1.6 holds for it as well. Nothing else in
-the register map or at the ports differs between the releases. The four-macro derivative (release 1.5) reads
-REVISION as 8 and has a BIST_MASK of four bits (see Four-macro derivative).
+outline and reads REVISION as 5, and what this document says of release 1.6 holds for it as well. Release 1.8
+lays the parts out anew with the early read at the bank slot (see Accumulation): its eight-macro part in release
+1.6's outline reads REVISION as 6, the one in release 1.7's outline as 7, its four-macro derivative as 9 and its
+1.0 GHz grade as 1. Nothing else in the register map or at the ports differs between the releases. The four-macro
+derivative (releases 1.5 and 1.8) reads REVISION as 8 in release 1.5 and has a BIST_MASK of four bits (see
+Four-macro derivative).
 
 .. list-table::
    :header-rows: 1
@@ -380,7 +383,8 @@ REVISION as 8 and has a BIST_MASK of four bits (see Four-macro derivative).
      - RO
      - see contents
      - [7:0] LANES (8 or 4), [11:8] banks (4), [15:12] REVISION (0 in release 1.0, 1 in releases 1.1 to
-       1.3, 2 in release 1.4, 8 in release 1.5, 4 in release 1.6, 5 in release 1.7), [31:16] nodes (256)
+       1.3 and the grades, 2 in release 1.4, 8 in release 1.5, 4 in release 1.6, 5 in release 1.7, 6, 7 and 9 in
+       release 1.8's eight-macro parts of the old and small outline and its derivative), [31:16] nodes (256)
    * - 0x004
      - CONTROL
      - RW
@@ -782,7 +786,8 @@ the mask by command is not in this part.
 Revision
 ~~~~~~~~
 
-CONFIG[15:12] REVISION reads 8. Bit 3 marks the four-macro part, and its later metal revisions count up from 8.
+CONFIG[15:12] REVISION reads 8 in release 1.5 and 9 in release 1.8, whose bit 0 is on its TIEHI. Bit 3 marks the
+four-macro part, and its later revisions count up from 8.
 The eight-macro parts keep the values 0 to 7. Software tells the parts apart by this field alone.
 
 The value comes from four tie pairs at the top level, by the rule of release 1.4 (see Revision in metal). The
@@ -851,7 +856,7 @@ Testbench changes
 
 The derivative's testbench is release 1.4's with a patch that touches only what the memory changes:
 
-- The expected REVISION is 8, checked at every CONFIG read.
+- The expected REVISION is 8 (9 in release 1.8), checked at every CONFIG read.
 - The expected BIST_MASK is four bits wide, bank r's macro at bit r, and bits 7:4 are checked to read 0 in
   every check of the registers.
 - After the memory test with BIST_INVERT, BIST_MASK must read 0x0F, so that the inverted compare is seen to

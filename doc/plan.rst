@@ -1052,3 +1052,27 @@ Each part's routed layout is estimated over one repeat of the bump grid (``make 
 and 2.5 um in y). Its hot spots at the worst phase are cleared as in release 1.0, and sign-off feeds the grid
 from the bumps at that phase, in a bump file of the part's own. The integration notes then need no rule on where
 the chip places the block on its bumps.
+
+Layouts
+~~~~~~~
+
+Each part reruns its flow on the new RTL and grid from a clean folder at eight threads. What each needed beyond
+its earlier flow:
+
+- ``eag-full`` takes release 1.3's settings where release 1.7's were made for the lower die, and release 1.7's
+  small SLVT leaf buffers, which brought the logic power from 18.306 to 17.824 mW. Release 1.7's 25 um leaf
+  clusters would put the mean insertion past release 1.6's bound (run full-repair-1).
+- ``eag-area`` gets local M5 pairs under the western macros and three M7 pairs under the westmost one, at the
+  start of the tree step so that the placement stays as it was: at the worst phase the west end of its band lies
+  about 80 um from any bump, and the estimate there fell from 2.62 / 2.61% to 2.26 / 2.31%. The tree's inner
+  levels may also take the SLVT BUFx6f, which kept the logic power under 18.10 mW (run area-repair-2).
+- ``eag-w256`` gives hold repair a 40 ps setup margin, since a hold buffer on ``ingress_valid`` had taken the
+  path into the pass register to +15.3 ps (run w256-repair-1).
+- ``eag-1g`` puts every cell that drives or reads an egress register's data in the east region, because the
+  head multiplexers had gone west of the east macro and their wires overflowed its pin face, and follows its tree
+  steps with release 1.3's, which deal the chains a clock leaf at a time and took the hold buffers from 2,880 to
+  1,680 (run grade-repair-1).
+
+The tree step's chain check now follows the kit's clock and hold buffers and inverters too. Setup repair had
+sized an inverter on a chain into a CKINV cell, which the check did not take for an inverter, so it stopped the
+first layout of the small outline with the repair (runs area-repair-1 and area-repair-2).
