@@ -957,7 +957,9 @@ core clock.
 Figures of the current layout
 -----------------------------
 
-Every figure in these notes that moves with the layout stands in this table and nowhere else. Release 1.0's come
+Release 1.8's figures stand in the README's targets of release 1.8 and in runs full-repair-1, area-repair-2,
+w256-repair-1 and grade-repair-1, and its drop at the bump grid's phases in Supplies and bumps above. Of the
+earlier releases, every figure in these notes that moves with the layout stands in this table. Release 1.0's come
 from run signoff-5, release 1.1's from run eco1-1 and the grade's from run grade-1, from their sign-off reports
 unless the row says otherwise. The SDC check rows of releases 1.0 and 1.1 come from run release-1.2, which times
 the shift-mode input delays of the resets and ``bist_enable``.
